@@ -360,3 +360,28 @@ design never uses read data from a cycle without a read. The kit's
 simulation models OR a write into the old word and return unknown data while
 ``ce_in`` is low, so the project simulates its own models with the kit's
 pins, in which a write replaces the word.
+
+Test data
+---------
+
+The testbench makes its frames from a generator instead of reading them from
+files, and the reference model uses the same generator. The generator is
+xorshift32 on a 32-bit ``state`` that starts at a nonzero ``seed``. One step
+is:
+
+- ``state = state ^ (state << 13)``
+- ``state = state ^ (state >> 17)``
+- ``state = state ^ (state << 5)``
+
+with every left shift taken modulo ``2^32``. The frames of a tile are made in
+scan order (position ``f`` from 0 to 1,023), and each frame takes its region
+pixels in order (``p`` from 0 to ``rx * ry - 1``). Every pixel takes one step,
+and its count is the low 12 bits of the new state (``state & 0xFFF``). The
+count of pixel ``p`` at scan position ``f`` therefore comes from step
+``f * rx * ry + p + 1``, and sample ``x`` of row ``y`` of the stack of pixel
+``p`` is the count at ``f = 32 y + x``. With the seed 1, the first state is
+``0x00042021`` and the first count ``0x021``.
+
+``model/ssb_model.py`` computes the spectrum of a tile from its configuration
+and seed, and ``model/gen_cases.py`` writes the expected spectra of the
+testbench cases into ``tests/cases``.

@@ -1,0 +1,124 @@
+Design review
+=============
+
+The plan was reviewed once before design work, against the requirements and
+the plan alone, by working concrete cases through it. This table keeps each
+finding, its severity, the fix that the plan and this specification carry, and
+the test or run that covers it. A covering item that has not yet run is marked
+as open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covering test or run
+   * - The lower-right arm could not hold its partitions: with Q = 196 um,
+       180 um partitions plus a 24 um band needed 204 um, and their short
+       edges face north and south into the band.
+     - serious
+     - Partitions of about 84 x 172 um, a 30 um band, Q about 210 um.
+       ``u_part2`` and ``u_part3`` face their pins north into the band,
+       which carries their buses to the inner corner.
+     - The floorplan check in CI (``scripts/check_floorplan.py``: pin sides,
+       channels, outline); placed timing of the reduction and stack paths from
+       ``u_part3`` at the top.
+   * - The accumulators were cleared only by the reduction, so after power-up
+       or a core reset at stack 100 of 256 the next tile added onto old sums.
+     - serious
+     - The first stack of every tile writes without reading, zero where
+       masked.
+     - Bench run ``test=reset_core``: core reset in mid-tile, then a full
+       tile checked against the model. Gate-level runs from random starts
+       (open until the final netlist exists).
+   * - A reset of one side corrupted ``ingest_fifo``: an ingest reset with the
+       write pointer at 22 moves four Gray bits at once, and the read side then
+       sees 16 stale entries. ``det_tready`` stayed high during a core reset.
+     - serious
+     - Each of the core and ingest resets is also synchronized into the other
+       domain. Both FIFO sides and ``ingest_rx`` stay in reset until both
+       domains leave it, and ``det_tready`` is low meanwhile.
+     - Bench runs ``test=reset_ingest`` (each reset alone in mid-frame, an
+       access in the first cycle after it) and ``test=reset_min`` (minimum
+       lengths in each cycle of a FIFO transfer).
+   * - A reset of either side faked a BIST start: after one start the TAP
+       toggle is 1, and a core reset clears the edge register to 0, so
+       March C- restarts, or a TAP reset flips the toggle to 0.
+     - serious
+     - A start is accepted only with the static MBIST_CTRL enable set, and the
+       core's edge register loads from its synchronizer during reset.
+     - Bench run ``test=mbist``: core reset and TAP reset alone after a
+       completed run, with no macro access following.
+   * - One set of configuration registers served three tiles in flight: a
+       packet for tile t+1 that changes the region from 32x32 to 24x24 arrives
+       while tile t is processed, so tile t uses the new defocus or tile t+1's
+       frames are parsed as 64-beat frames.
+     - serious
+     - The configuration travels with its tile: ingest fields at its ingest
+       start, processing fields at its processing start, the spectrum address
+       held for its reduction.
+     - Bench run ``test=config``: consecutive tiles with different regions
+       and aberrations, each checked against the model.
+   * - The kit's SRAM models OR a write into the old word and return X while
+       ``ce_in`` is low, so accumulation, the first-stack overwrite and
+       March C- (r1,w0) all fail in simulation.
+     - serious
+     - The project's own models with the kit's pins, in which a write replaces
+       the word, named to sign-off (``sim/``).
+     - Every bench run; ``test=mbist`` passing on fault-free memories.
+   * - The top's IR share looked out of reach: at 2.6 to 3.5 W/mm2, a published
+       ASAP7 case (1.3% at 1.6 W/mm2) scales to 2.1 to 2.8% against 1.8%.
+     - serious
+     - M8 and M9 wholly power at wide straps, source points spread under each
+       bump, and a grid-only IR run of the top at the floorplan stage. The split
+       between the levels may move once both are measured; the 3% at 1.25 times
+       the virus power never does.
+     - Grid-only IR run at the top's floorplan (runs/); sign-off ``ir`` at both
+       levels (open until routing).
+   * - The Liberty's clock-pin energy (2.87 mW a macro) comes on top of the
+       specification's macro power, so a 256x64 counts at about 6.4 mW against
+       3 mW, about 100 mW more over 32 macros.
+     - moderate
+     - Sign-off gets a run-time copy of both views without internal power,
+       built by make, from the first power run.
+     - Sign-off ``power``, ``power/instances.tsv`` showing 3 and 5 mW a macro
+       (open until routing).
+   * - The corner turn with a fixed address map must drain 1,024 pieces in
+       about 218 cycles, so ingest stalls 400 to 900 cycles in every 16-frame
+       group.
+     - moderate
+     - An in-place corner turn: each word goes into the slot that the last read
+       freed, with a rotating map and spread bank-select bits.
+     - Bench runs ``test=sustained`` and ``test=virus`` at full ingest rate,
+       with ``det_tready`` checked high except on memory backpressure.
+   * - Both retention pauses held stored zeros, so a cell that loses a 1 was
+       never tested.
+     - moderate
+     - The first pause follows (r0,w1), the second comes before the final
+       (r0).
+     - Bench run ``test=mbist``, with the pause length checked.
+   * - The 4-row stack FIFO hides about 96 cycles of read latency, and an
+       all-bank refresh of 224 to 299 cycles every 3.9 us would cost about
+       8,000 cycles a tile.
+     - moderate
+     - The integration notes state the assumed loaded latency (per-bank
+       refresh, at most 96 cycles). A longer one lowers throughput without
+       losing data.
+     - Bench run ``test=axi``: read latency at and beyond 96 cycles, throughput
+       reported.
+   * - A virus that spans a whole tile has full ingest for only 21% of it, so
+       its average power understates the peak.
+     - moderate
+     - One tile preloaded, processing and ingest started together, and a power
+       window within the first 100 us.
+     - Sign-off ``power`` on ``test=virus`` and the virus-against-sustained
+       script (open until routing).
+   * - The ceilings on cell counts (52,000 and 28,000) are twice the planned
+       sizes, so the size check passes a netlist three times the estimate.
+     - moderate
+     - No change. The ceiling allows for synthesis settings, which alone move
+       the count by half. The estimate is held by the first-synthesis count
+       and ``FFT_WIDTH``, and the outline by the 54% utilization.
+     - First-synthesis cell counts in the README; the utilization check.
