@@ -1,0 +1,120 @@
+// Configuration packet decoder
+module cfg_parse (
+  input  logic                clk,
+  input  logic                rst_n,
+  // FIFO read side
+  input  logic                entry_valid,
+  input  logic [193:0]        entry,
+  output logic                entry_pop,
+  // frame beats to the corner turn
+  output logic                beat_valid,
+  output logic                beat_last,
+  output logic [191:0]        beat_data,
+  input  logic                beat_ready,
+  // tile configuration
+  output logic                cfg_push,
+  output ssb_pkg::tile_cfg_t  cfg_fields,
+  input  logic                cfg_room,
+  input  logic                tile_room,
+  output logic                tile_open,
+  output logic [9:0]          tile_pixel_last,
+  output logic [11:0]         tile_beat_step,
+  // error events, bit 0 configuration dropped, bit 1 frames dropped
+  output logic [1:0]          ing_error
+);
+  logic               is_frame;
+  logic               is_config;
+  logic               is_error;
+  logic               config_take;
+  logic               second_beat;
+  logic               config_full;
+  logic               push_go;
+  ssb_pkg::tile_cfg_t fields;
+
+  // The corner turn spreads the beats of a frame over its 64 index beats in
+  // steps of 4096 / beats, in units of 1/64 index beat.
+  typedef logic [11:0] step_table_t [64];
+
+  function automatic step_table_t step_table();
+    step_table_t steps;
+    for (int beats = 1; beats <= 64; beats++) begin
+      steps[beats - 1] = (beats == 1) ? 12'd4095 : 12'(4096 / beats);
+    end
+    return steps;
+  endfunction
+
+  localparam step_table_t BEAT_STEP = step_table();
+
+  // Sort the FIFO head
+  assign is_frame = !entry[193];
+  assign is_config = (entry[193:192] == 2'd2);
+  assign is_error = (entry[193:192] == 2'd3);
+
+  assign beat_valid = entry_valid & is_frame;
+  assign beat_last = entry[192];
+  assign beat_data = entry[191:0];
+
+  // Hold further packets while a decoded configuration waits for room
+  assign config_take = entry_valid & is_config & !config_full;
+  assign entry_pop = is_frame ? (entry_valid & beat_ready) : (is_config ? config_take : entry_valid);
+
+  // Assemble the two beats
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      second_beat <= 1'b0;
+      config_full <= 1'b0;
+      fields <= '0;
+    end else begin
+      if (config_take && !second_beat) begin
+        second_beat <= 1'b1;
+        fields.region_x <= entry[4:0];
+        fields.region_y <= entry[9:5];
+        fields.center_x <= entry[15:10];
+        fields.center_y <= entry[21:16];
+        fields.q_step <= entry[31:22];
+        fields.radius_sq <= entry[63:32];
+        fields.defocus <= entry[87:64];
+        fields.astig_re <= entry[111:88];
+        fields.astig_im <= entry[135:112];
+        fields.skip_ingest <= entry[136];
+      end else if (config_take) begin
+        second_beat <= 1'b0;
+        config_full <= 1'b1;
+        fields.piece_base <= {entry[39:11], 11'd0};
+        fields.stack_base <= {entry[79:51], 11'd0};
+        fields.spectrum_base <= {entry[119:86], 6'd0};
+      end else if (push_go) begin
+        config_full <= 1'b0;
+      end
+    end
+  end
+
+  // Size the region for the corner turn
+  // Both registers settle within two cycles of the first beat, before the push.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tile_pixel_last <= '0;
+      tile_beat_step <= '0;
+    end else begin
+      tile_pixel_last <= 10'(fields.region_x * fields.region_y) + 10'(fields.region_x) + 10'(fields.region_y);
+      tile_beat_step <= BEAT_STEP[tile_pixel_last[9:4]];
+    end
+  end
+
+  // Hand the configuration over
+  assign push_go = config_full & cfg_room & (fields.skip_ingest | tile_room);
+  assign cfg_fields = fields;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cfg_push <= 1'b0;
+      tile_open <= 1'b0;
+      ing_error <= '0;
+    end else begin
+      cfg_push <= push_go;
+      tile_open <= push_go & !fields.skip_ingest;
+      ing_error <= (entry_valid && is_error) ? entry[1:0] : 2'b00;
+    end
+  end
+
+endmodule
