@@ -29,6 +29,7 @@ module cfg_parse (
   logic               second_beat;
   logic               config_full;
   logic               push_go;
+  logic [136:0]       packet_bits;
   ssb_pkg::tile_cfg_t fields;
 
   // The corner turn spreads the beats of a frame over its 64 index beats in
@@ -54,6 +55,15 @@ module cfg_parse (
   assign beat_last = entry[192];
   assign beat_data = entry[191:0];
 
+  // Restore the packet bits from the packed entry
+  always_comb begin
+    for (int lane = 0; lane < 8; lane++) begin
+      packet_bits[16 * lane +: 12] = entry[12 * lane +: 12];
+      packet_bits[16 * lane + 12 +: 4] = entry[108 + 4 * lane +: 4];
+    end
+    packet_bits[136:128] = entry[104:96];
+  end
+
   // Hold further packets while a decoded configuration waits for room
   assign config_take = entry_valid & is_config & !config_full;
   assign entry_pop = is_frame ? (entry_valid & beat_ready) : (is_config ? config_take : entry_valid);
@@ -63,42 +73,43 @@ module cfg_parse (
     if (!rst_n) begin
       second_beat <= 1'b0;
       config_full <= 1'b0;
-      fields <= '0;
     end else begin
-      if (config_take && !second_beat) begin
-        second_beat <= 1'b1;
-        fields.region_x <= entry[4:0];
-        fields.region_y <= entry[9:5];
-        fields.center_x <= entry[15:10];
-        fields.center_y <= entry[21:16];
-        fields.q_step <= entry[31:22];
-        fields.radius_sq <= entry[63:32];
-        fields.defocus <= entry[87:64];
-        fields.astig_re <= entry[111:88];
-        fields.astig_im <= entry[135:112];
-        fields.skip_ingest <= entry[136];
-      end else if (config_take) begin
-        second_beat <= 1'b0;
-        config_full <= 1'b1;
-        fields.piece_base <= {entry[39:11], 11'd0};
-        fields.stack_base <= {entry[79:51], 11'd0};
-        fields.spectrum_base <= {entry[119:86], 6'd0};
+      if (config_take) begin
+        second_beat <= !second_beat;
+        config_full <= second_beat;
       end else if (push_go) begin
         config_full <= 1'b0;
       end
     end
   end
 
+  // Capture the fields
+  // They are read only with cfg_push or an open tile, after both beats, so they have no reset.
+  always_ff @(posedge clk) begin
+    if (config_take && !second_beat) begin
+      fields.region_x <= packet_bits[4:0];
+      fields.region_y <= packet_bits[9:5];
+      fields.center_x <= packet_bits[15:10];
+      fields.center_y <= packet_bits[21:16];
+      fields.q_step <= packet_bits[31:22];
+      fields.radius_sq <= packet_bits[63:32];
+      fields.defocus <= packet_bits[87:64];
+      fields.astig_re <= packet_bits[111:88];
+      fields.astig_im <= packet_bits[135:112];
+      fields.skip_ingest <= packet_bits[136];
+    end
+    if (config_take && second_beat) begin
+      fields.piece_base <= {packet_bits[39:11], 11'd0};
+      fields.stack_base <= {packet_bits[79:51], 11'd0};
+      fields.spectrum_base <= {packet_bits[119:86], 6'd0};
+    end
+  end
+
   // Size the region for the corner turn
   // Both registers settle within two cycles of the first beat, before the push.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      tile_pixel_last <= '0;
-      tile_beat_step <= '0;
-    end else begin
-      tile_pixel_last <= 10'(fields.region_x * fields.region_y) + 10'(fields.region_x) + 10'(fields.region_y);
-      tile_beat_step <= BEAT_STEP[tile_pixel_last[9:4]];
-    end
+    tile_pixel_last <= 10'(fields.region_x * fields.region_y) + 10'(fields.region_x) + 10'(fields.region_y);
+    tile_beat_step <= BEAT_STEP[tile_pixel_last[9:4]];
   end
 
   // Hand the configuration over

@@ -120,22 +120,28 @@ module corner_turn (
   logic [127:0] bank_rdata [8];
   /* verilator lint_on UNUSEDSIGNAL */
   logic [95:0]  bank_word [8];
-  logic [2:0]   select_current [8];
+  logic [2:0]   select_low [8];
   logic [2:0]   select_high [8];
-  logic [95:0]  frame_word [8];
-  logic [95:0]  half_piece [8];
-  logic [95:0]  low_half [8];
+  logic [95:0]  low_word [8];
+  logic [95:0]  octet_word [2][8];
+  logic [2:0]   octet_select [2][8];
+  logic [11:0]  pixel_count [2][8];
+  logic [11:0]  count_next [2][8];
+  logic [2:0]   index_next;
   logic         stage_busy;
   logic         high_ready;
   logic [2:0]   token_count;
   logic [28:0]  token_address;
   logic [5:0]   token_group;
-  logic [191:0] piece [8];
   logic [3:0]   piece_count;
+  logic [2:0]   piece_index;
   logic         piece_accept;
   logic         piece_load;
 
+  logic         prep_clk;
   logic         bank_clk;
+  logic         select_clk;
+  logic         count_clk;
   logic         low_clk;
   logic         piece_clk;
 
@@ -178,11 +184,8 @@ module corner_turn (
       write_frame <= '0;
       write_beat <= '0;
       write_spread <= '0;
-      write_step <= '0;
       write_group <= '0;
       write_shift <= '0;
-      write_pixel_last <= '0;
-      write_base <= '0;
     end else if (abandon) begin
       write_state <= (read_busy & read_same) ? WRITE_IDLE : WRITE_CLOSE;
     end else if (pickup && (write_state == WRITE_CLOSE)) begin
@@ -192,10 +195,7 @@ module corner_turn (
       write_frame <= '0;
       write_beat <= '0;
       write_spread <= '0;
-      write_step <= tile_beat_step;
       write_group <= '0;
-      write_pixel_last <= tile_pixel_last;
-      write_base <= tile_piece_base;
     end else if (write) begin
       if (beat_last) begin
         write_beat <= '0;
@@ -215,6 +215,16 @@ module corner_turn (
     end
   end
 
+  // Take the tile's sizes and piece address
+  // A tile only opens from WRITE_IDLE, and nothing reads these registers there.
+  always_ff @(posedge clk) begin
+    if (tile_open) begin
+      write_step <= tile_beat_step;
+      write_pixel_last <= tile_pixel_last;
+      write_base <= tile_piece_base;
+    end
+  end
+
   // Read-side group control
   assign read_finished = (read_octet == ({1'b0, read_pixel_last[9:3]} + 8'd1));
   assign read_last_octet = (read_octet[6:0] == read_pixel_last[9:3]);
@@ -230,14 +240,8 @@ module corner_turn (
       read_busy <= 1'b0;
       read_null <= 1'b0;
       read_same <= 1'b0;
-      read_shift <= '0;
-      read_group <= '0;
-      read_pixel_last <= '0;
-      read_base <= '0;
-      read_tile_last <= 1'b0;
       read_octet <= '0;
       read_spread <= '0;
-      read_step <= '0;
     end else if (pickup) begin
       read_busy <= 1'b1;
       read_octet <= '0;
@@ -248,12 +252,6 @@ module corner_turn (
       end else begin
         read_null <= 1'b0;
         read_same <= !group_done;
-        read_shift <= write_shift;
-        read_step <= write_step;
-        read_group <= write_group;
-        read_pixel_last <= write_pixel_last;
-        read_base <= write_base;
-        read_tile_last <= (write_group == 6'd63);
       end
     end else if (read_done) begin
       read_busy <= 1'b0;
@@ -272,6 +270,19 @@ module corner_turn (
       end else if (group_done) begin
         read_same <= 1'b0;
       end
+    end
+  end
+
+  // Take over the group from the write side
+  // These registers are read only while read_busy is set and read_null is clear.
+  always_ff @(posedge clk) begin
+    if (pickup && (write_state != WRITE_CLOSE)) begin
+      read_shift <= write_shift;
+      read_step <= write_step;
+      read_group <= write_group;
+      read_pixel_last <= write_pixel_last;
+      read_base <= write_base;
+      read_tile_last <= (write_group == 6'd63);
     end
   end
 
@@ -313,39 +324,39 @@ module corner_turn (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       prep_ok <= 1'b0;
-      for (int half = 0; half < 2; half++) begin
-        for (int index = 0; index < 8; index++) begin
-          prep_addr[half][index] <= '0;
-          prep_sel[half][index] <= '0;
-        end
-      end
     end else begin
       prep_ok <= !(pair_start | pickup) & (prep_ok | !read_h0);
-      if (!read_h0) begin
-        prep_addr <= prep_addr_next;
-        prep_sel <= prep_sel_next;
-      end
     end
   end
 
+  clock_gate u_prep_gate (
+    .clk       (clk),
+    .enable    (!read_h0),
+    .test_mode (test_mode),
+    .gclk      (prep_clk)
+  );
+
+  always_ff @(posedge prep_clk) begin
+    prep_addr <= prep_addr_next;
+    prep_sel <= prep_sel_next;
+  end
+
   // Register the write of a beat
+  // The banks take the data and addresses only in the cycle after a write, so
+  // these registers load in every cycle and have no reset.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pending_ce <= '0;
-      pending_even <= '0;
-      pending_data <= '0;
-      for (int bank = 0; bank < 8; bank++) begin
-        pending_addr[bank] <= '0;
-      end
     end else begin
       pending_ce <= write_ce;
-      if (write) begin
-        pending_even <= write_even;
-        pending_data <= beat_data;
-        for (int bank = 0; bank < 8; bank++) begin
-          pending_addr[bank] <= write_even[bank] ? even_location[10:3] : odd_location[10:3];
-        end
-      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pending_even <= write_even;
+    pending_data <= beat_data;
+    for (int bank = 0; bank < 8; bank++) begin
+      pending_addr[bank] <= write_even[bank] ? even_location[10:3] : odd_location[10:3];
     end
   end
 
@@ -378,66 +389,40 @@ module corner_turn (
   // Register the eight bank outputs
   clock_gate u_bank_gate (
     .clk       (clk),
-    .enable    (data_h0 | data_h1 | !rst_n),
+    .enable    (data_h0 | data_h1),
     .test_mode (test_mode),
     .gclk      (bank_clk)
   );
 
   always_ff @(posedge bank_clk) begin
-    if (!rst_n) begin
-      for (int bank = 0; bank < 8; bank++) begin
-        bank_word[bank] <= '0;
-      end
-    end else begin
-      for (int bank = 0; bank < 8; bank++) begin
-        bank_word[bank] <= bank_rdata[bank][95:0];
-      end
+    for (int bank = 0; bank < 8; bank++) begin
+      bank_word[bank] <= bank_rdata[bank][95:0];
     end
   end
 
-  // Track which bank holds which frame
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      for (int frame = 0; frame < 8; frame++) begin
-        select_current[frame] <= '0;
-        select_high[frame] <= '0;
-      end
-    end else if (data_h0) begin
-      select_current <= prep_sel[0];
-      select_high <= prep_sel[1];
-    end else if (data_h1) begin
-      select_current <= select_high;
-    end
-  end
+  // Note which bank holds which frame
+  clock_gate u_select_gate (
+    .clk       (clk),
+    .enable    (data_h0),
+    .test_mode (test_mode),
+    .gclk      (select_clk)
+  );
 
-  // Transpose through the wide read mux
-  always_comb begin
-    for (int frame = 0; frame < 8; frame++) begin
-      frame_word[frame] = bank_word[select_current[frame]];
-    end
-    for (int pixel = 0; pixel < 8; pixel++) begin
-      for (int frame = 0; frame < 8; frame++) begin
-        half_piece[pixel][12 * frame +: 12] = frame_word[frame][12 * pixel +: 12];
-      end
-    end
+  always_ff @(posedge select_clk) begin
+    select_low <= prep_sel[0];
+    select_high <= prep_sel[1];
   end
 
   // Keep the low half while the high half is read
   clock_gate u_low_gate (
     .clk       (clk),
-    .enable    (data_h1 | !rst_n),
+    .enable    (data_h1),
     .test_mode (test_mode),
     .gclk      (low_clk)
   );
 
   always_ff @(posedge low_clk) begin
-    if (!rst_n) begin
-      for (int pixel = 0; pixel < 8; pixel++) begin
-        low_half[pixel] <= '0;
-      end
-    end else begin
-      low_half <= half_piece;
-    end
+    low_word <= bank_word;
   end
 
   // Follow the octet from its reads to the piece register
@@ -448,15 +433,9 @@ module corner_turn (
     if (!rst_n) begin
       stage_busy <= 1'b0;
       high_ready <= 1'b0;
-      token_count <= '0;
-      token_address <= '0;
-      token_group <= '0;
     end else begin
       if (pair_start) begin
         stage_busy <= 1'b1;
-        token_count <= read_last_octet ? read_pixel_last[2:0] : 3'd7;
-        token_address <= read_base + {19'd0, read_octet[6:0], 3'd0};
-        token_group <= read_group;
       end else if (piece_load) begin
         stage_busy <= 1'b0;
       end
@@ -468,50 +447,87 @@ module corner_turn (
     end
   end
 
-  // Shift pieces out
+  // Label the octet
+  always_ff @(posedge clk) begin
+    if (pair_start) begin
+      token_count <= read_last_octet ? read_pixel_last[2:0] : 3'd7;
+      token_address <= read_base + {19'd0, read_octet[6:0], 3'd0};
+      token_group <= read_group;
+    end
+  end
+
+  // Hold the octet's pieces until the last one leaves
   clock_gate u_piece_gate (
     .clk       (clk),
-    .enable    (piece_load | piece_accept | !rst_n),
+    .enable    (piece_load),
     .test_mode (test_mode),
     .gclk      (piece_clk)
   );
 
   always_ff @(posedge piece_clk) begin
-    if (!rst_n) begin
-      for (int pixel = 0; pixel < 8; pixel++) begin
-        piece[pixel] <= '0;
-      end
-    end else if (piece_load) begin
-      for (int pixel = 0; pixel < 8; pixel++) begin
-        piece[pixel] <= {half_piece[pixel], low_half[pixel]};
-      end
-    end else begin
-      for (int pixel = 0; pixel < 7; pixel++) begin
-        piece[pixel] <= piece[pixel + 1];
-      end
-      piece[7] <= '0;
-    end
+    octet_word[0] <= low_word;
+    octet_word[1] <= bank_word;
+    octet_select[0] <= select_low;
+    octet_select[1] <= select_high;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       piece_count <= '0;
+      piece_index <= '0;
       pc_valid <= 1'b0;
-      pc_addr <= '0;
     end else if (piece_load) begin
       piece_count <= {1'b0, token_count} + 4'd1;
+      piece_index <= '0;
       pc_valid <= 1'b1;
-      pc_addr <= {token_address, token_group, 5'd0};
     end else if (piece_accept) begin
       piece_count <= piece_count - 4'd1;
+      piece_index <= piece_index + 3'd1;
       pc_valid <= (piece_count != 4'd1);
+    end
+  end
+
+  // Address the pieces
+  // The address is read only with pc_valid, so it has no reset.
+  always_ff @(posedge clk) begin
+    if (piece_load) begin
+      pc_addr <= {token_address, token_group, 5'd0};
+    end else if (piece_accept) begin
       pc_addr[39:11] <= pc_addr[39:11] + 29'd1;
+    end
+  end
+
+  // Transpose through the piece mux
+  // Pick the pixel's count from every bank word into a register first, then
+  // the bank of each frame, which keeps the mux at 12 bits a sample and leaves
+  // only the bank select between the registers and pc_data.
+  assign index_next = piece_index + 3'd1;
+
+  always_comb begin
+    for (int half = 0; half < 2; half++) begin
+      for (int bank = 0; bank < 8; bank++) begin
+        count_next[half][bank] = octet_word[half][bank][12 * index_next +: 12];
+      end
+    end
+  end
+
+  clock_gate u_count_gate (
+    .clk       (clk),
+    .enable    (piece_load | piece_accept),
+    .test_mode (test_mode),
+    .gclk      (count_clk)
+  );
+
+  always_ff @(posedge count_clk) begin
+    for (int bank = 0; bank < 8; bank++) begin
+      pixel_count[0][bank] <= piece_load ? low_word[bank][11:0] : count_next[0][bank];
+      pixel_count[1][bank] <= piece_load ? bank_word[bank][11:0] : count_next[1][bank];
     end
   end
 
   always_comb begin
     for (int sample = 0; sample < 16; sample++) begin
-      pc_data[16 * sample +: 16] = {4'd0, piece[0][12 * sample +: 12]};
+      pc_data[16 * sample +: 16] = {4'd0, pixel_count[sample / 8][octet_select[sample / 8][sample % 8]]};
     end
   end
 

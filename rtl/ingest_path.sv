@@ -40,7 +40,7 @@ module ingest_path (
   logic         functional_ingest;
   logic         push;
   logic [193:0] push_entry;
-  logic [4:0]   fifo_level;
+  logic [3:0]   fifo_level;
   logic         entry_valid;
   logic [193:0] entry;
   logic         entry_pop;
@@ -84,16 +84,17 @@ module ingest_path (
   );
 
   ingest_fifo u_fifo (
-    .wr_clk   (ingest_clk),
-    .wr_rst_n (receive_rst_n),
-    .wr_push  (push),
-    .wr_entry (push_entry),
-    .wr_level (fifo_level),
-    .rd_clk   (clk),
-    .rd_rst_n (drain_rst_n),
-    .rd_valid (entry_valid),
-    .rd_entry (entry),
-    .rd_pop   (entry_pop)
+    .wr_clk    (ingest_clk),
+    .wr_rst_n  (receive_rst_n),
+    .wr_push   (push),
+    .wr_entry  (push_entry),
+    .wr_level  (fifo_level),
+    .test_mode (test_mode),
+    .rd_clk    (clk),
+    .rd_rst_n  (drain_rst_n),
+    .rd_valid  (entry_valid),
+    .rd_entry  (entry),
+    .rd_pop    (entry_pop)
   );
 
   // Core clock domain

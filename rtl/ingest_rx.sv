@@ -4,7 +4,7 @@ module ingest_rx (
   input  logic         rst_n,
   input  logic         bist_en,
   // detector stream
-  // Bits 15:12 of lanes 12 to 15 carry neither a count nor a configuration field.
+  // Bits 15:12 of lanes 8 to 15 carry neither a count nor a configuration field.
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [255:0] det_tdata,
   /* verilator lint_on UNUSEDSIGNAL */
@@ -14,7 +14,7 @@ module ingest_rx (
   // FIFO write side
   output logic         push,
   output logic [193:0] push_entry,
-  input  logic [4:0]   fifo_level
+  input  logic [3:0]   fifo_level
 );
   localparam logic [1:0] ENTRY_FRAME = 2'd0;
   localparam logic [1:0] ENTRY_FRAME_END = 2'd1;
@@ -28,9 +28,8 @@ module ingest_rx (
 
   logic         beat_valid;
   logic         beat_user;
-  logic [191:0] beat_raw;
-  logic [47:0]  beat_high_counts;
   logic [191:0] beat_counts;
+  logic [31:0]  beat_nibbles;
   logic         first_beat;
   logic [1:0]   packet;
   logic [5:0]   beat_index;
@@ -52,31 +51,27 @@ module ingest_rx (
   logic         frame_done;
   logic [1:0]   entry_kind;
   logic [1:0]   error_bits;
-  logic [5:0]   level_ahead;
+  logic [4:0]   level_ahead;
 
   // Register the stream
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       beat_valid <= 1'b0;
-      beat_user <= 1'b0;
-      beat_raw <= '0;
-      beat_high_counts <= '0;
     end else begin
       beat_valid <= det_tvalid & det_tready;
-      beat_user <= det_tuser;
-      beat_raw <= det_tdata[191:0];
-      for (int lane = 12; lane < 16; lane++) begin
-        beat_high_counts[12 * (lane - 12) +: 12] <= det_tdata[16 * lane +: 12];
-      end
     end
   end
 
-  // Pack the 12-bit counts of all sixteen lanes
-  always_comb begin
-    for (int lane = 0; lane < 12; lane++) begin
-      beat_counts[12 * lane +: 12] = beat_raw[16 * lane +: 12];
+  // Pack the 12-bit counts of all sixteen lanes and the upper bits of lanes 0 to 7
+  // Beat data is only read while beat_valid is set, so it has no reset.
+  always_ff @(posedge clk) begin
+    beat_user <= det_tuser;
+    for (int lane = 0; lane < 16; lane++) begin
+      beat_counts[12 * lane +: 12] <= det_tdata[16 * lane +: 12];
     end
-    beat_counts[191:144] = beat_high_counts;
+    for (int lane = 0; lane < 8; lane++) begin
+      beat_nibbles[4 * lane +: 4] <= det_tdata[16 * lane + 12 +: 4];
+    end
   end
 
   // Classify the beat
@@ -111,14 +106,16 @@ module ingest_rx (
     end
   end
 
+  // A configuration beat carries its upper lane bits in place of the counts of
+  // lanes 9 to 11, which no configuration field uses.
   always_comb begin
     push_entry[193:192] = entry_kind;
+    push_entry[191:0] = beat_counts;
     if (entry_kind == ENTRY_CONFIG) begin
-      push_entry[191:0] = beat_raw;
-    end else if (entry_kind == ENTRY_ERROR) begin
-      push_entry[191:0] = {190'd0, error_bits};
-    end else begin
-      push_entry[191:0] = beat_counts;
+      push_entry[139:108] = beat_nibbles;
+    end
+    if (entry_kind == ENTRY_ERROR) begin
+      push_entry[1:0] = error_bits;
     end
   end
 
@@ -154,9 +151,9 @@ module ingest_rx (
       end
 
       if (config_accept) begin
-        region_x <= beat_raw[4:0];
-        region_y <= beat_raw[9:5];
-        skip_ingest <= beat_raw[136];
+        region_x <= beat_counts[4:0];
+        region_y <= beat_counts[9:5];
+        skip_ingest <= beat_counts[104];
         drop_run <= 1'b0;
       end
 
@@ -189,13 +186,13 @@ module ingest_rx (
   end
 
   // Hold off the stream one beat ahead of a full FIFO
-  assign level_ahead = 6'(fifo_level) + 6'(beat_valid) + 6'(det_tready);
+  assign level_ahead = 5'(fifo_level) + 5'(beat_valid) + 5'(det_tready);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       det_tready <= 1'b0;
     end else begin
-      det_tready <= !bist_en && (level_ahead <= 6'd15);
+      det_tready <= !bist_en && (level_ahead <= 5'd11);
     end
   end
 
