@@ -189,17 +189,22 @@ IDs and ordering
        the piece)
    * - Spectrum write (reduction)
      - 1
-     - 16 beats, all strobes set
+     - 1 beat of 8 spectrum words, all strobes set, issued as soon as its
+       words are summed (128 writes a tile)
    * - Stack read (processing)
      - 0
-     - 32 beats, one stack
+     - 1 beat, one stack row (``stack_base + 2048 s + 64 y``), issued for
+       each row credit of the partition that takes stack ``s``
 
-Reads use one ID, so the subordinate returns read bursts in the order of
-their addresses. Write data is issued in the order of the write addresses,
+Reads use one ID, so the subordinate returns the read beats in the order of
+their requests. Write data is issued in the order of the write addresses,
 and ``mem_wvalid`` never precedes its ``mem_awvalid`` handshake by more than
-zero cycles (W may go with or after AW). ``mem_bready`` and ``mem_rready`` are
-always high outside reset: the engine never stalls a response. Responses on ID
-0 and ID 1 may return in any order.
+zero cycles (W may go with or after AW). ``mem_bready`` is always high outside
+reset, so the engine never stalls a write response. ``mem_rready`` is high
+while the engine's single row register is free, and may be low for up to
+three cycles while the previous row is still being dealt to a partition, so
+read data can be held back when rows return back to back. Both are low in
+reset. Responses on ID 0 and ID 1 may return in any order.
 
 The engine never reads an address while a write to it is outstanding, and
 the subordinate may order reads and writes to different addresses freely.
@@ -281,7 +286,7 @@ has started.
 Processing deals stack ``s`` of the region (``s = p``) to partition
 ``s mod 4``. When all four partitions have finished, the reduction reads the
 four partial spectra in lockstep, sums them and writes the spectrum. The tile
-done message follows its last write response.
+done message follows the last of its 128 spectrum write responses.
 
 Configuration packet
 --------------------
@@ -481,8 +486,10 @@ port.
    * - ``stk_ready``
      - 1
      - out
-     - Room for at least 4 more beats (the port flop and the FIFO's own
-       stage are counted); a beat offered while low is lost
+     - Row credit: a one-cycle pulse each time the stack FIFO frees room for
+       one row (4 beats). After every reset the sender holds 4 credits (the
+       FIFO holds 16 beats), and it sends a row, 4 consecutive beats, only
+       against a credit. A beat sent without a credit may be lost
    * - ``stk_last``
      - 1
      - in

@@ -26,7 +26,6 @@ module stack_fifo (
 
   localparam int BEATS = 16;
   localparam int ROWS = 4;
-  localparam int READY_LIMIT = BEATS - 5;
 
   logic [95:0] beat_q [BEATS];
   logic [9:0]  pixel_q [ROWS];
@@ -35,7 +34,6 @@ module stack_fifo (
   logic [4:0]  free_pointer;
   logic [2:0]  take_pointer;
   logic [1:0]  read_row;
-  logic [4:0]  occupancy;
   logic        write;
   logic [95:0] counts;
   logic [95:0] read_beat;
@@ -45,13 +43,12 @@ module stack_fifo (
     assign counts[12 * j +: 12] = stk_data[16 * j +: 12];
   end
 
-  // Drop a beat that finds no room; stk_ready keeps this from happening
-  assign occupancy = write_pointer - free_pointer;
+  // Drop a beat that finds no room; the row credits keep this from happening
   assign write = stk_valid & (write_pointer != {~free_pointer[4], free_pointer[3:0]});
 
-  // Promise room for 4 more beats beyond the port flop and the beat that may
-  // be on the port in this cycle, which the FIFO cannot see yet
-  assign stk_ready = (occupancy + 5'(stk_valid)) <= 5'(READY_LIMIT);
+  // Return a row credit as the last sample of a row is read, which frees the
+  // row's fourth beat; the partition's port flop turns this into the pulse
+  assign stk_ready = read_enable & (read_index == 5'd31);
 
   // Store beats
   always_ff @(posedge clk) begin
