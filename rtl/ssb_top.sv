@@ -146,6 +146,7 @@ module ssb_top (
   logic               start_toggle;
   logic [31:0]        pause_cycles;
   logic               bist_en;
+  logic               ingest_bist_en;
   logic               bist_we;
   logic               bist_re;
   logic               bist_data;
@@ -219,7 +220,7 @@ module ssb_top (
     .pc_ready          (pc_ready),
     .pc_addr           (pc_addr),
     .pc_data           (pc_data),
-    .bist_en           (bist_en),
+    .bist_en           (ingest_bist_en),
     .bist_we           (bist_we),
     .bist_re           (bist_re),
     .bist_data         (bist_data),
@@ -374,12 +375,23 @@ module ssb_top (
   );
 
   // Memory BIST, enabled from the TAP
+  // The enable is a static TAP register, so its synchronizer is not cleared
+  // by the core reset: a core reset while it is set must not open det_tready.
   sync_2ff #(.WIDTH(1)) u_enable_sync (
     .clk   (clk),
-    .rst_n (core_rst_n),
+    .rst_n (1'b1),
     .d     (mbist_enable),
     .q     (mbist_enable_sync)
   );
+
+  // Hold ingest off while the enable is set, also through a core reset
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      ingest_bist_en <= 1'b1;
+    end else begin
+      ingest_bist_en <= bist_en | mbist_enable_sync;
+    end
+  end
 
   mbist_ctrl u_mbist (
     .clk          (clk),
