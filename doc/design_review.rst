@@ -41,7 +41,7 @@ as open.
        domain. Both FIFO sides and ``ingest_rx`` stay in reset until both
        domains leave it, and ``det_tready`` is low meanwhile.
      - Bench runs ``test=reset_ingest`` (each reset alone in mid-frame, an
-       access in the first cycle after it) and ``test=reset_min`` (minimum
+       access in the first cycle after it) and ``test=reset_minimum`` (minimum
        lengths in each cycle of a FIFO transfer).
    * - A reset of either side faked a BIST start: after one start the TAP
        toggle is 1, and a core reset clears the edge register to 0, so

@@ -197,9 +197,9 @@ IDs and ordering
        each row credit of the partition that takes stack ``s``
 
 Reads use one ID, so the subordinate returns the read beats in the order of
-their requests. Write data is issued in the order of the write addresses,
-and ``mem_wvalid`` never precedes its ``mem_awvalid`` handshake by more than
-zero cycles (W may go with or after AW). ``mem_bready`` is always high outside
+their requests. Write data is issued in the order of the write addresses.
+A write's data beat may be presented before, with or after its address, as
+AXI4 allows, so the subordinate must accept W ahead of AW. ``mem_bready`` is always high outside
 reset, so the engine never stalls a write response. ``mem_rready`` is high
 while the engine's single row register is free, and may be low for up to
 three cycles while the previous row is still being dealt to a partition, so
@@ -278,10 +278,13 @@ Tile flow
 A tile's ingest starts when its configuration packet is accepted. Its
 processing starts when its ingest is complete (1,024 frames written and
 their write responses received, or at once when ``skip_ingest`` is set) and
-the previous tile's reduction has read every accumulator. At most one tile
-waits between ingest and processing: the configuration packet of the next
-tile is not accepted (``det_tready`` low) until the waiting tile's processing
-has started.
+the previous tile's reduction has read every accumulator. A configuration
+packet is accepted only once every earlier tile's processing has started, so
+at most one tile is ingested ahead of the one being processed. Until then
+``det_tready`` is low. With full-region tiles streamed back to back, this
+holds the next configuration packet after a tile's last frame until that
+tile's last pieces are written and acknowledged and its processing starts,
+about 1,000 core cycles when the engine is otherwise idle.
 
 Processing deals stack ``s`` of the region (``s = p``) to partition
 ``s mod 4``. When all four partitions have finished, the reduction reads the

@@ -10,10 +10,9 @@ in two dimensions, keeps the two double-overlap lunes at each spatial
 frequency, weights them by the conjugate probe phase difference, and sums the
 result over all pixels into a spectrum of 1,024 complex words.
 
-The ports, formats, registers and the outcome of colliding requests are in
-the interface description. This document gives the structure, the arithmetic
-that the reference model and the RTL share bit for bit, the throughput, the
-resets, the memory test and the physical plan.
+The ports, formats, registers and the outcome of colliding requests are
+given in the interface description. The arithmetic below is shared bit for
+bit by the reference model and the RTL.
 
 Structure
 ---------
@@ -121,13 +120,9 @@ to the core only as static MBIST_CTRL fields qualified by a synchronized start
 toggle, and back as MBIST_STATUS fields that are stable while ``done`` is
 synchronized.
 
-In scan shift every clock runs at 10 ns and TCK at 20 ns. Capture runs the
-functional periods. The modes ``func``, ``shift``, ``capture`` and ``bist``
-each have their constraints at both levels.
-
 Clock gates sit on the partition's FFT and weighting pipeline (gated while
 idle) and on the corner-turn read datapath. Each is an ICG cell behind the
-``clock_gate`` wrapper, opened by ``test_mode``.
+``clock_gate`` wrapper. The test modes are described under *Modes and test*.
 
 Arithmetic
 ----------
@@ -225,9 +220,9 @@ Accumulation and reduction
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each partition keeps ``acc[32 qy + qx]`` as two 32-bit parts. The first stack
-of a tile writes ``p`` into every word without reading; each later stack adds
-``p``, modulo ``2^32`` in each part. A partition that receives no stack in a
-tile contributes zero to it. The spectrum word is the sum of the four
+of a tile writes ``p`` into every word without reading, and each later stack
+adds ``p``, modulo ``2^32`` in each part. A partition that receives no stack
+in a tile contributes zero to it. The spectrum word is the sum of the four
 partitions' words, modulo ``2^32`` in each part. With ``W = 16`` a word stays
 below ``2^27`` in magnitude, so the modulus is never reached.
 
@@ -251,16 +246,16 @@ A full region is 1,024 stacks, 256 for each partition, or 537,600 cycles at
 before the next tile's processing starts, which fits the remaining 2,400
 cycles of the 540,000-cycle tile budget.
 
-Each partition takes 16 bits a cycle during its row pass, and stack rows are
-read as 32-beat bursts. ``stack_fifo`` holds 4 rows, so a partition stays busy
-through a read latency of up to 96 cycles. The integration assumes that the
-loaded latency of the channel stays within that (per-bank refresh, so that no
-refresh blocks the whole channel). A longer latency lowers the throughput
-and loses no data.
+Each partition takes 16 bits a cycle during its row pass, and each stack is
+read as one 32-beat burst, one row a beat. ``stack_fifo`` holds 4 rows, so a
+partition stays busy through a read latency of up to 96 cycles. The
+integration notes give this as the loaded latency that the memory channel
+must keep to. A longer latency lowers the throughput and loses no data.
 
 A full tile's ingest is 65,536 beats at 625 MHz, about 112,000 core cycles,
 and overlaps the previous tile's processing. The ingest writes 1,024 pieces
-for every 16 frames (1,024 beats, 1,638 core cycles), one write burst each.
+for every 16 frames (1,024 beats, 1,638 ns or about 1,750 core cycles), one
+write burst each.
 
 Corner turn
 ~~~~~~~~~~~
@@ -289,10 +284,13 @@ top's synchronizer through two register stages.
 Memory BIST
 -----------
 
-``mbist_ctrl`` runs March C- (as in "A Universal Test Pattern Generator for
-DDR SDRAM", section 4) on all 32 macros in lockstep, one operation a cycle,
-with a retention pause inserted twice, as in the pause test of "Experimental
-Analysis Of Design-For-Testability Techniques In SRAMs" (chapter 5):
+``mbist_ctrl`` runs March C- on all 32 macros in lockstep, one operation a
+cycle. The march notation is that of "A Universal Test Pattern Generator for
+DDR SDRAM", section 3.1 (Review of March Algorithms). A retention pause is
+inserted twice, so that a cell is held at 1 and then at 0 before it is read,
+as in the pause test of "Experimental Analysis Of Design-For-Testability
+Techniques In SRAMs" (section 2.2, and chapter 5, which uses it as the
+reference test):
 
 .. list-table::
    :header-rows: 1
@@ -361,6 +359,324 @@ simulation models OR a write into the old word and return unknown data while
 ``ce_in`` is low, so the project simulates its own models with the kit's
 pins, in which a write replaces the word.
 
+Floorplan
+---------
+
+The block is an L in a square bounding box of 2Q by 2Q. The upper-right
+quarter of the box is the notch, which holds the chip's NoC router and memory
+controller, so the memory and status ports face it. Signals are routed on M1
+to M6 inside a partition and on M1 to M7 at the top. M8 and M9 carry power
+only.
+
+Q is set by the two arms. The lower-right arm holds, from the south, a 4 um
+margin, a partition 172 um tall, a 4 um channel and the 30 um pin band, which
+needs 4 + 172 + 4 + 30 = 210 um. The upper-left arm holds, from the west, a
+4 um margin, two partitions 84 um wide with an 8 um channel between them, and
+the band, which needs 4 + 84 + 8 + 84 + 30 = 210 um. The first estimate is
+therefore Q = 210 um, a box of 420 by 420 um and an outline of
+3 Q\ :sup:`2` = 0.132 mm\ :sup:`2`. Q is set from the first synthesis, which
+fixes the partition's width, through the same two sums.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Contents
+   * - Upper-left arm
+     - ``u_part0`` (west) and ``u_part1`` (east)
+   * - Lower-right arm
+     - ``u_part2`` (west) and ``u_part3`` (east)
+   * - Lower-left quadrant
+     - The top's logic. The ingest is at the west edge, the corner-turn banks
+       and their wide read mux at the inner corner, and the reduction, the
+       AXI engines, the BIST controller and the TAP between them.
+   * - Notch band, 30 um wide along both edges of the notch
+     - The memory and status pins with their port flops, and the buses of
+       ``u_part2`` and ``u_part3``
+
+Partitions
+~~~~~~~~~~
+
+The four partitions are placed copies of one hardened block with one LEF,
+whose signal pins are all on its short south edge. The copies are mirrored
+and never rotated, because a rotated copy would turn its rows across the
+top's rows. Every copy faces its pins towards the top's logic:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Orientation
+     - Pins face
+   * - ``u_part0``
+     - R0
+     - south, into the lower-left quadrant
+   * - ``u_part1``
+     - MY
+     - south, into the lower-left quadrant
+   * - ``u_part2``
+     - MX
+     - north, into the band
+   * - ``u_part3``
+     - R180
+     - north, into the band
+
+The band carries the stack and reduction buses of ``u_part2`` and ``u_part3``
+west to the inner corner, so their wires are budgeted from these pin
+positions (see *Partition budgets*). Every channel between two partitions, or
+between a partition and the outline or the band, is at most 12 um wide. The
+floorplan uses 8 um between the two partitions of an arm and 4 um elsewhere.
+
+Inside a partition the four accumulator macros stand in a column along the
+west long edge and the two transpose macros along the east long edge, beside
+its middle. Every macro has its M4 pins facing the core, so the accumulators
+are mirrored (MY) and the transpose banks are placed R0. The column of four
+42 um macros with 0.54 um between them and a core margin of 1.08 um at each
+end needs 171.8 um, which is rounded up to 172.8 um, a multiple of 2.16 um, so
+that mirrored copies stay on the row and M4 grid. At Q = 210 um the two 4 um
+spaces of the lower-right arm therefore shrink to 3.6 um.
+
+The width follows from the synthesized area at 54% utilization. The six
+macros take 4,213 um\ :sup:`2`, so a width of 84 um leaves room for about
+3,300 um\ :sup:`2` of standard cells with their scan flops. The fakeram pins
+all lie on one edge and need about 50 ps of hold buffering at every corner,
+about five buffers an input. A strip 5 um wide in front of each macro column
+is kept free during global placement, and the hold buffers are placed there
+later. The 392 pins, ``clk`` included, stand on M5 along the south edge,
+between the accumulator column's strip and the east corner, at about three
+tracks a pin.
+They are grouped by interface in the order ``stk_``, ``tile_``, ``cfg_``,
+``red_``, ``bist_``, then the clock, reset and test pins.
+
+Top pins
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Pins
+   * - ``mem_``, all five AXI channels
+     - Vertical edge of the notch, starting at the inner corner
+     - 1,216
+   * - ``sts_``
+     - Horizontal edge of the notch
+     - 67
+   * - ``det_``, ``ingest_clk``
+     - West edge of the lower-left quadrant
+     - 261
+   * - ``clk``, ``rst_n``, ``ingest_rst_n``, ``jtag_``, ``scan_``,
+       ``scan_en``, ``test_mode``
+     - South edge of the lower-left quadrant
+     - 91
+
+The memory pins take about 0.17 um of the 210 um edge each. They start at the
+inner corner, so the AXI engines reach them from the lower-left quadrant
+across the band.
+
+Partition budgets
+-----------------
+
+Every partition output is driven straight from a flop and every input lands
+on a flop. A path between a partition and the top's logic therefore has a
+flop at each end and one stretch of top-level wire between them. The period
+of 937.5 ps is shared out along that path:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Share
+     - Part of the period
+     - Time
+     - Contains
+   * - Partition side
+     - 35%
+     - 328 ps
+     - The partition's port flop and the wire between it and the pin
+   * - Flight
+     - 30%
+     - 281 ps
+     - The top-level wire and its repeaters between the partition pin and
+       the top's logic
+   * - Top side
+     - 35%
+     - 328 ps
+     - The top's flop at the other end and its logic
+
+Each partition port gets 35% of the period on its own side, and the top's
+logic takes another 35% at the far end, which leaves
+937.5 ps x (1 - 0.35 - 0.35) = 281 ps, about 280 ps, for the flight. You
+close the partition alone against this split, so its constraints give the
+outside of every port 65% of the period (609 ps) as input and output delay,
+counted from the mean clock arrival at its registers. The flat timing across
+the hierarchy then checks each whole path, clock skew included. The longest
+flight is from ``u_part3``, whose pins lie farthest from the inner corner, and
+runs along the band for up to about one arm's width (210 um).
+
+The reduction reads the four partitions in lockstep and holds each sum in a
+register 7 cycles after it issued the read. Every stage of that path is a
+flop:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+   * - 1
+     - Top flop (``red_rd``, ``red_addr``)
+   * - 2
+     - Partition input flop
+   * - 3
+     - SRAM read
+   * - 4
+     - Partition output flop (``red_data``)
+   * - 5
+     - Top input flop
+   * - 6
+     - First adder stage, two pair sums
+   * - 7
+     - Second adder stage, the four-way sum
+
+The flight from ``u_part3``'s output flop to the top's input flop is one cycle
+within the split above. A flop in that flight would add a cycle to every sum,
+which the reduction's read tracking and word credits do not allow for, so the
+far arm's path cannot be pipelined further and must close in 281 ps.
+
+Power and IR drop
+-----------------
+
+The block has one supply pair, VDD and VSS. Power comes from bumps at a 50 um
+pitch placed over the L only, with VDD and VSS alternating in a checkerboard.
+At Q = 210 um the L holds 48 bump sites, 24 of each supply. Each bump feeds
+the grid through a set of source points under its pad on M9. M8 and M9 are
+given wholly to power, as wide straps, and the top's M7 straps land on the
+partitions' supply pins, which are their M6 straps. Inside a partition the
+grid has M1 rails, M5 and M6 straps and a macro grid on M5 over the SRAMs' M4
+supply pins.
+
+The static IR limit is 3% of the supply at 1.25 times the virus power. Drop
+is linear in current, so the limit is 3% / 1.25 = 2.4% at the virus power
+itself, which is what sign-off measures. The drops of the two levels add, so
+the 2.4% is shared out:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Limit at the virus power
+     - From
+   * - Top
+     - 1.8%
+     - The bumps to the partitions' supply pins and the top's cells
+   * - Partition
+     - 0.6%
+     - Its M6 supply pins to its cells and macros
+
+At the nominal 0.7 V these are 12.6 mV and 4.2 mV. The split may move once
+both levels are measured, but the total never does.
+
+SRAM power is counted for each macro instead of from the kit's Liberty. Each
+accessed fakeram_256x64 counts at 3 mW and each fakeram_256x128 at 5 mW. The
+virus accesses every macro, which gives 24 x 3 = 72 mW in the partitions
+(18 mW each) and 8 x 5 = 40 mW at the top. The kit's Liberty for both macros
+carries an internal power of 1.345 pJ per clock edge, 2.87 mW at 1.0667 GHz,
+which the power check would add on top of these figures, about 92 mW over the
+32 macros. From the first power run on, sign-off therefore reads a run-time
+copy of both Liberty views with the internal power removed and the timing
+unchanged, which ``make kit`` builds under ``build/kit``. The LEF is used as
+the kit ships it. The kit's macro views exist at the typical corner only, so
+every timing and power figure that involves an SRAM is an estimate.
+
+A first estimate of the virus power is 250 to 350 mW over about
+0.13 mm\ :sup:`2`, or 2 to 2.7 W/mm\ :sup:`2`. The inner corner is the weakest
+point of the grid. The notch has no bumps, so the corner is fed from two
+sides only, and it holds the corner-turn banks, 40 mW in
+8 x 16.72 x 84 um = 11,200 um\ :sup:`2` (3.6 W/mm\ :sup:`2`), with their read
+mux beside them. This is close to what the split allows, so a grid-only IR
+run of the top from its bumps (``make top-ir``) is made at the floorplan
+stage of the first netlist.
+
+Inside a partition the FFT and weight multipliers toggle every cycle beside
+the SRAMs, and the partition's straps stop at M6. A strap added there takes
+tracks from the multipliers' wiring and from the SRAM pin access, so timing
+is closed again after the last added strap.
+
+RVT is the base threshold voltage. Synthesis lists it first, so flops and tie
+cells are RVT, and SLVT is used only where timing needs it, on at most 28% of
+the cells.
+
+Modes and test
+--------------
+
+Both levels have four timing modes, each with its own constraints.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Clocks
+     - ``scan_en``
+     - ``test_mode``
+     - Use
+   * - ``func``
+     - Functional periods
+     - 0
+     - 0
+     - Normal operation
+   * - ``shift``
+     - Every clock 10 ns, TCK 20 ns
+     - 1
+     - 1
+     - Scan shift
+   * - ``capture``
+     - Functional periods
+     - 0
+     - 1
+     - Scan capture at speed
+   * - ``bist``
+     - Functional periods
+     - 0
+     - 0
+     - Memory BIST, the collars own the macros (``bist_en`` high at the
+       partitions)
+
+In shift every port of the top has 40% of its clock's period.
+
+After synthesis every plain flop (DFFHQN) is replaced by its scan twin, SDFH,
+which has the same inverting output (QN), and the chains are stitched by the
+project's own scripts. The flops with an asynchronous reset, in the reset
+synchronizers and the TAP controller, have no scan twin in ASAP7 and stay off
+the chains. There are 40 chains:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Flops
+     - Clock
+   * - 0 to 5
+     - The top's core logic
+     - ``clk``
+   * - 6
+     - The top's ingest logic
+     - ``ingest_clk``
+   * - 7
+     - The top's TCK logic
+     - ``tck``
+   * - ``8 + 8 k`` to ``15 + 8 k``
+     - Partition ``k``, 8 chains each
+     - ``clk``
+
+Every chain holds flops of one clock domain, and no chain ends on the first
+stage of a synchronizer (``stage1_q`` in ``sync_2ff``), to avoid driving a
+scan output from a node that can be metastable in functional use.
+
+``test_mode`` opens every clock gate (the SE input of its ICG cell) and
+bypasses the reset synchronizers, so ``rst_n`` and ``ingest_rst_n`` act
+directly and the tester controls every reset. ``scan_en`` selects shift on
+every chain.
+
 Test data
 ---------
 
@@ -385,3 +701,147 @@ count of pixel ``p`` at scan position ``f`` therefore comes from step
 ``model/ssb_model.py`` computes the spectrum of a tile from its configuration
 and seed, and ``model/gen_cases.py`` writes the expected spectra of the
 testbench cases into ``tests/cases``.
+
+Verification
+------------
+
+The reference model, ``model/ssb_model.py``, is bit-exact with the RTL at the
+``FFT_WIDTH`` of ``rtl/ssb_pkg.sv``. ``model/tables.py`` generates the four
+tables for the model and the RTL alike, and ``model/test_model.py`` checks the
+model against slow forms written directly from *Arithmetic*, at widths 14 to
+16. Run ``python3 model/test_model.py`` after any change to the model, and
+``python3 model/gen_cases.py --check`` to confirm that the committed cases
+are current.
+
+The testbench, ``tb/ssb_tb.sv``, is written from this specification and the
+interface description, and tests the partitions where they stand, inside the
+top. It drives the detector stream and the TAP, serves the memory port from an
+AXI4 memory model (``tb/ssb_axi_memory.sv``, with a read latency of 40 cycles
+and a write response after 12 unless a run changes them) and checks every
+piece write. It compares every spectrum word with the model's cases, or, for
+tiles that it makes itself, with its own copy of the arithmetic
+(``tb/ssb_ref_pkg.sv``). You select a run with ``+test=NAME``, and a run
+passes when its last line is ``BENCH PASS``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - Run
+     - Stimulus
+     - Checks
+   * - ``sustained``
+     - The two full 32x32 tiles of the ``sustained`` case, back to back
+     - Spectra. ``det_tready`` never low on a frame beat without memory
+       backpressure. Prints ``FIGURE tile_cycles`` (at most 540,000) and
+       ``FIGURE stack_cycles`` (at most 2,100), and is the only run that
+       does.
+   * - ``virus``
+     - The ``virus`` case. Tile 0 is preloaded, and tile 1 is ingested at the
+       full stream rate while tile 0 is processed.
+     - Spectrum of tile 0. ``det_tready`` high on every frame beat of the
+       power window, the first 100 us.
+   * - ``reset_core``
+     - A core reset in mid-tile while the next tile's frames arrive, then a
+       new tile
+     - The new tile's spectrum, which shows that its first stack overwrote
+       the old sums
+   * - ``reset_ingest``
+     - An ingest reset at frame 300 of a tile while the previous tile is
+       processed, then a new tile
+     - Error bit 4, every spectrum, the closed tile's from the old stack
+       contents
+   * - ``reset_minimum``
+     - Ingest, core and both resets at their minimum length, in 12 phases
+       across a transfer, the first from a random point
+     - Recovery of each, and the spectrum of the tile that follows
+   * - ``config``
+     - Frames before any configuration, a packet inside a tile, consecutive
+       tiles with their own regions and aberrations, a ``skip_ingest`` tile
+       with every reserved bit set
+     - Error bits 0 and 1, every spectrum
+   * - ``axi``
+     - Random gaps on 30% of the cycles of every channel and of
+       ``sts_tready``, one write and one read error response, then read
+       latencies of 96 and 200 cycles
+     - Error bits 2 and 3, every spectrum, the stack interval at each
+       latency
+   * - ``mbist``
+     - A start without enable, two runs with pauses of 64 and 2,064 cycles,
+       a TAP reset and a core reset alone after a run, and a return to
+       functional use
+     - Run length of 2,560 + 2 ``pause`` cycles plus at most 200, no run
+       started by a reset, MBIST_STATUS and the BIST done message
+   * - ``mbist`` with ``+sram_fault=u_partK.``
+     - The same with a stuck bit in every macro of partition ``K``
+     - Fail map bits ``11 + 6 K`` to ``16 + 6 K`` of MBIST_STATUS
+   * - ``tap``
+     - IDCODE, Capture-IR, BYPASS for its own and unused codes, MBIST_CTRL
+       read-back, resets by TMS and by ``jtag_trst_n``
+     - Every value shifted out
+
+The bench and every gate-level run use the project's own models of both
+macros, ``sim/fakeram_256x64.v`` and ``sim/fakeram_256x128.v`` (see
+*Memories*). With ``+sram_fault=TEXT`` they make bit 5 of word 17 stuck at 0
+in every instance whose hierarchical path contains ``TEXT``.
+
+Sign-off is the installed ``signoff`` command, configured in ``signoff/`` for
+``ssb_part`` and for ``ssb_top``. Setup is timed at the SS corner (0.63 V,
+100 C) and hold at SS and FF, with 30 ps of setup and 8 ps of hold
+uncertainty and 5% on-chip variation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Checked by the command
+     - Limit
+   * - The testbench on the RTL and on the synthesized and final netlists,
+       coverage and mutants
+     - Every run passes
+   * - Equivalence and clock-domain crossings
+     - Proved, every crossing on a listed scheme
+   * - Setup and hold in every mode at the slow and fast corners, with
+       extracted parasitics
+     - No negative slack
+   * - Port budgets and skew at the port registers
+     - The budgets of the interface description and *Partition budgets*
+   * - Slew, capacitance and fanout
+     - Liberty's and the constraints' limits
+   * - Placement, routing, antennas and the power grid
+     - Clean
+   * - Static IR drop on the virus run
+     - 1.8% at the top, 0.6% in a partition
+   * - DRC and LVS
+     - No class of error beyond a stock block's
+   * - Throughput from the ``sustained`` run
+     - ``tile_cycles`` at most 540,000, ``stack_cycles`` at most 2,100
+   * - Synthesized cells
+     - Ceilings of 52,000 in a partition and 28,000 at the top, twice the
+       planned sizes
+
+The project's own scripts check the rest:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Checked by the project's scripts
+     - Limit
+   * - Scan shift through every chain (Verilator)
+     - Every chain shifts a pattern through intact
+   * - Four-state run after reset (Icarus)
+     - No control output unknown
+   * - Flat timing across the hierarchy
+     - No negative slack
+   * - Clock skew through the hierarchy
+     - Within 100 ps
+   * - Partition utilization
+     - 54%
+   * - Channel widths
+     - At most 12 um
+   * - SLVT share
+     - At most 28% of the cells
+   * - Standard-cell power of the virus against the sustained workload
+     - The virus higher
+   * - Placed floorplan and scan settings (utilization, keep-outs, pin
+       sides, macro orientation, chains, routing layers), in CI
+     - As in *Floorplan* and *Modes and test*

@@ -1,0 +1,100 @@
+{
+  "top": "ssb_part",
+  "files": [
+    "rtl/ssb_pkg.sv",
+    "rtl/sram_256x64.sv",
+    "rtl/bist_collar.sv",
+    "rtl/clock_gate.sv",
+    "rtl/sync_2ff.sv",
+    "rtl/stack_fifo.sv",
+    "rtl/fft32.sv",
+    "rtl/transpose_buf.sv",
+    "rtl/stack_engine.sv",
+    "rtl/lune_mask.sv",
+    "rtl/phase_weight.sv",
+    "rtl/spectrum_acc.sv",
+    "rtl/ssb_part.sv"
+  ],
+  "inc": [
+    "rtl"
+  ],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.9375,
+      "target_ns": 0.9375
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "ssb_tb",
+    "files": [
+      "rtl/sram_256x128.sv",
+      "rtl/reset_sync.sv",
+      "rtl/ingest_rx.sv",
+      "rtl/ingest_fifo.sv",
+      "rtl/cfg_parse.sv",
+      "rtl/corner_turn.sv",
+      "rtl/ingest_path.sv",
+      "rtl/axi_wr.sv",
+      "rtl/axi_rd.sv",
+      "rtl/deal.sv",
+      "rtl/reduce.sv",
+      "rtl/tile_ctrl.sv",
+      "rtl/status_tx.sv",
+      "rtl/mbist_ctrl.sv",
+      "rtl/jtag_tap.sv",
+      "rtl/ssb_top.sv",
+      "sim/fakeram_256x64.v",
+      "sim/fakeram_256x128.v",
+      "tb/ssb_ref_pkg.sv",
+      "tb/ssb_axi_memory.sv",
+      "tb/ssb_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 150,
+    "timescale": "1ns/1ps",
+    "instance": "dut.u_part0",
+    "plusargs": [
+      "+test=tap",
+      "+test=mbist",
+      "+test=mbist +sram_fault=u_part2.",
+      "+test=reset_core",
+      "+test=reset_ingest",
+      "+test=reset_minimum",
+      "+test=axi",
+      "+test=config",
+      "+test=virus",
+      "+test=sustained"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/ssb_model.py",
+  "macros": [
+    "fakeram_256x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/ssb_part.cfg",
+    "sdc": [
+      "constraints/ssb_part.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_stack_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,105 @@
+# Session setup for every OpenROAD stage
+
+set level $::env(LEVEL)
+set build build/$level
+source flow/$level.cfg
+set platform $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform/lib/NLDM
+set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
+
+# Read one corner for every Vt, the slow one unless named
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
+set tag [dict get {slow SS fast FF typical TT} $corner]
+source $platform/liberty_suppressions.tcl
+foreach vt {R L SL} {
+    foreach group [list AO_${vt}VT_${tag}_nldm_211120.lib.gz INVBUF_${vt}VT_${tag}_nldm_220122.lib.gz \
+                       OA_${vt}VT_${tag}_nldm_211120.lib.gz SIMPLE_${vt}VT_${tag}_nldm_211120.lib.gz \
+                       SEQ_${vt}VT_${tag}_nldm_220123.lib] {
+        read_liberty $lib_dir/asap7sc7p5t_$group
+    }
+}
+foreach macro $macro_names { read_liberty build/kit/$macro.lib }
+foreach block $blackboxes { read_liberty build/$block/views/${block}_$corner.lib }
+
+# Keep the cells that synthesis kept out, and the smallest drive strengths
+# that the platform bars for pin access
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* ICG*}
+
+# Scan twin of a plain flop, or nothing
+proc scan_twin {master_name} {
+    if {[regexp {^DFF([HL])QN(x\d)_(ASAP7_75t_\w+)$} $master_name -> edge drive suffix]} {
+        return SDF$edge${drive}_$suffix
+    }
+    return ""
+}
+
+# Read the previous stage and the flow's constraints
+proc read_stage {stage} {
+    global build design
+    read_db $build/$stage.odb
+    set ::sdc_mode flow
+    uplevel #0 [list source constraints/$design.sdc]
+    source $::platform/setRC.tcl
+    set_dont_use $::dont_use_cells
+}
+
+proc write_stage {stage} {
+    global build
+    write_db $build/$stage.odb
+    puts "flow: wrote $build/$stage.odb"
+}
+
+# Area of an outline, which is an L at the top
+proc polygon_area {points} {
+    set sum 0.0
+    set count [$points size]
+    for {set i 0} {$i < $count} {incr i} {
+        set this [$points get $i]
+        set next [$points get [expr {($i + 1) % $count}]]
+        set sum [expr {$sum + double([$this getX]) * [$next getY] - double([$next getX]) * [$this getY]}]
+    }
+    return [expr {abs($sum) / 2.0}]
+}
+
+# Report setup slack, area and cell counts of a stage
+proc report_stage {stage} {
+    global build
+    set channel [open $build/$stage.rpt w]
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set cells 0
+    set area 0.0
+    set macro_area 0.0
+    set slvt 0
+    set lvt 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set size [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+        if {[$master isBlock]} {
+            set macro_area [expr {$macro_area + $size}]
+            continue
+        }
+        if {[$master isFiller]} continue
+        incr cells
+        set area [expr {$area + $size}]
+        if {[string match *_SL [$master getName]]} { incr slvt }
+        if {[string match *_L [$master getName]]} { incr lvt }
+    }
+    set core_area [expr {[polygon_area [[$block getCoreAreaPolygon] getPoints]] / $dbu / $dbu}]
+    set lines [list \
+        "stage        $stage" \
+        "wns_ps       [format %.1f [sta::worst_slack -max]]" \
+        "tns_ps       [format %.1f [sta::total_negative_slack -max]]" \
+        "cells        $cells" \
+        "cell_area    [format %.1f $area]" \
+        "macro_area   [format %.1f $macro_area]" \
+        "core_area    [format %.1f $core_area]" \
+        "utilization  [format %.1f [expr {100.0 * ($area + $macro_area) / $core_area}]]" \
+        "slvt_pct     [format %.1f [expr {100.0 * $slvt / max($cells, 1)}]]" \
+        "lvt_pct      [format %.1f [expr {100.0 * $lvt / max($cells, 1)}]]"]
+    foreach line $lines {
+        puts $channel $line
+        puts "flow: $line"
+    }
+    close $channel
+}
