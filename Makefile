@@ -1,11 +1,13 @@
 # Kiowa-SSB build
 
-FFT_WIDTH ?= 16
 THREADS ?= 8
 OPENROAD ?= openroad
 YOSYS ?= yosys
 
-export FFT_WIDTH THREADS
+export THREADS
+ifdef FFT_WIDTH
+export FFT_WIDTH
+endif
 
 KIT := build/kit/fakeram_256x64.lib build/kit/fakeram_256x128.lib
 SDC_part := constraints/ssb_part.sdc
@@ -36,14 +38,14 @@ build/ssb_part/synth.v: $(RTL) flow/synth.tcl flow/ssb_part.cfg $(KIT)
 	LEVEL=ssb_part $(YOSYS) -c flow/synth.tcl > build/ssb_part/synth.log 2>&1 || (tail -20 build/ssb_part/synth.log; false)
 	@cat build/ssb_part/synth_cells.txt
 
-build/ssb_part/floorplan.odb: build/ssb_part/synth.v flow/floorplan.tcl flow/floorplan_ssb_part.tcl $(COMMON) $(SDC_part)
+build/ssb_part/floorplan.odb: build/ssb_part/synth.v flow/ssb_part.cfg flow/floorplan.tcl flow/floorplan_ssb_part.tcl $(COMMON) $(SDC_part)
 	LEVEL=ssb_part $(OPENROAD) -no_init -exit flow/floorplan.tcl > build/ssb_part/floorplan.log 2>&1 || (tail -20 build/ssb_part/floorplan.log; false)
 	@grep '^flow:' build/ssb_part/floorplan.log
 
-build/ssb_part/pdn.odb: build/ssb_part/floorplan.odb flow/pdn.tcl
+build/ssb_part/pdn.odb: build/ssb_part/floorplan.odb flow/ssb_part.cfg flow/pdn.tcl
 	LEVEL=ssb_part $(OPENROAD) -no_init -exit flow/pdn.tcl > build/ssb_part/pdn.log 2>&1 || (tail -20 build/ssb_part/pdn.log; false)
 
-build/ssb_part/place.odb: build/ssb_part/pdn.odb flow/place.tcl flow/scan_swap.tcl
+build/ssb_part/place.odb: build/ssb_part/pdn.odb flow/ssb_part.cfg flow/place.tcl flow/scan_swap.tcl
 	LEVEL=ssb_part $(OPENROAD) -no_init -exit flow/place.tcl > build/ssb_part/place.log 2>&1 || (tail -20 build/ssb_part/place.log; false)
 	@cat build/ssb_part/place.rpt
 
@@ -67,20 +69,21 @@ build/ssb_top/synth.v: $(RTL) flow/synth.tcl flow/ssb_top.cfg $(KIT)
 	LEVEL=ssb_top $(YOSYS) -c flow/synth.tcl > build/ssb_top/synth.log 2>&1 || (tail -20 build/ssb_top/synth.log; false)
 	@cat build/ssb_top/synth_cells.txt
 
-build/ssb_top/floorplan.odb: build/ssb_top/synth.v build/ssb_part/views/ssb_part.lef flow/floorplan.tcl flow/floorplan_ssb_top.tcl $(COMMON) $(SDC_top)
+build/ssb_top/floorplan.odb: build/ssb_top/synth.v build/ssb_part/views/ssb_part.lef flow/ssb_top.cfg flow/floorplan.tcl flow/floorplan_ssb_top.tcl $(COMMON) $(SDC_top)
 	LEVEL=ssb_top $(OPENROAD) -no_init -exit flow/floorplan.tcl > build/ssb_top/floorplan.log 2>&1 || (tail -20 build/ssb_top/floorplan.log; false)
 	@grep '^flow:' build/ssb_top/floorplan.log
 
-build/ssb_top/pdn.odb: build/ssb_top/floorplan.odb flow/pdn.tcl flow/pdn_ssb_top.tcl flow/bumps.tcl
+build/ssb_top/pdn.odb: build/ssb_top/floorplan.odb flow/ssb_top.cfg flow/pdn.tcl flow/pdn_ssb_top.tcl flow/bumps.tcl
 	LEVEL=ssb_top $(OPENROAD) -no_init -exit flow/pdn.tcl > build/ssb_top/pdn.log 2>&1 || (tail -20 build/ssb_top/pdn.log; false)
 
-build/ssb_top/place.odb: build/ssb_top/pdn.odb flow/place.tcl flow/scan_swap.tcl
+build/ssb_top/place.odb: build/ssb_top/pdn.odb flow/ssb_top.cfg flow/place.tcl flow/scan_swap.tcl
 	LEVEL=ssb_top $(OPENROAD) -no_init -exit flow/place.tcl > build/ssb_top/place.log 2>&1 || (tail -20 build/ssb_top/place.log; false)
 	@cat build/ssb_top/place.rpt
 
 # Grid-only drop of the top from its bumps
 top-ir: build/ssb_top/pdn.odb flow/ir_grid.tcl flow/bumps.tcl
-	LEVEL=ssb_top $(OPENROAD) -no_init -exit flow/ir_grid.tcl 2>&1 | tee build/ssb_top/ir_grid.log | grep '^ir:'
+	LEVEL=ssb_top $(OPENROAD) -no_init -exit flow/ir_grid.tcl > build/ssb_top/ir_grid.log 2>&1 || (tail -20 build/ssb_top/ir_grid.log; false)
+	@grep -E '^(ir|bumps):|Worstcase IR drop|Percentage drop' build/ssb_top/ir_grid.log
 
 top-early: build/ssb_top/place.odb
 	signoff run signoff/ssb_top.toml --early build/ssb_top/place.odb

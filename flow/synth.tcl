@@ -35,13 +35,16 @@ foreach lib [concat $cell_libs $macro_libs] { lappend lib_args -liberty $lib }
 # Read cells and macros as blackboxes
 foreach lib [concat $cell_libs $macro_libs] { read_liberty -overwrite -setattr liberty_cell -lib $lib }
 
-# Write the package with the chosen FFT width
-set fft_width [expr {[info exists ::env(FFT_WIDTH)] ? $::env(FFT_WIDTH) : 16}]
+# Write the package, with FFT_WIDTH from the environment if it is given
 set channel [open rtl/ssb_pkg.sv]
 set package [read $channel]
 close $channel
-if {![regsub {(localparam\s+int\s+FFT_WIDTH\s*=\s*)\d+} $package "\\1$fft_width" package]} {
+if {![regexp {localparam\s+int\s+FFT_WIDTH\s*=\s*(\d+)} $package -> fft_width]} {
     error "FFT_WIDTH not found in rtl/ssb_pkg.sv"
+}
+if {[info exists ::env(FFT_WIDTH)] && $::env(FFT_WIDTH) ne ""} {
+    set fft_width $::env(FFT_WIDTH)
+    regsub {(localparam\s+int\s+FFT_WIDTH\s*=\s*)\d+} $package "\\1$fft_width" package
 }
 set channel [open $build/ssb_pkg.sv w]
 puts -nonewline $channel $package

@@ -2,7 +2,7 @@
 package ssb_pkg;
 
   // FFT word width, real and imaginary part each
-  localparam int FFT_WIDTH = 16;
+  localparam int FFT_WIDTH = 14;
 
   // Tile configuration, as decoded from a configuration packet
   typedef struct packed {
