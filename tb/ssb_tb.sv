@@ -1,0 +1,1561 @@
+// Kiowa-SSB top-level testbench
+`timescale 1ns/1ps
+
+module ssb_tb;
+  import ssb_ref_pkg::*;
+
+  localparam int MAX_TILES = 96;
+  localparam int CASE_TILE_WORDS = 16 + 16 + 1 + 2048;
+  localparam int CASE_MAX_TILES = 6;
+  localparam longint AREA_BASE = 64'h10_0000_0000;
+  localparam longint AREA_STEP = 64'h00_0100_0000;
+  localparam longint SPECTRUM_OFFSET = 64'h00_0080_0000;
+
+  // Clocks
+  real period_ns = 0.9375;
+  logic clk = 0;
+  logic ingest_clk = 0;
+  logic jtag_tck = 0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    #0.3;
+    forever #0.8 ingest_clk = ~ingest_clk;
+  end
+
+  initial begin
+    #1.7;
+    forever #10 jtag_tck = ~jtag_tck;
+  end
+
+  // Ports
+  logic         rst_n = 0;
+  logic         ingest_rst_n = 0;
+  logic         jtag_trst_n = 0;
+  logic         jtag_tms = 1;
+  logic         jtag_tdi = 0;
+  wire          jtag_tdo;
+  logic [255:0] det_tdata = 0;
+  logic         det_tvalid = 0;
+  wire          det_tready;
+  logic         det_tlast = 0;
+  logic         det_tuser = 0;
+  wire  [3:0]   mem_awid;
+  wire  [39:0]  mem_awaddr;
+  wire  [7:0]   mem_awlen;
+  wire          mem_awvalid;
+  wire          mem_awready;
+  wire  [511:0] mem_wdata;
+  wire  [63:0]  mem_wstrb;
+  wire          mem_wlast;
+  wire          mem_wvalid;
+  wire          mem_wready;
+  wire  [3:0]   mem_bid;
+  wire  [1:0]   mem_bresp;
+  wire          mem_bvalid;
+  wire          mem_bready;
+  wire  [3:0]   mem_arid;
+  wire  [39:0]  mem_araddr;
+  wire  [7:0]   mem_arlen;
+  wire          mem_arvalid;
+  wire          mem_arready;
+  wire  [3:0]   mem_rid;
+  wire  [511:0] mem_rdata;
+  wire  [1:0]   mem_rresp;
+  wire          mem_rlast;
+  wire          mem_rvalid;
+  wire          mem_rready;
+  wire  [63:0]  sts_tdata;
+  wire          sts_tvalid;
+  logic         sts_tready = 0;
+  wire          sts_tlast;
+  logic         scan_en = 0;
+  logic         test_mode = 0;
+  logic [39:0]  scan_in = 0;
+  wire  [39:0]  scan_out;
+
+  ssb_top dut (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .ingest_clk   (ingest_clk),
+    .ingest_rst_n (ingest_rst_n),
+    .jtag_tck     (jtag_tck),
+    .jtag_trst_n  (jtag_trst_n),
+    .jtag_tms     (jtag_tms),
+    .jtag_tdi     (jtag_tdi),
+    .jtag_tdo     (jtag_tdo),
+    .det_tdata    (det_tdata),
+    .det_tvalid   (det_tvalid),
+    .det_tready   (det_tready),
+    .det_tlast    (det_tlast),
+    .det_tuser    (det_tuser),
+    .mem_awid     (mem_awid),
+    .mem_awaddr   (mem_awaddr),
+    .mem_awlen    (mem_awlen),
+    .mem_awvalid  (mem_awvalid),
+    .mem_awready  (mem_awready),
+    .mem_wdata    (mem_wdata),
+    .mem_wstrb    (mem_wstrb),
+    .mem_wlast    (mem_wlast),
+    .mem_wvalid   (mem_wvalid),
+    .mem_wready   (mem_wready),
+    .mem_bid      (mem_bid),
+    .mem_bresp    (mem_bresp),
+    .mem_bvalid   (mem_bvalid),
+    .mem_bready   (mem_bready),
+    .mem_arid     (mem_arid),
+    .mem_araddr   (mem_araddr),
+    .mem_arlen    (mem_arlen),
+    .mem_arvalid  (mem_arvalid),
+    .mem_arready  (mem_arready),
+    .mem_rid      (mem_rid),
+    .mem_rdata    (mem_rdata),
+    .mem_rresp    (mem_rresp),
+    .mem_rlast    (mem_rlast),
+    .mem_rvalid   (mem_rvalid),
+    .mem_rready   (mem_rready),
+    .sts_tdata    (sts_tdata),
+    .sts_tvalid   (sts_tvalid),
+    .sts_tready   (sts_tready),
+    .sts_tlast    (sts_tlast),
+    .scan_en      (scan_en),
+    .test_mode    (test_mode),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out)
+  );
+
+  ssb_axi_memory memory (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .awid    (mem_awid),
+    .awaddr  (mem_awaddr),
+    .awlen   (mem_awlen),
+    .awvalid (mem_awvalid),
+    .awready (mem_awready),
+    .wdata   (mem_wdata),
+    .wstrb   (mem_wstrb),
+    .wlast   (mem_wlast),
+    .wvalid  (mem_wvalid),
+    .wready  (mem_wready),
+    .bid     (mem_bid),
+    .bresp   (mem_bresp),
+    .bvalid  (mem_bvalid),
+    .bready  (mem_bready),
+    .arid    (mem_arid),
+    .araddr  (mem_araddr),
+    .arlen   (mem_arlen),
+    .arvalid (mem_arvalid),
+    .arready (mem_arready),
+    .rid     (mem_rid),
+    .rdata   (mem_rdata),
+    .rresp   (mem_rresp),
+    .rlast   (mem_rlast),
+    .rvalid  (mem_rvalid),
+    .rready  (mem_rready)
+  );
+
+  // Run state
+  string test_name = "";
+  int errors = 0;
+  longint cycle = 0;
+  bit checks_on = 0;
+
+  // Loop bounds kept in variables so that the simulator does not unroll the loops
+  int lanes = 16;
+  int rows = 32;
+  int groups = 64;
+  logic [31:0] build_state = 32'h2545_f491;
+
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 40)
+      $display("BENCH FAIL %0t %s", $realtime, message);
+  endfunction
+
+  function automatic void note(string message);
+    $display("%0t [%0d] %s", $realtime, cycle, message);
+  endfunction
+
+  // Deterministic draws for configurations, so that every start gives the same tiles
+  function automatic logic [31:0] draw();
+    build_state = xorshift32(build_state);
+    return build_state;
+  endfunction
+
+  // Tiles
+  tile_cfg_t   tile_cfg [MAX_TILES];
+  logic [255:0] tile_beat0 [MAX_TILES];
+  logic [255:0] tile_beat1 [MAX_TILES];
+  logic [31:0] tile_seed [MAX_TILES];
+  bit          tile_from_memory [MAX_TILES];
+  bit          tile_has_case [MAX_TILES];
+  bit          tile_has_model [MAX_TILES];
+  logic [31:0] case_re [MAX_TILES][1024];
+  logic [31:0] case_im [MAX_TILES][1024];
+  logic [31:0] model_re [MAX_TILES][1024];
+  logic [31:0] model_im [MAX_TILES][1024];
+  longint      done_cycle [MAX_TILES];
+  longint      done_field [MAX_TILES];
+  int          tile_total = 0;
+  int          pending_tiles [$];
+  int          tiles_done = 0;
+  int          expected_sequence = 0;
+
+  // Counts of the tile being sent, frame-major: counts[frame * pixels + pixel]
+  int counts [];
+
+  function automatic void generate_counts(int t);
+    int total;
+    logic [31:0] state;
+    total = 1024 * tile_cfg[t].rx * tile_cfg[t].ry;
+    counts = new[total];
+    state = tile_seed[t];
+    for (int i = 0; i < total; i++) begin
+      state = xorshift32(state);
+      counts[i] = int'(state & 32'hFFF);
+    end
+  endfunction
+
+  function automatic void model_from_counts(int t);
+    int pixels;
+    int stack [1024];
+    logic [31:0] acc_re [1024];
+    logic [31:0] acc_im [1024];
+    pixels = tile_cfg[t].rx * tile_cfg[t].ry;
+    for (int i = 0; i < 1024; i++) begin
+      acc_re[i] = 0;
+      acc_im[i] = 0;
+    end
+    for (int p = 0; p < pixels; p++) begin
+      for (int f = 0; f < 1024; f++)
+        stack[f] = counts[f * pixels + p];
+      reference::add_stack(tile_cfg[t], p % tile_cfg[t].rx, p / tile_cfg[t].rx, stack, acc_re, acc_im);
+    end
+    model_re[t] = acc_re;
+    model_im[t] = acc_im;
+    tile_has_model[t] = 1;
+  endfunction
+
+  function automatic void model_from_memory(int t);
+    int pixels;
+    int stack [1024];
+    logic [31:0] acc_re [1024];
+    logic [31:0] acc_im [1024];
+    pixels = tile_cfg[t].rx * tile_cfg[t].ry;
+    for (int i = 0; i < 1024; i++) begin
+      acc_re[i] = 0;
+      acc_im[i] = 0;
+    end
+    for (int p = 0; p < pixels; p++) begin
+      for (int y = 0; y < rows; y++) begin
+        logic [511:0] row;
+        row = memory.read_beat(tile_cfg[t].stack_base + 40'(2048 * p) + 40'(64 * y));
+        for (int x = 0; x < rows; x++)
+          stack[32 * y + x] = int'(row[16 * x +: 12]);
+      end
+      reference::add_stack(tile_cfg[t], p % tile_cfg[t].rx, p / tile_cfg[t].rx, stack, acc_re, acc_im);
+    end
+    model_re[t] = acc_re;
+    model_im[t] = acc_im;
+    tile_has_model[t] = 1;
+  endfunction
+
+  // Configuration beats
+  function automatic logic [255:0] config_beat0(int rx, int ry, int center_x, int center_y, int q_step,
+                                                longint radius_sq, int defocus, int astig_re, int astig_im,
+                                                bit skip, bit garbage);
+    logic [255:0] beat;
+    beat = '0;
+    if (garbage)
+      for (int i = 0; i < 8; i++)
+        beat[32 * i +: 32] = draw();
+    beat[4:0] = 5'(rx - 1);
+    beat[9:5] = 5'(ry - 1);
+    beat[15:10] = 6'(center_x);
+    beat[21:16] = 6'(center_y);
+    beat[31:22] = 10'(q_step);
+    beat[63:32] = 32'(radius_sq);
+    beat[87:64] = 24'(defocus);
+    beat[111:88] = 24'(astig_re);
+    beat[135:112] = 24'(astig_im);
+    beat[136] = skip;
+    return beat;
+  endfunction
+
+  function automatic logic [255:0] config_beat1(logic [39:0] piece_base, logic [39:0] stack_base,
+                                                logic [39:0] spectrum_base, bit garbage);
+    logic [255:0] beat;
+    beat = '0;
+    if (garbage) begin
+      for (int i = 0; i < 8; i++)
+        beat[32 * i +: 32] = draw();
+      piece_base[10:0] = 11'(draw());
+      stack_base[10:0] = 11'(draw());
+      spectrum_base[5:0] = 6'(draw());
+    end
+    beat[39:0] = piece_base;
+    beat[79:40] = stack_base;
+    beat[119:80] = spectrum_base;
+    return beat;
+  endfunction
+
+  function automatic logic [39:0] area(int index);
+    return 40'(AREA_BASE + AREA_STEP * index);
+  endfunction
+
+  function automatic int add_tile(logic [255:0] beat0, logic [255:0] beat1, logic [31:0] seed);
+    int t;
+    t = tile_total;
+    if (t >= MAX_TILES) begin
+      fail("too many tiles for the bench");
+      $finish;
+    end
+    tile_total++;
+    tile_beat0[t] = beat0;
+    tile_beat1[t] = beat1;
+    tile_seed[t] = seed;
+    tile_cfg[t] = decode_config(beat0, beat1);
+    tile_from_memory[t] = 0;
+    tile_has_case[t] = 0;
+    tile_has_model[t] = 0;
+    return t;
+  endfunction
+
+  // Build a tile with an aperture over the region and drawn aberrations
+  function automatic int make_tile(int rx, int ry, int area_index, bit skip, bit garbage);
+    int largest, radius, center_x, center_y;
+    logic [39:0] base;
+    largest = (rx > ry) ? rx : ry;
+    radius = 32 * largest + 24;
+    center_x = rx - 1;
+    center_y = ry - 1;
+    base = area(area_index);
+    return add_tile(config_beat0(rx, ry, center_x, center_y, radius / 6 + int'(draw() % 16),
+                                 longint'(radius) * radius, int'(draw() % 8192) - 4096,
+                                 int'(draw() % 4096) - 2048, int'(draw() % 4096) - 2048, skip, garbage),
+                    config_beat1(base, base, 40'(base + SPECTRUM_OFFSET), garbage),
+                    draw());
+  endfunction
+
+  // Case files from the reference model
+  logic [31:0] case_words [CASE_TILE_WORDS * CASE_MAX_TILES + 1];
+
+  function automatic int load_case(string name, output int first);
+    string path;
+    int tiles;
+    path = {"tests/cases/", name, ".hex"};
+    case_words[0] = 32'hFFFF_FFFF;
+    $readmemh(path, case_words);
+    first = tile_total;
+    if (case_words[0] == 32'hFFFF_FFFF) begin
+      note($sformatf("no case file %s, the bench builds the tiles and checks them with its own model", path));
+      return 0;
+    end
+    tiles = int'(case_words[0]);
+    if (tiles < 1 || tiles > CASE_MAX_TILES) begin
+      fail($sformatf("case file %s gives %0d tiles", path, tiles));
+      return 0;
+    end
+    for (int i = 0; i < tiles; i++) begin
+      int offset, t;
+      logic [255:0] beat0, beat1;
+      offset = 1 + CASE_TILE_WORDS * i;
+      for (int word = 0; word < 8; word++) begin
+        beat0[32 * word +: 32] = case_words[offset + word];
+        beat1[32 * word +: 32] = case_words[offset + 16 + word];
+      end
+      t = add_tile(beat0, beat1, case_words[offset + 32]);
+      for (int k = 0; k < 1024; k++) begin
+        case_re[t][k] = case_words[offset + 33 + 2 * k];
+        case_im[t][k] = case_words[offset + 34 + 2 * k];
+      end
+      tile_has_case[t] = 1;
+    end
+    note($sformatf("case %s: %0d tiles", path, tiles));
+    return tiles;
+  endfunction
+
+  // Expected pieces and preloaded stacks
+  function automatic void expect_pieces(int t);
+    int pixels;
+    pixels = tile_cfg[t].rx * tile_cfg[t].ry;
+    memory.clear_piece_area(tile_cfg[t].piece_base, pixels, 1'b1);
+    for (int p = 0; p < pixels; p++) begin
+      for (int g = 0; g < groups; g++) begin
+        logic [255:0] piece;
+        for (int n = 0; n < lanes; n++)
+          piece[16 * n +: 16] = 16'(counts[(16 * g + n) * pixels + p]);
+        memory.expect_piece(tile_cfg[t].piece_base + 40'(2048 * p) + 40'(32 * g), piece);
+      end
+    end
+  endfunction
+
+  function automatic void preload_stacks(int t);
+    int pixels;
+    pixels = tile_cfg[t].rx * tile_cfg[t].ry;
+    for (int p = 0; p < pixels; p++) begin
+      for (int y = 0; y < rows; y++) begin
+        logic [511:0] row;
+        for (int x = 0; x < rows; x++)
+          row[16 * x +: 16] = 16'(counts[(32 * y + x) * pixels + p]);
+        memory.write_beat(tile_cfg[t].stack_base + 40'(2048 * p) + 40'(64 * y), row);
+      end
+    end
+  endfunction
+
+  // Fill a stack area with old contents that a closed tile may read
+  function automatic void preload_old(logic [39:0] base, int pixels);
+    for (int p = 0; p < pixels; p++) begin
+      for (int y = 0; y < rows; y++) begin
+        logic [511:0] row;
+        for (int x = 0; x < rows; x++)
+          row[16 * x +: 16] = 16'(draw() & 32'hFFF);
+        memory.write_beat(base + 40'(2048 * p) + 40'(64 * y), row);
+      end
+    end
+  endfunction
+
+  // Detector stream driver
+  int     ingest_gap_percent = 0;
+  bit     random_side_bits = 0;
+  bit     ingest_abort = 0;
+  int     ingest_threads = 0;
+  longint frame_stall_edges = 0;
+  longint config_stall_edges = 0;
+  longint frame_stall_window = 0;
+  bit     boundary_open = 0;
+  int     boundary_beats = 0;
+  longint boundary_config_edges = 0;
+  longint boundary_frame_edges = 0;
+  longint boundary_longest = 0;
+  int     boundary_limit = 1500;
+  longint first_stall_cycle = 0;
+  longint last_stall_cycle = 0;
+  longint window_end_cycle = 0;
+  int     frames_sent = 0;
+  int     ingesting_tile = -1;
+  int     mark_frame = -1;
+  int     mark_beat = 0;
+  event   frame_mark;
+  int     mid_config_frame = -1;
+  int     mid_config_count = 1;
+  event   mid_config_sent;
+
+  // Drive on the falling edge and look at det_tready just before the rising edge,
+  // because values driven at the rising edge from a task can reach the design in that same edge
+  realtime idle_edge_time = -1.0;
+
+  task automatic send_beat(input logic [255:0] data, input bit user, input bit last, input bit is_frame,
+                           output bit taken);
+    bit ready;
+    taken = 0;
+    if (ingest_abort)
+      return;
+    if ($realtime != idle_edge_time)
+      @(negedge ingest_clk);
+    while (ingest_gap_percent > 0 && $urandom_range(99) < ingest_gap_percent) begin
+      det_tvalid = 0;
+      @(negedge ingest_clk);
+    end
+    det_tdata = data;
+    det_tuser = user;
+    det_tlast = last;
+    det_tvalid = 1;
+    forever begin
+      #0.7;
+      ready = det_tready;
+      @(posedge ingest_clk);
+      if (ready)
+        break;
+      if (boundary_open) begin
+        if (is_frame)
+          boundary_frame_edges++;
+        else
+          boundary_config_edges++;
+      end else if (is_frame) begin
+        if (frame_stall_edges == 0)
+          first_stall_cycle = cycle;
+        last_stall_cycle = cycle;
+        frame_stall_edges++;
+        if (cycle < window_end_cycle)
+          frame_stall_window++;
+      end else begin
+        config_stall_edges++;
+      end
+      @(negedge ingest_clk);
+      if (ingest_abort) begin
+        det_tvalid = 0;
+        idle_edge_time = $realtime;
+        return;
+      end
+    end
+    taken = 1;
+    @(negedge ingest_clk);
+    det_tvalid = 0;
+    idle_edge_time = $realtime;
+  endtask
+
+  // A tile's configuration may wait at the port until every earlier tile's processing has started.
+  // Stalls from its configuration packet to its 256th frame beat are charged to that wait.
+  function automatic void open_boundary();
+    boundary_open = 1;
+    boundary_beats = 0;
+    boundary_config_edges = 0;
+    boundary_frame_edges = 0;
+  endfunction
+
+  function automatic void close_boundary(int t);
+    longint core_cycles;
+    if (!boundary_open)
+      return;
+    boundary_open = 0;
+    core_cycles = longint'($rtoi(real'(boundary_config_edges + boundary_frame_edges) * 1.6 / period_ns + 0.5));
+    if (core_cycles > boundary_longest)
+      boundary_longest = core_cycles;
+    if (core_cycles > 0)
+      note($sformatf("tile %0d start: det_tready low for %0d core cycles (%0d ingest cycles on its configuration, %0d on its first frames)",
+                     t, core_cycles, boundary_config_edges, boundary_frame_edges));
+  endfunction
+
+  task automatic send_config(input logic [255:0] beat0, input logic [255:0] beat1, output bit taken);
+    bit first;
+    send_beat(beat0, 1'b1, random_side_bits ? 1'($urandom) : 1'b0, 1'b0, first);
+    taken = 0;
+    if (!first)
+      return;
+    send_beat(beat1, random_side_bits ? 1'($urandom) : 1'b0, random_side_bits ? 1'($urandom) : 1'b1, 1'b0, taken);
+  endtask
+
+  task automatic send_frame_beats(input int t, input int f);
+    int pixels, beats;
+    pixels = tile_cfg[t].rx * tile_cfg[t].ry;
+    beats = (pixels + 15) / 16;
+    for (int b = 0; b < beats; b++) begin
+      logic [255:0] data;
+      bit taken, user, last;
+      for (int lane = 0; lane < lanes; lane++) begin
+        int p;
+        p = 16 * b + lane;
+        data[16 * lane +: 16] = 16'($urandom);
+        if (p < pixels)
+          data[16 * lane +: 12] = 12'(counts[f * pixels + p]);
+      end
+      user = (b == 0) ? 1'b0 : (random_side_bits ? 1'($urandom) : 1'b0);
+      last = random_side_bits ? 1'($urandom) : (b == beats - 1);
+      send_beat(data, user, last, 1'b1, taken);
+      if (!taken)
+        return;
+      if (boundary_open) begin
+        boundary_beats++;
+        if (boundary_beats >= 256)
+          close_boundary(t);
+      end
+      if (f == mark_frame && b == mark_beat)
+        ->frame_mark;
+    end
+    frames_sent++;
+  endtask
+
+  // Hand a tile to the engine: expectations, configuration packet, frames
+  task automatic send_tile(input int t, input int frames);
+    bit taken;
+    int pixels;
+    ingest_threads++;
+    pixels = tile_cfg[t].rx * tile_cfg[t].ry;
+    generate_counts(t);
+    if (tile_cfg[t].skip_ingest) begin
+      memory.clear_piece_area(tile_cfg[t].piece_base, pixels, 1'b1);
+      preload_stacks(t);
+    end else begin
+      expect_pieces(t);
+    end
+    if (!tile_has_model[t] && !tile_from_memory[t])
+      model_from_counts(t);
+    open_boundary();
+    send_config(tile_beat0[t], tile_beat1[t], taken);
+    if (tile_cfg[t].skip_ingest || !taken)
+      close_boundary(t);
+    if (taken) begin
+      pending_tiles.push_back(t);
+      note($sformatf("tile %0d accepted: region %0dx%0d, %0s", t, tile_cfg[t].rx, tile_cfg[t].ry,
+                     tile_cfg[t].skip_ingest ? "stacks preloaded" : "frames follow"));
+      if (!tile_cfg[t].skip_ingest) begin
+        frames_sent = 0;
+        ingesting_tile = t;
+        for (int f = 0; f < frames && !ingest_abort; f++) begin
+          if (f == mid_config_frame) begin
+            for (int i = 0; i < mid_config_count; i++) begin
+              int extra;
+              extra = make_tile(4, 4, 40, 0, 1);
+              send_config(tile_beat0[extra], tile_beat1[extra], taken);
+            end
+            note($sformatf("%0d configuration packets sent in mid-tile", mid_config_count));
+            ->mid_config_sent;
+          end
+          send_frame_beats(t, f);
+        end
+        if (frames_sent == frames)
+          ingesting_tile = -1;
+      end
+    end
+    close_boundary(t);
+    ingest_threads--;
+  endtask
+
+  task automatic send_dropped_frames(input int count, input int beats);
+    bit taken;
+    for (int f = 0; f < count; f++)
+      for (int b = 0; b < beats; b++)
+        send_beat({8{$urandom}}, 1'b0, b == beats - 1, 1'b1, taken);
+  endtask
+
+  // Stop the stream driver at once, as a reset does to the frame in flight
+  task automatic abort_ingest();
+    ingest_abort = 1;
+    while (ingest_threads > 0)
+      @(posedge ingest_clk);
+    ingest_abort = 0;
+  endtask
+
+  // Status stream
+  int          sts_gap_percent = 0;
+  logic [63:0] sts_messages [$];
+  longint      sts_times [$];
+  bit          sts_stalled = 0;
+  logic [63:0] sts_held = 0;
+  int          error_allowed = 0;
+  int          error_seen = 0;
+  int          error_messages = 0;
+  int          bist_messages = 0;
+  logic [31:0] bist_last_map = 0;
+  longint      bist_last_cycle = 0;
+  bit          drop_allowed = 0;
+  bit          sts_hold = 0;
+  int          drop_flags = 0;
+  bit          drop_expected = 0;
+
+  always @(posedge clk) begin
+    if (checks_on && rst_n && sts_stalled && (!sts_tvalid || sts_tdata != sts_held))
+      fail("status message changed or dropped before its handshake");
+    if (rst_n && sts_tvalid && sts_tready) begin
+      if (!sts_tlast)
+        fail("status message without TLAST");
+      sts_messages.push_back(sts_tdata);
+      sts_times.push_back(cycle);
+    end
+    sts_stalled <= rst_n && sts_tvalid && !sts_tready;
+    sts_held <= sts_tdata;
+    sts_tready <= !sts_hold && !(sts_gap_percent > 0 && $urandom_range(99) < sts_gap_percent);
+  end
+
+  always @(posedge clk) begin
+    while (sts_messages.size() > 0) begin
+      logic [63:0] message;
+      longint at;
+      message = sts_messages.pop_front();
+      at = sts_times.pop_front();
+      handle_status(message, at);
+    end
+  end
+
+  function automatic void handle_status(logic [63:0] message, longint at);
+    if (message[59] && !drop_allowed)
+      fail($sformatf("status %h reports dropped messages", message));
+    if (message[59]) begin
+      drop_flags++;
+      note($sformatf("status %h reports dropped messages", message));
+    end
+    if (drop_expected) begin
+      if (!message[59])
+        fail($sformatf("status %h, the first message after the overflow, lacks bit 59", message));
+      drop_expected = 0;
+      drop_allowed = 0;
+    end
+    case (message[63:60])
+      4'd1: begin
+        if (message[47:32] != 0)
+          fail($sformatf("tile done %h has bits 47:32 set", message));
+        tile_done(int'(message[58:48]), longint'(message[31:0]), at);
+      end
+      4'd2: begin
+        if (message[58:32] != 0)
+          fail($sformatf("BIST done %h has bits 58:32 set", message));
+        bist_messages++;
+        bist_last_map = message[31:0];
+        bist_last_cycle = at;
+        note($sformatf("BIST done message, fail map %h", message[31:0]));
+      end
+      4'd3: begin
+        if (message[58:48] != 0 || message[47:37] != 0 || message[31:0] != 0)
+          fail($sformatf("error message %h has reserved bits set", message));
+        if (message[36:32] == 0)
+          fail($sformatf("error message %h has no error bit", message));
+        if ((int'(message[36:32]) & ~error_allowed) != 0)
+          fail($sformatf("unexpected error bits %b", message[36:32]));
+        error_seen |= int'(message[36:32]);
+        error_messages++;
+        note($sformatf("error message, bits %b", message[36:32]));
+      end
+      default:
+        fail($sformatf("status message of type %0d", message[63:60]));
+    endcase
+  endfunction
+
+  // Check a finished tile's spectrum in memory
+  function automatic void tile_done(int number, longint field, longint at);
+    int t, mismatches, case_disagree, unwritten, stray, unacknowledged;
+    if (number != expected_sequence)
+      fail($sformatf("tile done with sequence %0d, expected %0d", number, expected_sequence));
+    expected_sequence = (expected_sequence + 1) % 2048;
+    if (pending_tiles.size() == 0) begin
+      fail($sformatf("tile done %0d without a tile in flight", number));
+      return;
+    end
+    t = pending_tiles.pop_front();
+    done_cycle[t] = at;
+    done_field[t] = field;
+    tiles_done++;
+    if (tile_from_memory[t])
+      model_from_memory(t);
+    mismatches = 0;
+    case_disagree = 0;
+    unwritten = 0;
+    unacknowledged = 0;
+    for (int b = 0; b < 128; b++) begin
+      logic [39:0] addr;
+      longint key;
+      addr = tile_cfg[t].spectrum_base + 40'(64 * b);
+      key = longint'(addr >> 6);
+      if (!memory.spectrum_written.exists(key))
+        unwritten++;
+      else
+        memory.spectrum_written.delete(key);
+      if (!memory.spectrum_acknowledged.exists(key) || memory.spectrum_acknowledged[key] >= at)
+        unacknowledged++;
+      if (memory.spectrum_acknowledged.exists(key))
+        memory.spectrum_acknowledged.delete(key);
+    end
+    if (unacknowledged > 0)
+      fail($sformatf("tile %0d: done message before %0d of its 128 spectrum write responses", t, unacknowledged));
+    stray = memory.spectrum_written.size();
+    memory.spectrum_written.delete();
+    if (unwritten > 0)
+      fail($sformatf("tile %0d: %0d spectrum beats not written", t, unwritten));
+    if (stray > 0)
+      fail($sformatf("tile %0d: %0d spectrum beats written outside its spectrum", t, stray));
+    for (int i = 0; i < 1024; i++) begin
+      logic [511:0] beat;
+      logic [31:0] got_re, got_im;
+      beat = memory.read_beat(tile_cfg[t].spectrum_base + 40'(64 * (i / 8)));
+      got_re = beat[64 * (i % 8) +: 32];
+      got_im = beat[64 * (i % 8) + 32 +: 32];
+      if (got_re != model_re[t][i] || got_im != model_im[t][i]) begin
+        mismatches++;
+        if (mismatches <= 4)
+          fail($sformatf("tile %0d word %0d (qx %0d qy %0d): got (%0d, %0d), expected (%0d, %0d)", t, i, i % 32,
+                         i / 32, $signed(got_re), $signed(got_im), $signed(model_re[t][i]), $signed(model_im[t][i])));
+      end
+      if (tile_has_case[t] && !tile_from_memory[t] && (case_re[t][i] != model_re[t][i] || case_im[t][i] != model_im[t][i])) begin
+        case_disagree++;
+        if (case_disagree <= 4)
+          fail($sformatf("tile %0d word %0d: case file (%0d, %0d) and bench model (%0d, %0d) disagree", t, i,
+                         $signed(case_re[t][i]), $signed(case_im[t][i]), $signed(model_re[t][i]), $signed(model_im[t][i])));
+      end
+    end
+    note($sformatf("tile %0d done, sequence %0d, %0d cycles reported, %0s", t, number, field,
+                   mismatches == 0 ? "spectrum matches" : $sformatf("%0d words differ", mismatches)));
+  endfunction
+
+  // Reset checks
+  int ingest_edges_in_reset = 0;
+  int core_edges_in_reset = 0;
+  bit bist_enabled = 0;
+  int ingest_edges_enabled = 0;
+
+  always @(posedge ingest_clk) begin
+    if (!rst_n || !ingest_rst_n) begin
+      if (checks_on && ingest_edges_in_reset >= 1 && det_tready)
+        fail("det_tready high during a reset");
+      ingest_edges_in_reset <= ingest_edges_in_reset + 1;
+    end else begin
+      ingest_edges_in_reset <= 0;
+    end
+    if (bist_enabled) begin
+      if (checks_on && ingest_edges_enabled >= 16 && det_tready)
+        fail("det_tready high while MBIST_CTRL.enable is set");
+      ingest_edges_enabled <= ingest_edges_enabled + 1;
+    end else begin
+      ingest_edges_enabled <= 0;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      if (checks_on && core_edges_in_reset >= 2 && (mem_awvalid || mem_wvalid || mem_arvalid || sts_tvalid))
+        fail("a request is valid during the core reset");
+      core_edges_in_reset <= core_edges_in_reset + 1;
+    end else begin
+      core_edges_in_reset <= 0;
+    end
+    if (checks_on && bist_enabled && ingest_edges_enabled >= 32 && (mem_awvalid || mem_arvalid))
+      fail("a memory request while MBIST_CTRL.enable is set");
+  end
+
+  // Forget what a core reset abandons
+  function automatic void core_reset_bookkeeping();
+    foreach (pending_tiles[i]) begin
+      int t;
+      t = pending_tiles[i];
+      memory.clear_piece_area(tile_cfg[t].piece_base, tile_cfg[t].rx * tile_cfg[t].ry, 1'b0);
+    end
+    pending_tiles.delete();
+    ingesting_tile = -1;
+    expected_sequence = 0;
+    memory.spectrum_written.delete();
+    memory.spectrum_acknowledged.delete();
+  endfunction
+
+  // The tile being ingested keeps what it got; its pieces are no longer predictable
+  function automatic void ingest_reset_bookkeeping();
+    if (ingesting_tile >= 0) begin
+      int t;
+      t = ingesting_tile;
+      tile_from_memory[t] = 1;
+      memory.tolerate_piece_area(tile_cfg[t].piece_base, tile_cfg[t].rx * tile_cfg[t].ry);
+      note($sformatf("tile %0d closed by the ingest reset after %0d frames", t, frames_sent));
+    end
+    ingesting_tile = -1;
+  endfunction
+
+  // Assert resets asynchronously, hold them for the given edges of both clocks
+  task automatic pulse_reset(input bit core, input bit ingest, input int core_edges, input int ingest_edges);
+    int edges_after;
+    if (core)
+      rst_n = 0;
+    if (ingest)
+      ingest_rst_n = 0;
+
+    // Settle the bookkeeping at once, because the memory model takes nothing while rst_n is low
+    if (core)
+      core_reset_bookkeeping();
+    else
+      ingest_reset_bookkeeping();
+    fork
+      repeat (core_edges) @(posedge clk);
+      repeat (ingest_edges) @(posedge ingest_clk);
+    join
+    #0.05;
+    rst_n = 1;
+    ingest_rst_n = 1;
+
+    // Check that the detector port opens within 6 ingest cycles
+    edges_after = 0;
+    do begin
+      @(negedge ingest_clk);
+      edges_after++;
+    end while (!det_tready && edges_after <= 7);
+    if (!det_tready && !bist_enabled)
+      fail($sformatf("det_tready still low %0d ingest cycles after the reset", edges_after));
+  endtask
+
+  task automatic minimum_reset(input bit core, input bit ingest);
+    pulse_reset(core, ingest, 8, 4);
+  endtask
+
+  task automatic wait_cycles(input longint count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_tiles(input int count, input longint limit);
+    longint start;
+    start = cycle;
+    while (tiles_done < count) begin
+      @(posedge clk);
+      if (cycle - start > limit) begin
+        fail($sformatf("only %0d of %0d tiles done after %0d cycles", tiles_done, count, limit));
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic wait_ingest_idle();
+    while (ingest_threads > 0)
+      @(posedge ingest_clk);
+  endtask
+
+  // TAP driver
+  typedef enum int {
+    TLR, RTI, SEL_DR, CAP_DR, SH_DR, EX1_DR, PAU_DR, EX2_DR, UPD_DR,
+    SEL_IR, CAP_IR, SH_IR, EX1_IR, PAU_IR, EX2_IR, UPD_IR
+  } tap_state_t;
+
+  tap_state_t tap_state = TLR;
+  longint     update_cycle = 0;
+
+  function automatic tap_state_t tap_next(tap_state_t state, bit tms);
+    case (state)
+      TLR:    return tms ? TLR : RTI;
+      RTI:    return tms ? SEL_DR : RTI;
+      SEL_DR: return tms ? SEL_IR : CAP_DR;
+      CAP_DR: return tms ? EX1_DR : SH_DR;
+      SH_DR:  return tms ? EX1_DR : SH_DR;
+      EX1_DR: return tms ? UPD_DR : PAU_DR;
+      PAU_DR: return tms ? EX2_DR : PAU_DR;
+      EX2_DR: return tms ? UPD_DR : SH_DR;
+      UPD_DR: return tms ? SEL_DR : RTI;
+      SEL_IR: return tms ? TLR : CAP_IR;
+      CAP_IR: return tms ? EX1_IR : SH_IR;
+      SH_IR:  return tms ? EX1_IR : SH_IR;
+      EX1_IR: return tms ? UPD_IR : PAU_IR;
+      PAU_IR: return tms ? EX2_IR : PAU_IR;
+      EX2_IR: return tms ? UPD_IR : SH_IR;
+      UPD_IR: return tms ? SEL_DR : RTI;
+      default: return TLR;
+    endcase
+  endfunction
+
+  // Follow the TAP from TMS and check that TDO is low outside the shift states
+  always @(posedge jtag_tck or negedge jtag_trst_n) begin
+    if (!jtag_trst_n) begin
+      tap_state <= TLR;
+    end else begin
+      if (checks_on && tap_state != SH_DR && tap_state != SH_IR && jtag_tdo !== 1'b0)
+        fail($sformatf("jtag_tdo is %b outside Shift-IR and Shift-DR (state %s)", jtag_tdo, tap_state.name()));
+      tap_state <= tap_next(tap_state, jtag_tms);
+    end
+  end
+
+  task automatic tap_step(input bit tms, input bit tdi, output bit tdo);
+    @(negedge jtag_tck);
+    jtag_tms <= tms;
+    jtag_tdi <= tdi;
+    @(posedge jtag_tck);
+    tdo = jtag_tdo;
+  endtask
+
+  task automatic tap_reset_by_tms();
+    bit tdo;
+    bist_enabled = 0;
+    repeat (5) tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+  endtask
+
+  task automatic tap_reset_by_trst();
+    @(negedge jtag_tck);
+    jtag_trst_n = 0;
+    bist_enabled = 0;
+    @(negedge jtag_tck);
+    jtag_trst_n = 1;
+  endtask
+
+  // Shift from and back to Run-Test/Idle
+  task automatic tap_shift_ir(input logic [3:0] code, output logic [3:0] captured);
+    bit tdo;
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    for (int i = 0; i < 4; i++) begin
+      tap_step(i == 3, code[i], tdo);
+      captured[i] = tdo;
+    end
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+  endtask
+
+  task automatic tap_shift_dr(input int length, input logic [63:0] data_in, output logic [63:0] data_out);
+    bit tdo;
+    data_out = '0;
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    for (int i = 0; i < length; i++) begin
+      tap_step(i == length - 1, data_in[i], tdo);
+      data_out[i] = tdo;
+    end
+    tap_step(1'b1, 1'b0, tdo);
+    update_cycle = cycle;
+    tap_step(1'b0, 1'b0, tdo);
+  endtask
+
+  localparam logic [3:0] IR_IDCODE = 4'b0001;
+  localparam logic [3:0] IR_MBIST_CTRL = 4'b0100;
+  localparam logic [3:0] IR_MBIST_STATUS = 4'b0101;
+  localparam logic [3:0] IR_BYPASS = 4'b1111;
+  localparam logic [31:0] IDCODE_VALUE = 32'h1055_B001;
+
+  task automatic mbist_write(input logic [31:0] pause, input bit start, input bit enable,
+                             output logic [33:0] previous);
+    logic [3:0] captured;
+    logic [63:0] out;
+    tap_shift_ir(IR_MBIST_CTRL, captured);
+    tap_shift_dr(34, {30'd0, pause, start, enable}, out);
+    previous = out[33:0];
+    bist_enabled = enable;
+  endtask
+
+  task automatic mbist_read_ctrl(output logic [33:0] value);
+    logic [3:0] captured;
+    logic [63:0] out;
+    tap_shift_ir(IR_MBIST_CTRL, captured);
+    tap_shift_dr(34, 64'd0, out);
+    value = out[33:0];
+    if (value[0] != bist_enabled)
+      fail("the MBIST_CTRL read-back changed the enable");
+  endtask
+
+  // Read MBIST_STATUS: {fail map, busy, fail, done}
+  task automatic mbist_status(output logic [34:0] status);
+    logic [3:0] captured;
+    logic [63:0] out;
+    tap_shift_ir(IR_MBIST_STATUS, captured);
+    tap_shift_dr(35, 64'd0, out);
+    status = out[34:0];
+  endtask
+
+  // Run start-up: clocks settle, every reset held, then released
+  task automatic power_up();
+    rst_n = 0;
+    ingest_rst_n = 0;
+    jtag_trst_n = 0;
+    repeat (20) @(posedge clk);
+    @(negedge jtag_tck);
+    jtag_trst_n = 1;
+    #0.11;
+    rst_n = 1;
+    ingest_rst_n = 1;
+    repeat (30) @(posedge clk);
+    memory.checking = 1;
+    checks_on = 1;
+  endtask
+
+  task automatic finish_run();
+    int missing;
+    missing = memory.pieces_missing();
+    if (missing > 0)
+      fail($sformatf("%0d expected piece writes never came", missing));
+    errors += memory.errors;
+    memory.report_errors();
+    note($sformatf("%0d piece writes, %0d stack row reads, %0d spectrum writes, %0d stack rows read unwritten",
+                   memory.piece_writes, memory.stack_reads, memory.spectrum_writes, memory.unwritten_reads));
+    note($sformatf("%0d write data beats ahead of their address, longest RREADY stall %0d cycles",
+                   memory.early_writes, memory.longest_rready_stall));
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d errors", errors);
+    end
+    $finish;
+  endtask
+
+  task automatic require_errors(input int bits);
+    if ((error_seen & bits) != bits)
+      fail($sformatf("error bits %b expected, %b seen", bits[4:0], error_seen[4:0]));
+  endtask
+
+  // Cycles between the first-row reads of one partition's stacks, in the middle of a tile
+  function automatic real stack_interval(int first_read, int partition, logic [39:0] base, int pixels);
+    longint times [$];
+    for (int i = first_read; i < memory.stack_read_time.size(); i++) begin
+      logic [39:0] offset;
+      offset = memory.stack_read_addr[i] - base;
+      if (memory.stack_read_addr[i] >= base && offset < 40'(2048 * pixels) && offset[10:0] == 0 &&
+          (offset >> 11) % 4 == partition)
+        times.push_back(memory.stack_read_time[i]);
+    end
+    if (times.size() < 3)
+      return 0.0;
+    if (times.size() >= 40)
+      return real'(times[times.size() - 9] - times[8]) / real'(times.size() - 17);
+
+    // Skip the first stack, whose rows go out on the credits held from reset
+    return real'(times[times.size() - 1] - times[1]) / real'(times.size() - 2);
+  endfunction
+
+  // Tests
+
+  task automatic test_sustained();
+    int first, tiles, last;
+    real per_stack;
+    tiles = load_case("sustained", first);
+    if (tiles == 0) begin
+      void'(make_tile(32, 32, 0, 0, 0));
+      void'(make_tile(32, 32, 1, 0, 0));
+      tiles = 2;
+    end
+    for (int i = 0; i < tiles; i++)
+      send_tile(first + i, 1024);
+    wait_tiles(tiles, 1_400_000);
+    if (frame_stall_edges != 0)
+      fail($sformatf("det_tready low on %0d frame beats without memory backpressure, cycles %0d to %0d",
+                     frame_stall_edges, first_stall_cycle, last_stall_cycle));
+    note($sformatf("longest wait at a tile start %0d core cycles, other configuration waits %0d ingest cycles",
+                   boundary_longest, config_stall_edges));
+    if (boundary_longest > boundary_limit)
+      fail($sformatf("det_tready low for %0d core cycles at a tile start, more than %0d", boundary_longest, boundary_limit));
+    last = first + tiles - 1;
+    per_stack = stack_interval(0, 0, tile_cfg[last].stack_base, tile_cfg[last].rx * tile_cfg[last].ry);
+    $display("FIGURE tile_cycles %0d", done_cycle[first + tiles - 1] - done_cycle[first + tiles - 2]);
+    $display("FIGURE stack_cycles %0d", longint'(per_stack + 0.5));
+    note($sformatf("last tile reported %0d cycles from its processing start", done_field[first + tiles - 1]));
+  endtask
+
+  task automatic test_virus();
+    int first, tiles;
+    tiles = load_case("virus", first);
+    if (tiles == 0) begin
+      void'(add_tile(config_beat0(32, 32, 31, 31, 600, 64'd2_000_000, 3000, -700, 450, 1'b1, 1'b0),
+                     config_beat1(area(0), area(0), 40'(area(0) + SPECTRUM_OFFSET), 1'b0), 32'h9E37_79B9));
+      void'(add_tile(config_beat0(32, 32, 31, 31, 600, 64'd2_000_000, -2500, 800, -300, 1'b0, 1'b0),
+                     config_beat1(area(1), area(1), 40'(area(1) + SPECTRUM_OFFSET), 1'b0), 32'h7F4A_7C15));
+      tiles = 2;
+    end
+    note($sformatf("virus tile: %0d lune samples of %0d", reference::lune_samples(tile_cfg[first]),
+                   1023 * tile_cfg[first].rx * tile_cfg[first].ry));
+    window_end_cycle = cycle + longint'(100_000.0 / period_ns);
+    note("power window: the first 100 us from here");
+    for (int i = 0; i < tiles; i++)
+      send_tile(first + i, 1024);
+    wait_tiles(1, 700_000);
+    if (frame_stall_window != 0)
+      fail($sformatf("det_tready low on %0d frame beats in the power window", frame_stall_window));
+    note($sformatf("longest wait at a tile start %0d core cycles", boundary_longest));
+    if (boundary_longest > boundary_limit)
+      fail($sformatf("det_tready low for %0d core cycles at a tile start, more than %0d", boundary_longest, boundary_limit));
+    note($sformatf("ingest sent %0d frames of the second tile", frames_sent));
+    abort_ingest();
+    core_reset_bookkeeping();
+  endtask
+
+  task automatic test_reset_core();
+    int first;
+    error_allowed = 0;
+    if (load_case("reset", first) != 3)
+      finish_run();
+    send_tile(first, 1024);
+    fork
+      send_tile(first + 1, 1024);
+    join_none
+    while (memory.stack_reads == 0)
+      @(posedge clk);
+    wait_cycles(3000);
+    note($sformatf("core reset in mid-tile, %0d frames of the next tile sent", frames_sent));
+    fork
+      pulse_reset(1'b1, 1'b0, 24, 14);
+      begin
+        abort_ingest();
+        send_tile(first + 2, 1024);
+      end
+    join
+    wait_tiles(1, 20_000);
+    if (done_cycle[first + 2] == 0)
+      fail("the tile after the core reset did not finish");
+  endtask
+
+  task automatic test_reset_ingest();
+    int first;
+    error_allowed = 5'b10000;
+    if (load_case("reset", first) != 3)
+      finish_run();
+    preload_old(tile_cfg[first + 1].stack_base, tile_cfg[first + 1].rx * tile_cfg[first + 1].ry);
+    send_tile(first, 1024);
+    mark_frame = 300;
+    mark_beat = 0;
+    fork
+      send_tile(first + 1, 1024);
+    join_none
+    @(frame_mark);
+    note("ingest reset in mid-frame while the previous tile is processed");
+    fork
+      pulse_reset(1'b0, 1'b1, 12, 10);
+      begin
+        abort_ingest();
+        send_tile(first + 2, 1024);
+      end
+    join
+    wait_tiles(3, 40_000);
+    require_errors(5'b10000);
+  endtask
+
+  // Minimum-length resets, swept across the phases of a transfer into the core.
+  // The next tile's first beat waits on the port through every reset.
+  task automatic test_reset_minimum();
+    int steps, first, current;
+    error_allowed = 5'b10000;
+    if (load_case("reset", first) != 3)
+      finish_run();
+    steps = 12;
+    void'($value$plusargs("steps=%d", steps));
+    for (int kind = 0; kind < 3; kind++) begin
+      bit core, ingest;
+      core = kind != 0;
+      ingest = kind != 1;
+      current = make_tile(2, 2, 3 * kind % 3, 0, 0);
+      mark_frame = 20 + int'(draw() % 900);
+      mark_beat = 0;
+      fork
+        send_tile(current, 1024);
+      join_none
+      for (int step = 0; step < steps; step++) begin
+        int next;
+        @(frame_mark);
+        if (step == 0)
+          #(real'(draw() % 1600) / 1000.0);
+        else
+          #(0.4 * step + 0.05);
+        next = (step == steps - 1) ? first + 2 : make_tile(2, 2, (3 * kind + step + 1) % 3, 0, 0);
+        mark_frame = (step == steps - 1) ? -1 : 100;
+        fork
+          minimum_reset(core, ingest);
+          begin
+            abort_ingest();
+            fork
+              send_tile(next, 1024);
+            join_none
+          end
+        join
+      end
+      wait_ingest_idle();
+      wait_tiles(tiles_done + pending_tiles.size(), 40_000 + 4_000 * steps);
+      note($sformatf("%0s reset at minimum length in %0d phases, the tile after it checked",
+                     kind == 0 ? "ingest" : (kind == 1 ? "core" : "both"), steps));
+    end
+    require_errors(5'b10000);
+  endtask
+
+  task automatic test_config();
+    int regions, extremes, first_regions, first_extremes, skip, last, beats, target, messages, drops;
+    error_allowed = 5'b00011;
+    random_side_bits = 1;
+    regions = load_case("regions", first_regions);
+    extremes = load_case("extremes", first_extremes);
+
+    // Frames before any configuration
+    send_dropped_frames(3, 1);
+    wait_cycles(200);
+    if (error_seen != 5'b00010)
+      fail($sformatf("frames before a configuration gave error bits %b", error_seen[4:0]));
+    error_seen = 0;
+
+    // Hold the status stream while six packets inside the first tile are dropped, so the queue overflows
+    sts_hold = 1;
+    drop_allowed = 1;
+    messages = error_messages;
+    drops = drop_flags;
+    mid_config_frame = 500;
+    mid_config_count = 6;
+    fork
+      begin
+        @(mid_config_sent);
+        wait_cycles(300);
+        sts_hold = 0;
+        wait_cycles(50);
+        note($sformatf("status stream released: %0d error messages delivered, %0d with bit 59",
+                       error_messages - messages, drop_flags - drops));
+        if (error_messages - messages != 4)
+          fail($sformatf("%0d error messages delivered after the queue overflowed, expected 4", error_messages - messages));
+        // Accept bit 59 on the first queued message or on the first message queued after the drop
+        if (drop_flags - drops > 1)
+          fail($sformatf("%0d messages with bit 59 after the queue overflowed, expected 1", drop_flags - drops));
+        if (drop_flags - drops == 1)
+          drop_allowed = 0;
+        else
+          drop_expected = 1;
+      end
+    join_none
+
+    // Consecutive tiles, each with its own region and aberrations
+    for (int i = 0; i < regions + extremes; i++) begin
+      send_tile(first_regions + i, 1024);
+      mid_config_frame = -1;
+    end
+    wait_cycles(100);
+    require_errors(5'b00001);
+    error_seen = 0;
+
+    // Frames after the last one expected
+    last = first_regions + regions + extremes - 1;
+    beats = (tile_cfg[last].rx * tile_cfg[last].ry + 15) / 16;
+    send_dropped_frames(2, beats);
+    wait_cycles(200);
+    require_errors(5'b00010);
+    error_seen = 0;
+
+    // A preloaded tile with every reserved bit set, its frame length that of the last tile
+    target = 16 * (beats - 1) + 1;
+    skip = make_tile(target > 32 ? 32 : target, (target + 31) / 32, 3, 1, 1);
+    send_tile(skip, 0);
+
+    // Frames after a preloaded tile's configuration
+    send_dropped_frames(2, beats);
+    wait_tiles(regions + extremes + 1, 400_000);
+    require_errors(5'b00010);
+  endtask
+
+  task automatic test_axi();
+    int first_reset, first_latency, t, latency;
+    real per_stack;
+    error_allowed = 5'b01100;
+    if (load_case("reset", first_reset) != 3 || load_case("latency", first_latency) != 1)
+      finish_run();
+
+    // Random gaps on every channel, one error response of each kind
+    memory.gap_percent = 30;
+    sts_gap_percent = 30;
+    memory.write_error_countdown = 5;
+    memory.read_error_countdown = 3;
+    send_tile(first_reset, 1024);
+    wait_tiles(1, 60_000);
+    require_errors(5'b01100);
+    note($sformatf("backpressure: det_tready low on %0d frame beats", frame_stall_edges));
+
+    // Long read latency; the same tile again, each after the last is done
+    memory.gap_percent = 0;
+    sts_gap_percent = 0;
+    latency = 96;
+    void'($value$plusargs("latency=%d", latency));
+    for (int i = 0; i < 2; i++) begin
+      int first_read;
+      memory.read_latency = (i == 0) ? latency : 200;
+      first_read = memory.stack_reads;
+      t = add_tile(tile_beat0[first_latency], tile_beat1[first_latency], tile_seed[first_latency]);
+      case_re[t] = case_re[first_latency];
+      case_im[t] = case_im[first_latency];
+      tile_has_case[t] = 1;
+      send_tile(t, 1024);
+      wait_tiles(2 + i, 80_000);
+      per_stack = 0;
+      for (int partition = 0; partition < 4; partition++)
+        per_stack += stack_interval(first_read, partition, tile_cfg[t].stack_base, tile_cfg[t].rx * tile_cfg[t].ry) / 4.0;
+      note($sformatf("read latency %0d: %.0f cycles a stack, tile %0d cycles from processing start to done",
+                     memory.read_latency, per_stack, done_field[t]));
+      if (memory.read_latency <= 96 && per_stack > 2100.0)
+        fail($sformatf("%.0f cycles a stack at a read latency of %0d", per_stack, memory.read_latency));
+    end
+  endtask
+
+  task automatic test_mbist(bit faulty);
+    logic [34:0] status;
+    logic [33:0] previous;
+    logic [31:0] expected_map;
+    longint duration [2];
+    int pauses [2];
+    string fault;
+    int messages;
+    bit tdo;
+    expected_map = 0;
+    if ($value$plusargs("sram_fault=%s", fault)) begin
+      if (!$value$plusargs("fail_map=%h", expected_map)) begin
+        for (int k = 0; k < 4; k++)
+          if (fault == $sformatf("u_part%0d.", k))
+            expected_map = 32'h3F << (8 + 6 * k);
+      end
+      note($sformatf("SRAM fault at %s, expected fail map %h", fault, expected_map));
+      if (expected_map == 0)
+        fail("no fail map known for this fault; give +fail_map=HEX");
+    end
+    tap_reset_by_tms();
+
+    // Status after reset
+    mbist_status(status);
+    if (status[2:0] != 3'b000 || status[34:3] != 0)
+      fail($sformatf("MBIST_STATUS after reset is %h", status));
+
+    // Start without enable
+    messages = bist_messages;
+    mbist_write(32'd5, 1'b1, 1'b0, previous);
+    wait_cycles(4000);
+    mbist_status(status);
+    if (bist_messages != messages || status[2:0] != 3'b000)
+      fail($sformatf("a start without enable ran: status %h", status));
+
+    // Two runs with different pauses
+    pauses[0] = 64;
+    pauses[1] = 2064;
+    for (int i = 0; i < 2; i++) begin
+      longint started;
+      messages = bist_messages;
+      mbist_write(32'(pauses[i]), 1'b1, 1'b1, previous);
+      started = update_cycle;
+      if (i == 1) begin
+        mbist_status(status);
+        if (!status[2])
+          fail($sformatf("MBIST_STATUS shows no busy during a run: %h", status));
+      end
+      while (bist_messages == messages && cycle - started < 2560 + 2 * pauses[i] + 3000)
+        @(posedge clk);
+      if (bist_messages == messages) begin
+        fail($sformatf("no BIST done message for the run with pause %0d", pauses[i]));
+        finish_run();
+      end
+      duration[i] = bist_last_cycle - started;
+      note($sformatf("BIST run with pause %0d took %0d cycles", pauses[i], duration[i]));
+      if (duration[i] < 2560 + 2 * pauses[i] || duration[i] > 2560 + 2 * pauses[i] + 200)
+        fail($sformatf("BIST run with pause %0d took %0d cycles", pauses[i], duration[i]));
+      if (bist_last_map != expected_map)
+        fail($sformatf("BIST done message fail map %h, expected %h", bist_last_map, expected_map));
+      mbist_status(status);
+      if (status[0] != 1 || status[2] != 0 || status[1] != (expected_map != 0) || status[34:3] != expected_map)
+        fail($sformatf("MBIST_STATUS after the run is %h", status));
+    end
+    if (duration[1] - duration[0] < 2 * (pauses[1] - pauses[0]) - 4 ||
+        duration[1] - duration[0] > 2 * (pauses[1] - pauses[0]) + 4)
+      fail($sformatf("pause of %0d more cycles added %0d cycles", pauses[1] - pauses[0], duration[1] - duration[0]));
+
+    // TAP reset alone after a completed run
+    messages = bist_messages;
+    tap_reset_by_trst();
+    tap_step(1'b0, 1'b0, tdo);
+    wait_cycles(4000);
+    mbist_read_ctrl(previous);
+    if (previous != 0)
+      fail($sformatf("MBIST_CTRL after the TAP reset is %h", previous));
+    mbist_status(status);
+    if (bist_messages != messages || status[2] != 0 || status[0] != 1)
+      fail($sformatf("after the TAP reset: %0d BIST messages, status %h", bist_messages - messages, status));
+
+    // Core reset alone after a completed run, enable still set
+    messages = bist_messages;
+    mbist_write(32'd0, 1'b1, 1'b1, previous);
+    while (bist_messages == messages && cycle - update_cycle < 6000)
+      @(posedge clk);
+    if (bist_messages == messages)
+      fail("no BIST done message for the run before the core reset");
+    messages = bist_messages;
+    wait_cycles(50);
+    pulse_reset(1'b1, 1'b0, 8, 4);
+    wait_cycles(4000);
+    mbist_status(status);
+    if (bist_messages != messages || status[2] != 0 || status[0] != 0)
+      fail($sformatf("after the core reset: %0d BIST messages, status %h", bist_messages - messages, status));
+
+    // Back to functional use
+    mbist_write(32'd0, 1'b0, 1'b0, previous);
+    pulse_reset(1'b1, 1'b0, 8, 4);
+    if (!faulty) begin
+      send_tile(make_tile(2, 2, 0, 0, 0), 1024);
+      wait_tiles(1, 20_000);
+    end
+  endtask
+
+  task automatic test_tap();
+    logic [3:0] captured;
+    logic [63:0] out;
+    logic [33:0] value, previous;
+    logic [34:0] status;
+    bit tdo;
+
+    // IDCODE from Test-Logic-Reset
+    tap_step(1'b0, 1'b0, tdo);
+    tap_shift_dr(32, 64'd0, out);
+    if (out[31:0] != IDCODE_VALUE)
+      fail($sformatf("IDCODE after reset is %h", out[31:0]));
+
+    // Capture-IR value
+    tap_shift_ir(IR_IDCODE, captured);
+    if (captured != 4'b0001)
+      fail($sformatf("Capture-IR gave %b", captured));
+    tap_shift_dr(32, 64'hFFFF_FFFF, out);
+    if (out[31:0] != IDCODE_VALUE)
+      fail($sformatf("IDCODE is %h", out[31:0]));
+
+    // BYPASS for its own code and for unused ones
+    for (int i = 0; i < 4; i++) begin
+      logic [3:0] code;
+      logic [63:0] pattern;
+      code = (i == 0) ? IR_BYPASS : ((i == 1) ? 4'b0000 : ((i == 2) ? 4'b0010 : 4'b1010));
+      tap_shift_ir(code, captured);
+      if (captured != 4'b0001)
+        fail($sformatf("Capture-IR gave %b", captured));
+      pattern = {$urandom, $urandom};
+      tap_shift_dr(17, pattern, out);
+      if (out[0] != 0 || out[16:1] != pattern[15:0])
+        fail($sformatf("BYPASS with code %b shifted %h for %h", code, out[16:0], pattern[16:0]));
+    end
+
+    // MBIST_CTRL read-back
+    value = {32'(draw()), 1'b0, 1'b0};
+    mbist_write(value[33:2], 1'b0, 1'b0, previous);
+    if (previous != 0)
+      fail($sformatf("MBIST_CTRL after reset is %h", previous));
+    mbist_read_ctrl(previous);
+    if (previous != value)
+      fail($sformatf("MBIST_CTRL reads %h after writing %h", previous, value));
+
+    // Reset by TMS clears the register and selects IDCODE
+    tap_reset_by_tms();
+    tap_shift_dr(32, 64'd0, out);
+    if (out[31:0] != IDCODE_VALUE)
+      fail($sformatf("IDCODE after a TMS reset is %h", out[31:0]));
+    mbist_read_ctrl(previous);
+    if (previous != 0)
+      fail($sformatf("MBIST_CTRL after a TMS reset is %h", previous));
+
+    // Reset by TRST does the same
+    mbist_write(32'h1234_5678, 1'b0, 1'b0, previous);
+    tap_reset_by_trst();
+    tap_step(1'b0, 1'b0, tdo);
+    tap_shift_dr(32, 64'd0, out);
+    if (out[31:0] != IDCODE_VALUE)
+      fail($sformatf("IDCODE after TRST is %h", out[31:0]));
+    mbist_read_ctrl(previous);
+    if (previous != 0)
+      fail($sformatf("MBIST_CTRL after TRST is %h", previous));
+
+    // A fresh core reports an idle BIST
+    mbist_status(status);
+    if (status != 0)
+      fail($sformatf("MBIST_STATUS of a fresh core is %h", status));
+  endtask
+
+  // Watchdog
+  longint watchdog_cycles = 200_000;
+
+  always @(posedge clk) begin
+    if (cycle > watchdog_cycles) begin
+      fail($sformatf("watchdog: the run passed %0d cycles", watchdog_cycles));
+      $display("BENCH FAIL %0d errors", errors);
+      $finish;
+    end
+  end
+
+  initial begin
+    int seed;
+    reference::build_tables();
+    if ($value$plusargs("seed=%d", seed))
+      build_state = 32'(seed) ^ 32'h2545_f491;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "sustained";
+    case (test_name)
+      "sustained": watchdog_cycles = 1_500_000;
+      "virus": watchdog_cycles = 800_000;
+      default: watchdog_cycles = 300_000;
+    endcase
+    note($sformatf("test %s, core period %.4f ns", test_name, period_ns));
+    power_up();
+    case (test_name)
+      "sustained": test_sustained();
+      "virus": test_virus();
+      "reset_core": test_reset_core();
+      "reset_ingest": test_reset_ingest();
+      "reset_minimum": test_reset_minimum();
+      "config": test_config();
+      "axi": test_axi();
+      "mbist": test_mbist($test$plusargs("sram_fault="));
+      "tap": test_tap();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    wait_cycles(100);
+    if (pending_tiles.size() != 0)
+      fail($sformatf("%0d tiles never finished", pending_tiles.size()));
+    finish_run();
+  end
+
+endmodule
