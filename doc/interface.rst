@@ -237,8 +237,9 @@ Status stream (``sts_``)
 
 AXI4-Stream manager on ``clk``, 64-bit, output and input budget 0.470 ns.
 Every message is one beat with ``sts_tlast`` high. Up to 4 messages queue
-while ``sts_tready`` is low. A message that finds the queue full is dropped
-and bit 59 of the next message sent is set.
+while ``sts_tready`` is low. A message that finds the queue full is dropped,
+and bit 59 is set in the first message that enters the queue after the drop,
+so it marks where the gap is. Messages already queued are unchanged.
 
 .. list-table::
    :header-rows: 1

@@ -22,7 +22,7 @@ report_stage global_place
 
 # Repair slew, capacitance and fanout, then setup
 repair_design
-repair_timing -setup -setup_margin 0 -repair_tns 100
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 report_stage resize
 
 # Legalize
