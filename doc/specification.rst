@@ -412,13 +412,13 @@ top's rows. Every copy faces its pins towards the top's logic:
      - R0
      - south, into the lower-left quadrant
    * - ``u_part1``
-     - MY
+     - R0
      - south, into the lower-left quadrant
    * - ``u_part2``
      - MX
      - north, into the band
    * - ``u_part3``
-     - R180
+     - MX
      - north, into the band
 
 The band carries the stack and reduction buses of ``u_part2`` and ``u_part3``
@@ -457,7 +457,8 @@ Top pins
    * - Ports
      - Edge
      - Pins
-   * - ``mem_``, all five AXI channels
+   * - ``mem_``, all five AXI channels, and ``clk``, which comes with the
+       memory channel from the router
      - Vertical edge of the notch, starting at the inner corner
      - 1,216
    * - ``sts_``
@@ -466,7 +467,7 @@ Top pins
    * - ``det_``, ``ingest_clk``
      - West edge of the lower-left quadrant
      - 261
-   * - ``clk``, ``rst_n``, ``ingest_rst_n``, ``jtag_``, ``scan_``,
+   * - ``rst_n``, ``ingest_rst_n``, ``jtag_``, ``scan_``,
        ``scan_en``, ``test_mode``
      - South edge of the lower-left quadrant
      - 91
