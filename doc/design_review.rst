@@ -105,9 +105,11 @@ as open.
      - moderate
      - The integration notes state the assumed loaded latency (per-bank
        refresh, at most 96 cycles). A longer one lowers throughput without
-       losing data.
-     - Bench run ``test=axi``: read latency at and beyond 96 cycles, throughput
-       reported.
+       losing data. The stack FIFO was later given a fifth row, because the
+       row-credit loop's own delay of about 25 cycles left 4 rows short of
+       96 cycles (2,272 cycles a stack in the bench's axi run).
+     - Bench run ``test=axi``: read latency at 96 cycles holds 2,048 cycles a
+       stack, and a longer one is reported (2,624 at 200).
    * - A virus that spans a whole tile has full ingest for only 21% of it, so
        its average power understates the peak.
      - moderate

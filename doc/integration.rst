@@ -45,13 +45,15 @@ a late response would reach an engine that expects none.
 Memory channel
 --------------
 
-The engine reads one 32-beat burst for each stack, writes one beat for each
-piece and writes each spectrum as 16-beat bursts. It never stalls a
-response, because ``mem_bready`` and ``mem_rready`` stay high outside reset.
-The subordinate may hold back any request channel.
+Every transfer is a single beat: one read for each stack row, one write for
+each piece and 128 writes for each spectrum. ``mem_bready`` stays high
+outside reset, and ``mem_rready`` is low for at most three cycles while the
+previous row is still being dealt. The subordinate may hold back any request
+channel.
 
 The partitions consume their stacks at 16 bits a cycle each, and each holds
-four rows in its stack FIFO. The design therefore assumes that the loaded
+five rows in its stack FIFO, one of which covers the credit loop's own delay
+of about 25 cycles. The design therefore assumes that the loaded
 read latency of the channel, from the read address handshake to the first
 data beat, is at most 96 core cycles (90 ns). This holds when the memory
 controller uses per-bank refresh, so that no refresh blocks the whole

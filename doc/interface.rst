@@ -491,8 +491,8 @@ port.
      - 1
      - out
      - Row credit: a one-cycle pulse each time the stack FIFO frees room for
-       one row (4 beats). After every reset the sender holds 4 credits (the
-       FIFO holds 16 beats), and it sends a row, 4 consecutive beats, only
+       one row (4 beats). After every reset the sender holds 5 credits (the
+       FIFO holds 20 beats), and it sends a row, 4 consecutive beats, only
        against a credit. A beat sent without a credit may be lost
    * - ``stk_last``
      - 1

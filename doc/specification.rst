@@ -68,7 +68,7 @@ and the TAP, and four instances of the partition ``ssb_part`` (``u_part0`` to
      - IEEE 1149.1 controller with IDCODE, BYPASS, MBIST_CTRL, MBIST_STATUS
    * - ``stack_fifo``
      - partition
-     - Four rows of 32 samples
+     - Five rows of 32 samples
    * - ``fft32``
      - partition
      - Pipelined 32-point FFT, one complex sample a cycle, row pass then
@@ -246,11 +246,15 @@ A full region is 1,024 stacks, 256 for each partition, or 537,600 cycles at
 before the next tile's processing starts, which fits the remaining 2,400
 cycles of the 540,000-cycle tile budget.
 
-Each partition takes 16 bits a cycle during its row pass, and each stack is
-read as one 32-beat burst, one row a beat. ``stack_fifo`` holds 4 rows, so a
-partition stays busy through a read latency of up to 96 cycles. The
-integration notes give this as the loaded latency that the memory channel
-must keep to. A longer latency lowers the throughput and loses no data.
+Each partition takes 16 bits a cycle during its row pass. Each stack row is
+read as a single beat against a row credit of the partition that takes the
+stack. ``stack_fifo`` holds 5 rows. One
+of them covers the credit loop's own delay of about 25 cycles (the credit
+pulse flop, the read request, the deal of four beats over the shared bus and
+the partition's input flop), so a partition stays busy through a loaded read
+latency of about 96 cycles. The integration notes give this as the loaded
+latency that the memory channel must keep to. A longer latency lowers the
+throughput and loses no data.
 
 A full tile's ingest is 65,536 beats at 625 MHz, about 112,000 core cycles,
 and overlaps the previous tile's processing. The ingest writes 1,024 pieces

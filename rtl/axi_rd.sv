@@ -40,8 +40,9 @@ module axi_rd (
 );
 
   // Rows that a partition's stack FIFO holds
-  localparam logic [2:0] ROW_CREDITS = 3'd4;
-  localparam int TAG_DEPTH = 16;
+  localparam logic [2:0] ROW_CREDITS = 3'd5;
+  localparam int TAG_DEPTH = 4 * ROW_CREDITS;
+  localparam logic [4:0] TAG_LAST = 5'(TAG_DEPTH - 1);
 
   // region base; a stack lies at most 1,023 pages above it, so each stack
   // keeps its low page bits and a carry into the high ones
@@ -72,8 +73,8 @@ module axi_rd (
 
   // partition and last-row flag of each request, in request order
   logic [2:0]       tag [TAG_DEPTH];
-  logic [3:0]       tag_head;
-  logic [3:0]       tag_tail;
+  logic [4:0]       tag_head;
+  logic [4:0]       tag_tail;
 
   logic [3:0]       eligible;
   logic [1:0]       rr_next;
@@ -181,7 +182,7 @@ module axi_rd (
     end
   end
 
-  // Row credits: four after reset, one taken by each request, one returned by each pulse
+  // Row credits: five after reset, one taken by each request, one returned by each pulse
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credit_return <= '0;
@@ -227,7 +228,7 @@ module axi_rd (
       end
     end else if (issue) begin
       tag[tag_tail] <= {grant, cur_row[grant] == 5'd31};
-      tag_tail      <= tag_tail + 4'd1;
+      tag_tail      <= (tag_tail == TAG_LAST) ? 5'd0 : tag_tail + 5'd1;
     end
   end
 
@@ -244,7 +245,7 @@ module axi_rd (
     end else begin
       rd_error <= row_valid && mem_rresp != 2'b00;
       if (row_valid) begin
-        tag_head <= tag_head + 4'd1;
+        tag_head <= (tag_head == TAG_LAST) ? 5'd0 : tag_head + 5'd1;
       end
     end
   end
