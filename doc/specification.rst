@@ -276,14 +276,22 @@ therefore runs at the full stream rate while the previous group drains.
 Resets
 ------
 
-Every flop uses a synchronous reset, except the reset synchronizers and the
-TAP, because no ASAP7 scan flop has an asynchronous reset. The minimum
-lengths and the outcome of each reset alone are in the interface
+No flop has an asynchronous reset except the reset synchronizers and the
+TAP, because no ASAP7 scan flop has one. Every control flop (valid flags,
+pointers, counters, states) has a synchronous reset. Storage and datapath
+registers whose contents are used only under a valid flag that the reset
+clears (FIFO entries, the corner turn's wide registers, the deal and
+reduction data) have none. A reset on them cost about one cell a bit, which
+is about 17,000 cells at the top alone, and their values after a reset are
+never seen. The MBIST start synchronizer and its edge register are also
+free of the core reset, so that a core reset cannot fake a start.
+
+The minimum lengths and the outcome of each reset alone are in the interface
 description. A reset of one domain reaches the other through a second
 synchronizer, and both sides of ``ingest_fifo`` and ``ingest_rx`` stay in
 reset until both domains have left it, so a reset of one side can never leave
 stale entries on the other. The partitions get the core reset from the
-top's synchronizer through two register stages.
+top's synchronizer through two register stages and their own input flop.
 
 Memory BIST
 -----------

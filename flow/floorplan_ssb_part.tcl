@@ -1,12 +1,20 @@
 # Partition outline, macros and pins
 
 # Size the outline
-# Mirrored copies at the top stay on the routing grid when the width is a
-# multiple of 0.432 um (sites and M5) and the height of 2.16 um (rows and M4).
+# The top's upper-left arm holds two widths and an 8 um channel, and its
+# lower-right arm one height and a 4 um channel, so the arms come out equal
+# and every channel stays narrow when the height is twice the width plus
+# 4 um. The height never drops below the accumulator column's. Mirrored
+# copies at the top stay on the routing grid when the width is a multiple of
+# 0.432 um (sites and M5) and the height of 2.16 um (rows and M4).
+set core_size [expr {($cell_area + $macro_area) / $utilization}]
+set excess [expr {2 * $core_margin + $arm_difference}]
+set core_width [expr {(sqrt($excess * $excess + 8 * $core_size) - $excess) / 4}]
+set die_height [expr {2 * $core_width + $excess + 2 * $core_margin}]
+set die_height [expr {ceil(max($die_height, $min_die_height) / 2.16) * 2.16}]
 set core_height [expr {$die_height - 2 * $core_margin}]
-set core_width [expr {($cell_area + $macro_area) / $utilization / $core_height}]
+set core_width [expr {$core_size / $core_height}]
 set die_width [expr {ceil(($core_width + 2 * $core_margin) / 0.432) * 0.432}]
-set die_width [expr {max($die_width, $min_die_width)}]
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]

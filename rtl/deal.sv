@@ -40,15 +40,20 @@ module deal (
   // Holding register for beats 1 to 3
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      hold_data  <= '0;
       hold_part  <= '0;
       hold_last  <= 1'b0;
       hold_pixel <= '0;
     end else if (row_valid) begin
-      hold_data  <= row_data[511:128];
       hold_part  <= row_part;
       hold_last  <= row_last;
       hold_pixel <= row_pixel;
+    end
+  end
+
+  // Store the row's data, which hold_valid qualifies, without a reset
+  always_ff @(posedge clk) begin
+    if (row_valid) begin
+      hold_data <= row_data[511:128];
     end
   end
 
@@ -70,7 +75,6 @@ module deal (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stk_valid <= '0;
-      stk_data  <= '0;
       stk_last  <= '0;
       stk_pixel <= '0;
     end else begin
@@ -81,8 +85,12 @@ module deal (
           stk_pixel[k] <= hold_valid ? hold_pixel : row_pixel;
         end
       end
-      stk_data <= hold_valid ? hold_data[128*hold_index +: 128] : row_data[127:0];
     end
+  end
+
+  // Drive the shared beat, which stk_valid qualifies, without a reset
+  always_ff @(posedge clk) begin
+    stk_data <= hold_valid ? hold_data[128*hold_index +: 128] : row_data[127:0];
   end
 
 endmodule

@@ -122,21 +122,22 @@ module reduce (
   // stage writes the pack.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      in_valid        <= 1'b0;
-      in_word         <= '0;
-      sum_valid       <= 1'b0;
-      part_low        <= '0;
-      part_sum_high   <= '0;
-      part_carry_high <= '0;
+      in_valid  <= 1'b0;
+      sum_valid <= 1'b0;
     end else begin
       in_valid  <= read_pipe[2] && !drop;
-      in_word   <= red_data;
       sum_valid <= in_valid && !drop;
-      for (int h = 0; h < 2; h++) begin
-        part_low[h]        <= {1'b0, csa_sum[h][15:0]} + {1'b0, csa_carry[h][15:0]};
-        part_sum_high[h]   <= csa_sum[h][31:16];
-        part_carry_high[h] <= csa_carry[h][31:16];
-      end
+    end
+  end
+
+  // Carry the words and partial sums, which the valid flags qualify, without
+  // a reset
+  always_ff @(posedge clk) begin
+    in_word <= red_data;
+    for (int h = 0; h < 2; h++) begin
+      part_low[h]        <= {1'b0, csa_sum[h][15:0]} + {1'b0, csa_carry[h][15:0]};
+      part_sum_high[h]   <= csa_sum[h][31:16];
+      part_carry_high[h] <= csa_carry[h][31:16];
     end
   end
 
@@ -148,7 +149,6 @@ module reduce (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       accept_addr  <= '0;
-      pack         <= '0;
       beat_busy    <= 1'b0;
       beat_pending <= 1'b0;
       reads_done   <= 1'b0;
@@ -159,15 +159,19 @@ module reduce (
       end else if (accept) begin
         accept_addr <= accept_addr + 10'd1;
       end
-      if (accept) begin
-        pack[accept_addr[2:0]] <= sum_word;
-      end
       if (beat_full) begin
         beat_busy <= 1'b1;
       end else if (spec_written) begin
         beat_busy <= 1'b0;
       end
       beat_pending <= spec_valid && !spec_ready;
+    end
+  end
+
+  // Store the summed words, which beat_full qualifies, without a reset
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      pack[accept_addr[2:0]] <= sum_word;
     end
   end
 

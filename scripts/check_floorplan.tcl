@@ -24,12 +24,12 @@ set max_channel 12.0
 set sram_count [dict get {ssb_part 6 ssb_top 8} $level]
 set chain_count [dict get {ssb_part 8 ssb_top 40} $level]
 set signal_layer [dict get {ssb_part M6 ssb_top M7} $level]
-set part_orientations {u_part0 R0 u_part1 MY u_part2 MX u_part3 R180}
+set part_orientations {u_part0 R0 u_part1 R0 u_part2 MX u_part3 MX}
 set pin_edges {
-    {mem_*}                                        notch_vertical   {}
+    {mem_* clk}                                    notch_vertical   {}
     {sts_*}                                        notch_horizontal {}
     {det_* ingest_clk}                             west             lower
-    {clk rst_n ingest_rst_n jtag_* scan_* test_mode} south          lower
+    {rst_n ingest_rst_n jtag_* scan_* test_mode}   south            lower
 }
 if {$level eq "ssb_part"} { set pin_edges {{*} south {}} }
 
