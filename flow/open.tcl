@@ -38,7 +38,12 @@ proc read_stage {stage} {
     global build design
     read_db $build/$stage.odb
     set ::sdc_mode flow
-    uplevel #0 [list source constraints/$design.sdc]
+    sta::redirect_string_begin
+    set failed [catch {uplevel #0 [list source constraints/$design.sdc]} message]
+    set sdc_report [sta::redirect_string_end]
+    puts -nonewline $sdc_report
+    if {$failed} { error "flow: constraints/$design.sdc: $message" }
+    if {[regexp {not found} $sdc_report]} { error "flow: a constraint matches nothing" }
     source $::platform/setRC.tcl
     set_dont_use $::dont_use_cells
 }
@@ -102,4 +107,54 @@ proc report_stage {stage} {
         puts "flow: $line"
     }
     close $channel
+}
+
+# Stop on an unconstrained endpoint, an illegal macro or an unconnected supply
+# Scan inputs are left out until the chains are stitched.
+proc check_flow_health {} {
+    sta::redirect_string_begin
+    check_setup -verbose -unconstrained_endpoints
+    set report [sta::redirect_string_end]
+    set endpoints {}
+    foreach line [split $report "\n"] {
+        set line [string trim $line]
+        if {$line eq "" || [string match "Warning:*" $line] || [string match */SI $line]} { continue }
+        lappend endpoints $line
+    }
+    if {[llength $endpoints]} {
+        error "flow: [llength $endpoints] unconstrained endpoints, first [lindex $endpoints 0]"
+    }
+
+    set block [ord::get_db_block]
+    set core [$block getDieArea]
+    set macros {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} { lappend macros $inst }
+    }
+    foreach inst $macros {
+        set box [$inst getBBox]
+        if {![$inst isPlaced] || [$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] \
+                || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+            error "flow: macro [$inst getName] is unplaced or outside the die"
+        }
+        foreach other $macros {
+            if {$other eq $inst} { continue }
+            set obox [$other getBBox]
+            if {[$box xMin] < [$obox xMax] && [$obox xMin] < [$box xMax] \
+                    && [$box yMin] < [$obox yMax] && [$obox yMin] < [$box yMax]} {
+                error "flow: macros [$inst getName] and [$other getName] overlap"
+            }
+        }
+    }
+
+    set open_supplies 0
+    foreach inst [$block getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+                incr open_supplies
+            }
+        }
+    }
+    if {$open_supplies} { error "flow: $open_supplies supply pins are unconnected" }
+    puts "flow: constraints, macros and supplies checked"
 }

@@ -13,12 +13,14 @@ remove_buffers
 # of pins that repair does not buffer.
 repair_tie_fanout -separation 0 TIELOx1_ASAP7_75t_R/L
 repair_tie_fanout -separation 0 TIEHIx1_ASAP7_75t_R/H
+global_connect
 
 # Place globally
 set_routing_layers -signal M2-$max_routing_layer -clock M2-$max_routing_layer
 global_placement -density $place_density -timing_driven -routability_driven
 estimate_parasitics -placement
 report_stage global_place
+check_flow_health
 
 # Repair slew, capacitance and fanout, then setup
 repair_design
@@ -29,6 +31,7 @@ report_stage resize
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+global_connect
 estimate_parasitics -placement
 
 write_stage place

@@ -1,0 +1,82 @@
+Runs
+====
+
+One row for each run that decided something. Slack is at the SS corner in the
+``func`` mode with ideal clocks, before any clock tree. Nothing has been routed,
+so overflow and DRC counts are not yet measured.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - Partition, trial stand-in
+     - placement
+     - -293.0
+     - -21,983
+     - not run
+     - not run
+     - not run
+     - 11,574 um2 core
+     - ``first-placement.rst``
+   * - Partition, FFT_WIDTH 16, 172.8 um tall
+     - placement
+     - +24.4
+     - 0
+     - not run
+     - not run
+     - not run
+     - 23,073 um2 core, 52.5%
+     - ``first-placement.rst``
+   * - Partition, FFT_WIDTH 14, 105.4 x 216 um
+     - placement
+     - +19.6
+     - 0
+     - not run
+     - not run
+     - not run
+     - 22,079 um2 core, 52.8%
+     - ``first-placement.rst``
+   * - Top, partition 127.9 um wide, Q = 298 um
+     - placement
+     - -13.4
+     - -70.1
+     - not run
+     - not run
+     - not run
+     - 263,984 um2 core, 40.7%
+     - ``first-placement.rst``
+   * - Top, Q = 250.56 um
+     - placement
+     - +21.2
+     - 0
+     - not run
+     - not run
+     - not run
+     - 186,181 um2 core, 59.0%
+     - ``first-placement.rst``
+   * - Top grid only, bumps at 50 um
+     - floorplan
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 1.15% VDD, 1.17% VSS at 300 mW
+     - ``top-grid-ir.rst``
+   * - Floorplan check, bad copy
+     - placement
+     -
+     -
+     -
+     -
+     -
+     - 3 checks fail as planted
+     - ``floorplan-check.rst``
