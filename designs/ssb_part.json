@@ -68,6 +68,7 @@
       "+test=tap",
       "+test=mbist",
       "+test=mbist +sram_fault=u_part2.",
+      "+test=mbist +sram_fault=u_mem",
       "+test=reset_core",
       "+test=reset_ingest",
       "+test=reset_minimum",

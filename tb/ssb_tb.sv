@@ -1157,6 +1157,16 @@ module ssb_tb;
     wait_tiles(1, 20_000);
     if (done_cycle[first + 2] == 0)
       fail("the tile after the core reset did not finish");
+
+    // Send small tiles back to back after an idle gap, some leaving partitions without a stack
+    wait_cycles(5000);
+    for (int i = 0; i < 4; i++) begin
+      int rx, ry;
+      rx = (i == 0) ? 2 : ((i == 2) ? 5 : 1);
+      ry = (i == 3) ? 3 : 1;
+      send_tile(make_tile(rx, ry, i, 0, 0), 1024);
+    end
+    wait_tiles(tiles_done + pending_tiles.size(), 60_000);
   endtask
 
   task automatic test_reset_ingest();
@@ -1347,6 +1357,7 @@ module ssb_tb;
     logic [31:0] expected_map;
     longint duration [2];
     int pauses [2];
+    int busy_reads;
     string fault;
     int messages;
     bit tdo;
@@ -1356,6 +1367,9 @@ module ssb_tb;
         for (int k = 0; k < 4; k++)
           if (fault == $sformatf("u_part%0d.", k))
             expected_map = 32'h3F << (8 + 6 * k);
+        // Every wrapper names its macro u_mem, so this fault reaches all 32 collars
+        if (fault == "u_mem")
+          expected_map = 32'hFFFF_FFFF;
       end
       note($sformatf("SRAM fault at %s, expected fail map %h", fault, expected_map));
       if (expected_map == 0)
@@ -1404,6 +1418,16 @@ module ssb_tb;
       mbist_status(status);
       if (status[0] != 1 || status[2] != 0 || status[1] != (expected_map != 0) || status[34:3] != expected_map)
         fail($sformatf("MBIST_STATUS after the run is %h", status));
+
+      // Check that the start ran exactly once
+      busy_reads = 0;
+      for (int poll = 0; poll < 3; poll++) begin
+        mbist_status(status);
+        busy_reads += status[2];
+      end
+      if (bist_messages != messages + 1 || busy_reads != 0 || status[0] != 1)
+        fail($sformatf("start %0d gave %0d BIST done messages, busy in %0d of 3 later status reads",
+                       i + 1, bist_messages - messages, busy_reads));
     end
     if (duration[1] - duration[0] < 2 * (pauses[1] - pauses[0]) - 4 ||
         duration[1] - duration[0] > 2 * (pauses[1] - pauses[0]) + 4)
@@ -1435,6 +1459,37 @@ module ssb_tb;
     mbist_status(status);
     if (bist_messages != messages || status[2] != 0 || status[0] != 0)
       fail($sformatf("after the core reset: %0d BIST messages, status %h", bist_messages - messages, status));
+
+    // Toggle the start back to its reset level with one more run, then a core reset again
+    messages = bist_messages;
+    mbist_write(32'd0, 1'b1, 1'b1, previous);
+    while (bist_messages == messages && cycle - update_cycle < 6000)
+      @(posedge clk);
+    wait_cycles(3000);
+    if (bist_messages != messages + 1)
+      fail($sformatf("the start after the core reset gave %0d BIST done messages", bist_messages - messages));
+    messages = bist_messages;
+    pulse_reset(1'b1, 1'b0, 8, 4);
+    wait_cycles(4000);
+    mbist_status(status);
+    if (bist_messages != messages || status[2] != 0 || status[0] != 0)
+      fail($sformatf("after the second core reset: %0d BIST messages, status %h", bist_messages - messages, status));
+
+    // Set the enable alone, then start once with it
+    messages = bist_messages;
+    mbist_write(32'd0, 1'b0, 1'b1, previous);
+    wait_cycles(4000);
+    if (bist_messages != messages)
+      fail("setting the enable without a start ran the BIST");
+    mbist_write(32'd0, 1'b1, 1'b1, previous);
+    while (bist_messages == messages && cycle - update_cycle < 6000)
+      @(posedge clk);
+    wait_cycles(3000);
+    if (bist_messages != messages + 1)
+      fail($sformatf("one start with the enable already set gave %0d BIST done messages", bist_messages - messages));
+    mbist_status(status);
+    if (status[0] != 1 || status[2] != 0 || status[34:3] != expected_map)
+      fail($sformatf("MBIST_STATUS after the last run is %h", status));
 
     // Back to functional use
     mbist_write(32'd0, 1'b0, 1'b0, previous);
