@@ -18,10 +18,10 @@ global_connect
 # Place globally
 set_routing_layers -signal M2-$max_routing_layer -clock M2-$max_routing_layer
 global_placement -density $place_density -timing_driven -routability_driven
-estimate_parasitics -placement
-report_stage global_place
 global_connect
 check_flow_health
+estimate_parasitics -placement
+report_stage global_place
 
 # Repair slew, capacitance and fanout, then setup
 repair_design
