@@ -110,7 +110,6 @@ proc report_stage {stage} {
 }
 
 # Stop on an unconstrained endpoint, an illegal macro or an unconnected supply
-# Scan inputs are left out until the chains are stitched.
 proc check_flow_health {} {
     sta::redirect_string_begin
     check_setup -verbose -unconstrained_endpoints
@@ -118,7 +117,7 @@ proc check_flow_health {} {
     set endpoints {}
     foreach line [split $report "\n"] {
         set line [string trim $line]
-        if {$line eq "" || [string match "Warning:*" $line] || [string match */SI $line]} { continue }
+        if {$line eq "" || [string match "Warning:*" $line]} { continue }
         lappend endpoints $line
     }
     if {[llength $endpoints]} {

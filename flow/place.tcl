@@ -19,6 +19,9 @@ global_connect
 set_routing_layers -signal M2-$max_routing_layer -clock M2-$max_routing_layer
 global_placement -density $place_density -timing_driven -routability_driven
 global_connect
+
+# Stitch the scan chains by location
+source flow/scan_stitch.tcl
 check_flow_health
 estimate_parasitics -placement
 report_stage global_place
