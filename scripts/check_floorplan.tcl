@@ -400,7 +400,7 @@ foreach inst $cells {
 check scan_flops [expr {$plain eq "" && $loose_enable == 0}] \
     "[llength $scan_flops] scan flops, $exempt TAP and reset synchronizer flops, $loose_enable scan enables not from scan_en, [llength $plain] flops without scan[examples $plain]"
 
-# Trace the chains once they are stitched
+# Find the scan inputs that a net reaches through buffers
 proc next_scan_input {net} {
     set inputs {}
     foreach iterm [$net getITerms] {
@@ -412,32 +412,141 @@ proc next_scan_input {net} {
     }
     return $inputs
 }
-set stitched 0
-set chained 0
-set broken {}
-for {set i 0} {$i < $chain_count} {incr i} {
-    set bterm [$block findBTerm scan_in\[$i\]]
-    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} continue
-    set net [$bterm getNet]
-    if {[next_scan_input $net] eq ""} continue
-    incr stitched
-    set length 0
-    set last ""
-    while {[set flop [lindex [next_scan_input $net] 0]] ne "" && $length <= [llength $scan_flops]} {
-        set last [$flop getName]
-        incr length
-        set net [[$flop findITerm QN] getNet]
-        if {$net eq "NULL"} break
+
+# Follow a clock net through buffers, inverters and clock gates to its port
+proc clock_port {net} {
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] { return [$bterm getName] }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq ""} { return "" }
+        set master [[$driver getMaster] getName]
+        if {[string match ICG* $master]} {
+            set net [[$driver findITerm CLK] getNet]
+        } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
+            set net [[$driver findITerm A] getNet]
+        } else {
+            return ""
+        }
     }
-    if {$net eq "NULL" || ![reaches_port $net scan_out\[$i\]]} { lappend broken "chain $i leaves its path after $length flops" }
-    if {[string match *stage1_q* $last]} { lappend broken "chain $i ends on $last" }
-    incr chained $length
+    return ""
 }
-if {$stitched == 0} {
-    puts "SKIP chains       not stitched yet, no scan_in port reaches a scan flop"
+
+# Trace the level's own chains from scan_in to scan_out
+# Gives the problems found, a summary and the flops of each chain. Every scan
+# flop must be on exactly one chain, each chain within one clock domain,
+# every domain with scan flops on a chain of its own, and no chain may end on
+# a synchronizer's first stage.
+proc trace_chains {count scan_flops} {
+    set block [ord::get_db_block]
+    set problems {}
+    set chain_of {}
+    set members {}
+    set domain_chains {}
+    set lengths {}
+    for {set k 0} {$k < $count} {incr k} {
+        set bterm [$block findBTerm scan_in\[$k\]]
+        if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+            lappend problems "chain $k has no scan_in net"
+            continue
+        }
+        set net [$bterm getNet]
+        set flops {}
+        set domain ""
+        set complete 1
+        while {[set next [next_scan_input $net]] ne ""} {
+            if {[llength $next] > 1} {
+                lappend problems "chain $k forks after [llength $flops] flops"
+                set complete 0
+                break
+            }
+            set flop [lindex $next 0]
+            if {[dict exists $chain_of $flop]} {
+                lappend problems "[$flop getName] is on chains [dict get $chain_of $flop] and $k"
+                set complete 0
+                break
+            }
+            dict set chain_of $flop $k
+            lappend flops $flop
+            set flop_domain [clock_port [[$flop findITerm CLK] getNet]]
+            if {$domain eq ""} { set domain $flop_domain }
+            if {$flop_domain ne $domain} {
+                lappend problems "chain $k joins domain $flop_domain to $domain at [$flop getName]"
+            }
+            set net [[$flop findITerm QN] getNet]
+            if {$net eq "NULL"} {
+                lappend problems "chain $k stops at the open output of [$flop getName]"
+                set complete 0
+                break
+            }
+        }
+        if {$complete && ![reaches_port $net scan_out\[$k\]]} {
+            lappend problems "chain $k leaves its path after [llength $flops] flops"
+        }
+        if {$flops eq ""} {
+            lappend problems "chain $k holds no flop"
+            continue
+        }
+        if {[string match */stage1_q* [[lindex $flops end] getName]]} {
+            lappend problems "chain $k ends on the synchronizer stage [[lindex $flops end] getName]"
+        }
+        dict set members $k $flops
+        dict lappend domain_chains $domain $k
+        lappend lengths [llength $flops]
+    }
+
+    # Find flops on no chain and domains without a chain
+    set loose {}
+    set flop_domains {}
+    foreach flop $scan_flops {
+        if {![dict exists $chain_of $flop]} { lappend loose [$flop getName] }
+        set domain [clock_port [[$flop findITerm CLK] getNet]]
+        if {$domain eq ""} { lappend problems "clock of [$flop getName] reaches no port" }
+        dict set flop_domains $domain 1
+    }
+    if {$loose ne ""} { lappend problems "[llength $loose] scan flops on no chain[examples $loose]" }
+    foreach domain [dict keys $flop_domains] {
+        if {![dict exists $domain_chains $domain]} { lappend problems "domain $domain has no chain" }
+    }
+    set lengths [lsort -integer $lengths]
+    set summary "[dict size $members] chains"
+    if {$lengths ne ""} { append summary " of [lindex $lengths 0] to [lindex $lengths end] flops" }
+    append summary " hold [dict size $chain_of] of [llength $scan_flops] scan flops"
+    foreach domain [lsort [dict keys $domain_chains]] {
+        append summary ", $domain on [llength [dict get $domain_chains $domain]]"
+    }
+    return [list $problems $summary $members]
+}
+
+# Check the chains
+set own_chains 8
+lassign [trace_chains $own_chains $scan_flops] problems summary members
+check chains [expr {$problems eq ""}] "$summary[examples $problems]"
+
+# Cut one link in memory and confirm that the chain check fails
+set case tests/cases/scan_cut.txt
+set cut {}
+if {[file exists $case]} {
+    set channel [open $case]
+    foreach line [split [read $channel] "\n"] {
+        if {[regexp {^\s*(chain|position)\s+(\d+)\s*$} $line -> key value]} { dict set cut $key $value }
+    }
+    close $channel
+}
+if {[dict size $cut] != 2 || ![dict exists $members [dict get $cut chain]]
+        || [llength [dict get $members [dict get $cut chain]]] < [dict get $cut position]} {
+    check self_test 0 "$case names no flop on a traced chain"
 } else {
-    check chains [expr {$broken eq "" && $chained == [llength $scan_flops]}] \
-        "$stitched chains hold $chained of [llength $scan_flops] scan flops[examples $broken]"
+    set flop [lindex [dict get $members [dict get $cut chain]] [expr {[dict get $cut position] - 1}]]
+    set scan_input [$flop findITerm SI]
+    set net [$scan_input getNet]
+    $scan_input disconnect
+    lassign [trace_chains $own_chains $scan_flops] cut_problems
+    $scan_input connect $net
+    check self_test [expr {$cut_problems ne ""}] \
+        "scan input of [$flop getName] cut from chain [dict get $cut chain], so the chain check reports[examples $cut_problems]"
 }
 
 # Check the routing layers against the flow's settings
