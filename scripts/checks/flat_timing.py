@@ -1,0 +1,94 @@
+# Flat timing across the hierarchy
+
+import argparse
+import os
+import pathlib
+import re
+import subprocess
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from common import ROOT, Check, CannotRun, existing, limits
+
+SESSION = ROOT / "scripts/checks/flat_timing.tcl"
+TIMEOUT_S = 3600
+
+
+def arguments(description):
+    parser = argparse.ArgumentParser(description=description)
+    parser.add_argument("--top-netlist", required=True, help="the top's final netlist (OUT/layout/final.v)")
+    parser.add_argument("--part-netlist", required=True, help="the partition's final netlist")
+    parser.add_argument("--top-spef", help="the top's parasitics, with {corner} for the corner name")
+    parser.add_argument("--part-spef", help="the partition's parasitics, with {corner} for the corner name")
+    parser.add_argument("--no-parasitics", action="store_true", help="time without parasitics (no sign-off result)")
+    parser.add_argument("--sdc", default="constraints/ssb_top.sdc")
+    parser.add_argument("--macro-lib", nargs="+", default=["build/kit/fakeram_256x64.lib", "build/kit/fakeram_256x128.lib"])
+    parser.add_argument("--log-dir", default="build/checks/flat")
+    parser.add_argument("--threads", type=int, default=4)
+    return parser.parse_args()
+
+
+# Run one corner in its own sta session and collect its figures
+def session(check, args, corner, timing, skew):
+    absolute = lambda path: str(existing(path).resolve())
+    env = dict(os.environ, CHECK_CORNER=corner, SIGNOFF_MODE="func",
+               CHECK_TOP_NETLIST=absolute(args.top_netlist), CHECK_PART_NETLIST=absolute(args.part_netlist),
+               CHECK_SDC=absolute(args.sdc), CHECK_MACRO_LIBS=" ".join(absolute(path) for path in args.macro_lib),
+               CHECK_TIMING=str(int(timing)), CHECK_SKEW=str(int(skew)), CHECK_TOP_SPEF="", CHECK_PART_SPEF="")
+    if not args.no_parasitics:
+        if not args.top_spef or not args.part_spef:
+            raise CannotRun("no parasitics named; give --top-spef and --part-spef, or --no-parasitics")
+        env["CHECK_TOP_SPEF"] = absolute(args.top_spef.format(corner=corner))
+        env["CHECK_PART_SPEF"] = absolute(args.part_spef.format(corner=corner))
+    if "FLOW_HOME" not in env:
+        raise CannotRun("FLOW_HOME is not set, so the kit's Liberty can't be found")
+    log = pathlib.Path(args.log_dir) / f"{check.name}_{corner}.log"
+    log.parent.mkdir(parents=True, exist_ok=True)
+    check.progress(f"timing {corner} in sta, log {log}")
+    try:
+        with open(log, "w") as stream:
+            result = subprocess.run(["sta", "-no_init", "-no_splash", "-threads", str(args.threads), "-exit", str(SESSION)],
+                                    cwd=ROOT, env=env, stdout=stream, stderr=subprocess.STDOUT, timeout=TIMEOUT_S)
+    except FileNotFoundError:
+        raise CannotRun("sta is not on PATH")
+    except subprocess.TimeoutExpired:
+        raise CannotRun(f"sta at {corner} ran past {TIMEOUT_S} s")
+    text = log.read_text()
+    errors = re.findall(r"^(?:Error|\[ERROR).*$", text, re.M)
+    if result.returncode or errors or not re.search(r"^flat: done$", text, re.M):
+        raise CannotRun(f"sta at {corner} stopped ({errors[0] if errors else 'exit ' + str(result.returncode)}); see {log}")
+    figures = {name: (float(value), rest) for name, value, rest in re.findall(r"^figure (\S+) (\S+) ?(.*)$", text, re.M)}
+    wanted = ["cells", "sdc_unmatched", "unclocked"] + ["setup_wns_ps", "setup_tns_ps", "hold_wns_ps"] * timing \
+        + ["clock_pins", "sram_clock_pins", "sram_clock_pins_missing", "earliest_ps", "latest_ps", "skew_ps"] * skew
+    if missing := [name for name in wanted if name not in figures]:
+        raise CannotRun(f"sta at {corner} printed no {', '.join(missing)}; see {log}")
+    if figures["sdc_unmatched"][0]:
+        check.expect(False, f"{int(figures['sdc_unmatched'][0])} constraints match nothing at {corner}; see {log}")
+    if figures["unclocked"][0]:
+        check.expect(False, f"{int(figures['unclocked'][0])} register clock pins have no clock at {corner}; see {log}")
+    if timing and max(abs(figures[name][0]) for name in ("setup_wns_ps", "hold_wns_ps")) > 1e20:
+        raise CannotRun(f"sta at {corner} found no timed path; see {log}")
+    return figures
+
+
+def main(check):
+    args = arguments("Setup and hold slack of the top and its four partitions, timed flat")
+    design = limits("design")
+    if args.no_parasitics:
+        check.note("no parasitics were read, so these figures are no sign-off result")
+    for corner in dict.fromkeys(design["setup_corners"] + design["hold_corners"]):
+        figures = session(check, args, corner, timing=True, skew=False)
+        check.figure(f"cells_{corner}", int(figures["cells"][0]))
+        if corner in design["setup_corners"]:
+            wns, tns = figures["setup_wns_ps"][0], figures["setup_tns_ps"][0]
+            check.figure(f"setup_wns_ps_{corner}", wns)
+            check.figure(f"setup_tns_ps_{corner}", tns)
+            check.expect(wns >= design["min_setup_slack_ps"], f"setup WNS {wns} ps at {corner}")
+        if corner in design["hold_corners"]:
+            wns = figures["hold_wns_ps"][0]
+            check.figure(f"hold_wns_ps_{corner}", wns)
+            check.expect(wns >= design["min_hold_slack_ps"], f"hold WNS {wns} ps at {corner}")
+
+
+if __name__ == "__main__":
+    Check("flat_timing").run(main)
