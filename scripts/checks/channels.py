@@ -93,6 +93,12 @@ def main(check):
         walls.append(("notch" if on_notch else "outline", "band" if on_notch else "outline",
                       (min(ax, bx), min(ay, by), max(ax, bx), max(ay, by))))
 
+    # Keep the partitions apart from each other and from the banks
+    for name, box in sorted(partitions.items()):
+        for other, kind, other_box in walls:
+            if (kind == "bank" or (kind == "partition" and other > name)) and overlaps(box, other_box):
+                check.expect(False, f"{name} overlaps {other}")
+
     # Measure the channel on every side of each partition
     # A side that opens into the lower-left quarter faces the top's logic and
     # has no channel. The band lies along the notch, so a channel to it ends

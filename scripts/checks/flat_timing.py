@@ -12,14 +12,15 @@ from common import ROOT, Check, CannotRun, existing, limits
 
 SESSION = ROOT / "scripts/checks/flat_timing.tcl"
 TIMEOUT_S = 3600
+TAGS = {"slow": "SS", "fast": "FF", "typical": "TT"}
 
 
 def arguments(description):
     parser = argparse.ArgumentParser(description=description)
     parser.add_argument("--top-netlist", required=True, help="the top's final netlist (OUT/layout/final.v)")
     parser.add_argument("--part-netlist", required=True, help="the partition's final netlist")
-    parser.add_argument("--top-spef", help="the top's parasitics, with {corner} for the corner name")
-    parser.add_argument("--part-spef", help="the partition's parasitics, with {corner} for the corner name")
+    parser.add_argument("--top-spef", help="the top's parasitics, with {tag} for SS, FF or TT (or {corner} for slow, fast, typical)")
+    parser.add_argument("--part-spef", help="the partition's parasitics, named as --top-spef")
     parser.add_argument("--no-parasitics", action="store_true", help="time without parasitics (no sign-off result)")
     parser.add_argument("--sdc", default="constraints/ssb_top.sdc")
     parser.add_argument("--macro-lib", nargs="+", default=["build/kit/fakeram_256x64.lib", "build/kit/fakeram_256x128.lib"])
@@ -38,8 +39,8 @@ def session(check, args, corner, timing, skew):
     if not args.no_parasitics:
         if not args.top_spef or not args.part_spef:
             raise CannotRun("no parasitics named; give --top-spef and --part-spef, or --no-parasitics")
-        env["CHECK_TOP_SPEF"] = absolute(args.top_spef.format(corner=corner))
-        env["CHECK_PART_SPEF"] = absolute(args.part_spef.format(corner=corner))
+        env["CHECK_TOP_SPEF"] = absolute(args.top_spef.format(corner=corner, tag=TAGS[corner]))
+        env["CHECK_PART_SPEF"] = absolute(args.part_spef.format(corner=corner, tag=TAGS[corner]))
     if "FLOW_HOME" not in env:
         raise CannotRun("FLOW_HOME is not set, so the kit's Liberty can't be found")
     log = pathlib.Path(args.log_dir) / f"{check.name}_{corner}.log"

@@ -32,7 +32,7 @@ expect() {
 }
 
 # Build the small databases
-for name in utilization_good utilization_low slvt_part_30 slvt_part_40 slvt_top channels_good channels_wide; do
+for name in utilization_good utilization_low slvt_part_30 slvt_part_40 slvt_top channels_good channels_wide channels_overlap; do
     if ! openroad -python -no_init -exit scripts/checks/make_test_db.py "$cases/$name.json" "$out/$name.odb" > "$out/make_$name.log" 2>&1; then
         echo "self_test: could not build $out/$name.odb; see $out/make_$name.log"
         wrong=$((wrong + 1))
@@ -47,7 +47,7 @@ expect FAIL flat_unmatched python3 scripts/checks/flat_timing.py --top-netlist $
 expect FAIL flat_wrong_port python3 scripts/checks/flat_timing.py --top-netlist $cases/flat/ssb_top.v --sdc $cases/flat/wrong_port.sdc $flat
 expect FAIL flat_no_netlist python3 scripts/checks/flat_timing.py --top-netlist $cases/flat/missing.v --sdc $cases/flat/good.sdc $flat
 expect FAIL flat_no_spef python3 scripts/checks/flat_timing.py --top-netlist $cases/flat/ssb_top.v --part-netlist $cases/flat/ssb_part.v \
-    --sdc $cases/flat/good.sdc --top-spef $cases/flat/missing_{corner}.spef --part-spef $cases/flat/missing_{corner}.spef \
+    --sdc $cases/flat/good.sdc --top-spef $cases/flat/missing_{tag}.spef --part-spef $cases/flat/missing_{tag}.spef \
     --macro-lib build/kit/fakeram_256x64.lib --log-dir $out/flat
 expect PASS skew_good python3 scripts/checks/clock_skew.py --top-netlist $cases/flat/ssb_top.v --sdc $cases/flat/good.sdc $flat
 expect FAIL skew_late_partition python3 scripts/checks/clock_skew.py --top-netlist $cases/flat/ssb_top_skewed.v --sdc $cases/flat/good.sdc $flat
@@ -58,6 +58,7 @@ expect FAIL utilization_low python3 scripts/checks/utilization.py "$out/utilizat
 expect FAIL utilization_missing python3 scripts/checks/utilization.py "$out/missing.odb"
 expect PASS channels_good python3 scripts/checks/channels.py "$out/channels_good.odb"
 expect FAIL channels_wide python3 scripts/checks/channels.py "$out/channels_wide.odb"
+expect FAIL channels_overlap python3 scripts/checks/channels.py "$out/channels_overlap.odb"
 expect FAIL channels_not_a_top python3 scripts/checks/channels.py "$out/utilization_good.odb"
 expect PASS slvt_24_pct python3 scripts/checks/slvt_share.py --top "$out/slvt_top.odb" --part "$out/slvt_part_30.odb"
 expect FAIL slvt_32_pct python3 scripts/checks/slvt_share.py --top "$out/slvt_top.odb" --part "$out/slvt_part_40.odb"

@@ -14,11 +14,11 @@ def outline(low, corner, high):
             [(low, low), (high, low), (high, corner), (corner, corner), (corner, high), (low, high)]]
 
 
-def case(title, drop):
+def case(title, drop=0.0, shift=0.0):
     top_y = side - margin - height - drop
     east_x = side - margin - width
     parts = [("u_part0", margin, top_y, "R0"),
-             ("u_part1", margin + width + gap, top_y, "R0"),
+             ("u_part1", margin + width + gap + shift, top_y, "R0"),
              ("u_part2", east_x - gap - width, margin, "MX"),
              ("u_part3", east_x, margin, "MX")]
     bank_x = quarter - 12.0 - (4 * 16.72 + 2 * 14.0 + 1.08)
@@ -40,9 +40,11 @@ def case(title, drop):
             "instances": instances}
 
 
-# Write the planned floorplan and one whose upper arm is lowered by 14 um
-cases = {"channels_good.json": case("The planned L, 4.12 um and 7.8 um to the band", 0.0),
-         "channels_wide.json": case("The upper arm 15.08 um below the north edge", 14.0)}
+# Write the planned floorplan, one whose upper arm is 14 um too low, and one
+# with u_part1 moved 10 um west onto u_part0
+cases = {"channels_good.json": case("The planned L, 4.12 um and 7.8 um to the band"),
+         "channels_wide.json": case("The upper arm 15.08 um below the north edge", drop=14.0),
+         "channels_overlap.json": case("u_part1 2 um over u_part0", shift=-10.0)}
 for name, content in cases.items():
     lines = [f" {json.dumps(key)}: {json.dumps(value)}" for key, value in content.items() if key != "instances"]
     lines.append(' "instances": [\n  ' + ",\n  ".join(json.dumps(entry) for entry in content["instances"]) + "\n ]")
