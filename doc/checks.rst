@@ -1,0 +1,157 @@
+Project checks
+==============
+
+The sign-off command judges each level on its own. The targets that it does
+not measure, such as timing across the hierarchy or the share of SLVT cells,
+are checked by the project's own scripts in ``scripts/checks``. Each script
+reads the files that you name, prints its progress and every figure it
+measures, and ends with ``check NAME: PASS`` or ``check NAME: FAIL (reason)``,
+exiting with status 1 on a failure. A missing file, a missing figure or
+report section, or a line that does not parse is a failure, never a pass.
+
+The limits are kept in ``scripts/checks/limits.toml``, one table for the
+design and one for each level. The IR limits are read from the locked
+``signoff/ssb_top.limits.toml`` and ``signoff/ssb_part.limits.toml``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 28 50
+
+   * - Check
+     - Reads
+     - Passes when
+   * - ``flat_timing``
+     - Both levels' final netlists and parasitics
+     - Setup slack at the slow corner and hold slack at the slow and fast
+       corners are at least 0
+   * - ``clock_skew``
+     - The same
+     - The arrival of ``clk`` at every register and SRAM clock pin spreads
+       over at most 100 ps at the slow, typical and fast corners
+   * - ``utilization``
+     - The routed partition
+     - Cells and macros take 54% of the core, within 3 points
+   * - ``channels``
+     - The routed top
+     - Every channel around a partition is at most 12 um wide
+   * - ``slvt_share``
+     - Both routed levels
+     - At most 28% of the design's cells are SLVT
+   * - ``power_compare``
+     - The power reports of a virus run and a sustained run
+     - The virus run's standard-cell power is above the sustained run's
+   * - ``ir_map``
+     - The voltage tables of each workload's IR run
+     - Every table parses and no pin drops more than the level's limit
+
+Running the checks
+------------------
+
+Run the checks from the repository root once ``signoff`` has run both
+levels, which leaves its files in ``build/signoff/ssb_part`` and
+``build/signoff/ssb_top``::
+
+   python3 scripts/checks/flat_timing.py \
+       --top-netlist build/signoff/ssb_top/layout/final.v \
+       --part-netlist build/signoff/ssb_part/layout/final.v \
+       --top-spef 'build/signoff/ssb_top/parasitics/{tag}.spef' \
+       --part-spef 'build/signoff/ssb_part/parasitics/{tag}.spef'
+   python3 scripts/checks/clock_skew.py (the same arguments)
+   python3 scripts/checks/utilization.py build/ssb_part/final.odb
+   python3 scripts/checks/channels.py build/ssb_top/final.odb
+   python3 scripts/checks/slvt_share.py --top build/ssb_top/final.odb --part build/ssb_part/final.odb
+   python3 scripts/checks/power_compare.py --virus VIRUS_RUN --sustained SUSTAINED_RUN
+   python3 scripts/checks/ir_map.py --level ssb_top --run virus=VIRUS_RUN --run sustained=SUSTAINED_RUN
+
+In the SPEF paths, ``{tag}`` stands for the corner's name in the run folder
+(``SS``, ``FF`` or ``TT``). The timing checks take about two minutes a corner
+and run ``sta`` with 4 threads (``--threads``). With ``--no-parasitics``
+they time the netlists without parasitics and say so in their verdict, which
+is then no sign-off result. The scripts that read a database run themselves
+again in OpenROAD's Python. The maps are written to ``build/checks/ir``.
+
+A run folder holds ``report.json`` with its ``power`` figures,
+``power/instances.tsv`` and ``ir/NET.voltage.csv``. The configuration of each
+level runs its power and IR checks on the ``virus`` workload, so the
+sustained workload needs a run of its own, with ``+test=sustained``, into a
+folder of its own.
+
+How the figures are measured
+----------------------------
+
+Flat timing and skew
+~~~~~~~~~~~~~~~~~~~~
+
+Each corner is timed in its own ``sta`` session, because the results of
+several corners loaded together mix. The session reads the kit's Liberty for
+the RVT, LVT and SLVT cells at that corner and the SRAM views of
+``build/kit``, links the top over the partition's netlist so that
+``u_part0`` to ``u_part3`` are four copies of it, and reads the top's
+parasitics and the partition's once for each copy (``read_spef -path``).
+It then reads ``constraints/ssb_top.sdc`` in the ``func`` mode with the
+clock tree taken as built, and propagates every clock. The constraints must
+apply to the flat netlist: a constraint that matches nothing, or a register
+clock pin that no clock reaches, fails the check.
+
+The skew is the spread of the late arrival of the rising edge of ``clk``
+over every register clock pin of the top and the four partitions, the 32
+SRAM clock pins among them. The script reports the earliest and the latest
+pin, and fails if an SRAM clock pin gets no ``clk``.
+
+Utilization
+~~~~~~~~~~~
+
+The partition's core was sized for its standard cells and six macros at 54%.
+The project reads the target as met when the standard cells, without fill,
+decaps and taps, and the macros take between 51% and 57% of the core area.
+The figures with taps, and with taps and decaps, are printed as well. The
+sign-off command's ``utilisation_pct`` counts taps too.
+
+Channels
+~~~~~~~~
+
+A channel is measured from each side of each partition to the nearest object
+that faces it where the two overlap along the side: another partition, an
+SRAM bank or an edge of the L outline. A side whose gap opens into the
+lower-left quadrant faces the top's logic and has no channel, as do
+``u_part0`` and ``u_part1`` on the south and ``u_part2`` on the west. A gap to
+a notch edge ends at the 30 um band, so the channel is the gap less 30 um. A
+channel of zero is an abutment, and a partition that reaches into the band or
+another partition fails. The gaps between the corner-turn banks are listed
+for information.
+
+SLVT share
+~~~~~~~~~~
+
+Every cell except fill, taps and decaps is counted by the suffix of its
+master (``_R``, ``_L`` or ``_SL``). The design's share is the top's cells
+plus four copies of the partition's. The share of each level is printed, and
+the check judges the whole design, or the one level that you give.
+
+Power and IR maps
+~~~~~~~~~~~~~~~~~
+
+The standard-cell power of a run is its ``power_mw`` less
+``macro_power_mw`` and ``pad_power_mw``. It must agree within 1% with the sum
+of ``total_w`` over the ASAP7 cells of ``power/instances.tsv``, so that the
+report and the table are known to describe the same run. Both runs must be of
+the same design.
+
+Each map bins the pins of one net into squares of 1/160 of the longer side
+of the block and colours each square by its worst drop, from blue at zero
+through green and yellow to red at the level's limit. A square above the
+limit is magenta, one without a pin is grey, and the worst pin's square is
+black. The supply is the ``nom_voltage`` of the kit's typical Liberty,
+0.7 V, so the limits are 12.6 mV at the top and 4.2 mV in a partition.
+
+Self-test
+---------
+
+``scripts/checks/self_test.sh`` runs every check on the hand-made inputs in
+``tests/cases/checks`` and expects a failure on each bad input and a pass on
+each good one (25 cases, about two minutes). It needs ``make kit`` first.
+
+None of the checks has yet run on a routed level, so the design has no
+result from them. The flat timing checks have not yet read a SPEF, and the
+power and IR checks have read only the hand-made files, whose format follows
+the sign-off command's reports.
