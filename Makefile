@@ -92,3 +92,11 @@ clean-part:
 	rm -rf build/ssb_part
 clean-top:
 	rm -rf build/ssb_top
+
+# Scan shift flush of the final netlists
+# The partition's run also flushes a copy with one chain cut, which must fail.
+.PHONY: scan-flush-part scan-flush-top
+scan-flush-part:
+	python3 scripts/scan_flush.py ssb_part --self-test
+scan-flush-top:
+	python3 scripts/scan_flush.py ssb_top
