@@ -90,8 +90,10 @@ the RVT, LVT and SLVT cells at that corner and the SRAM views of
 parasitics and the partition's once for each copy (``read_spef -path``).
 It then reads ``constraints/ssb_top.sdc`` in the ``func`` mode with the
 clock tree taken as built, and propagates every clock. The constraints must
-apply to the flat netlist: a constraint that matches nothing, or a register
-clock pin that no clock reaches, fails the check.
+apply to the flat netlist: a constraint that matches nothing, a net or pin of
+the parasitics that the netlist lacks, or a register clock pin that no clock
+reaches fails the check. The number of drivers without parasitics is
+printed for information.
 
 The skew is the spread of the late arrival of the rising edge of ``clk``
 over every register clock pin of the top and the four partitions, the 32
@@ -149,9 +151,10 @@ Self-test
 
 ``scripts/checks/self_test.sh`` runs every check on the hand-made inputs in
 ``tests/cases/checks`` and expects a failure on each bad input and a pass on
-each good one (25 cases, about two minutes). It needs ``make kit`` first.
+each good one (28 cases, about two minutes). It needs ``make kit`` first.
 
 None of the checks has yet run on a routed level, so the design has no
-result from them. The flat timing checks have not yet read a SPEF, and the
-power and IR checks have read only the hand-made files, whose format follows
-the sign-off command's reports.
+result from them. The flat timing checks have read only the parasitics that
+the self-test writes for its small hierarchy, and the power and IR checks
+only the hand-made files, whose format follows the sign-off command's
+reports.

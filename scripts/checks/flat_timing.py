@@ -59,12 +59,14 @@ def session(check, args, corner, timing, skew):
     if result.returncode or errors or not re.search(r"^flat: done$", text, re.M):
         raise CannotRun(f"sta at {corner} stopped ({errors[0] if errors else 'exit ' + str(result.returncode)}); see {log}")
     figures = {name: (float(value), rest) for name, value, rest in re.findall(r"^figure (\S+) (\S+) ?(.*)$", text, re.M)}
-    wanted = ["cells", "sdc_unmatched", "unclocked"] + ["setup_wns_ps", "setup_tns_ps", "hold_wns_ps"] * timing \
+    wanted = ["cells", "sdc_unmatched", "spef_unmatched", "unclocked"] + ["setup_wns_ps", "setup_tns_ps", "hold_wns_ps"] * timing \
         + ["clock_pins", "sram_clock_pins", "sram_clock_pins_missing", "earliest_ps", "latest_ps", "skew_ps"] * skew
     if missing := [name for name in wanted if name not in figures]:
         raise CannotRun(f"sta at {corner} printed no {', '.join(missing)}; see {log}")
     if figures["sdc_unmatched"][0]:
         check.expect(False, f"{int(figures['sdc_unmatched'][0])} constraints match nothing at {corner}; see {log}")
+    if figures["spef_unmatched"][0]:
+        check.expect(False, f"{int(figures['spef_unmatched'][0])} parasitic nets or pins are not in the netlist at {corner}; see {log}")
     if figures["unclocked"][0]:
         check.expect(False, f"{int(figures['unclocked'][0])} register clock pins have no clock at {corner}; see {log}")
     if timing and max(abs(figures[name][0]) for name in ("setup_wns_ps", "hold_wns_ps")) > 1e20:
@@ -80,6 +82,8 @@ def main(check):
     for corner in dict.fromkeys(design["setup_corners"] + design["hold_corners"]):
         figures = session(check, args, corner, timing=True, skew=False)
         check.figure(f"cells_{corner}", int(figures["cells"][0]))
+        if "unannotated_drivers" in figures:
+            check.figure(f"unannotated_drivers_{corner}", int(figures["unannotated_drivers"][0]))
         if corner in design["setup_corners"]:
             wns, tns = figures["setup_wns_ps"][0], figures["setup_tns_ps"][0]
             check.figure(f"setup_wns_ps_{corner}", wns)

@@ -24,10 +24,21 @@ if {$instances ne {u_part0 u_part1 u_part2 u_part3}} { error "flat: expected u_p
 puts "figure cells [llength [sta::network_leaf_instances]]"
 
 # Read each level's parasitics, the partition's once for each copy
+# A net or pin of the parasitics that the netlist lacks means that they
+# belong to another layout, so each one is counted.
 set parasitics [expr {$::env(CHECK_TOP_SPEF) ne ""}]
+set spef_unmatched 0
+proc read_parasitics {args} {
+    sta::redirect_string_begin
+    set failed [catch {read_spef {*}$args} message]
+    set report [sta::redirect_string_end]
+    puts -nonewline $report
+    if {$failed} { error "flat: read_spef $args: $message" }
+    incr ::spef_unmatched [regexp -all -line {not found} $report]
+}
 if {$parasitics} {
-    read_spef $::env(CHECK_TOP_SPEF)
-    foreach instance $instances { read_spef -path $instance $::env(CHECK_PART_SPEF) }
+    read_parasitics $::env(CHECK_TOP_SPEF)
+    foreach instance $instances { read_parasitics -path $instance $::env(CHECK_PART_SPEF) }
 }
 puts "flat: parasitics [expr {$parasitics ? "read" : "none"}]"
 
@@ -44,9 +55,17 @@ puts -nonewline $sdc_report
 if {$failed} { error "flat: $::env(CHECK_SDC): $message" }
 set_cmd_units -time ps -capacitance fF
 set_propagated_clock [all_clocks]
-if {$parasitics} { read_spef $::env(CHECK_TOP_SPEF) }
+if {$parasitics} { read_parasitics $::env(CHECK_TOP_SPEF) }
 set unmatched [regexp -all -line {not found|matches nothing} $sdc_report]
 puts "figure sdc_unmatched $unmatched"
+puts "figure spef_unmatched $spef_unmatched"
+if {$parasitics} {
+    sta::redirect_string_begin
+    report_parasitic_annotation
+    set annotation [sta::redirect_string_end]
+    if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} { error "flat: no annotation report" }
+    puts "figure unannotated_drivers $unannotated"
+}
 
 # Count registers that no clock reaches
 sta::redirect_string_begin

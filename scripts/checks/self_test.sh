@@ -39,18 +39,26 @@ for name in utilization_good utilization_low slvt_part_30 slvt_part_40 slvt_top 
     fi
 done
 
-# Flat timing and skew on the small hierarchy without parasitics
-flat="--part-netlist $cases/flat/ssb_part.v --no-parasitics --macro-lib build/kit/fakeram_256x64.lib --log-dir $out/flat"
-expect PASS flat_good python3 scripts/checks/flat_timing.py --top-netlist $cases/flat/ssb_top.v --sdc $cases/flat/good.sdc $flat
-expect FAIL flat_fast_clock python3 scripts/checks/flat_timing.py --top-netlist $cases/flat/ssb_top.v --sdc $cases/flat/fast_clock.sdc $flat
-expect FAIL flat_unmatched python3 scripts/checks/flat_timing.py --top-netlist $cases/flat/ssb_top.v --sdc $cases/flat/unmatched.sdc $flat
-expect FAIL flat_wrong_port python3 scripts/checks/flat_timing.py --top-netlist $cases/flat/ssb_top.v --sdc $cases/flat/wrong_port.sdc $flat
-expect FAIL flat_no_netlist python3 scripts/checks/flat_timing.py --top-netlist $cases/flat/missing.v --sdc $cases/flat/good.sdc $flat
-expect FAIL flat_no_spef python3 scripts/checks/flat_timing.py --top-netlist $cases/flat/ssb_top.v --part-netlist $cases/flat/ssb_part.v \
+# Flat timing and skew on the small hierarchy, without and with parasitics
+flat="--part-netlist $cases/flat/ssb_part.v --no-parasitics --macro-lib build/kit/fakeram_256x64.lib"
+expect PASS flat_good python3 scripts/checks/flat_timing.py --log-dir "$out/flat_good" --top-netlist $cases/flat/ssb_top.v --sdc $cases/flat/good.sdc $flat
+expect FAIL flat_fast_clock python3 scripts/checks/flat_timing.py --log-dir "$out/flat_fast_clock" --top-netlist $cases/flat/ssb_top.v --sdc $cases/flat/fast_clock.sdc $flat
+expect FAIL flat_unmatched python3 scripts/checks/flat_timing.py --log-dir "$out/flat_unmatched" --top-netlist $cases/flat/ssb_top.v --sdc $cases/flat/unmatched.sdc $flat
+expect FAIL flat_wrong_port python3 scripts/checks/flat_timing.py --log-dir "$out/flat_wrong_port" --top-netlist $cases/flat/ssb_top.v --sdc $cases/flat/wrong_port.sdc $flat
+expect FAIL flat_no_netlist python3 scripts/checks/flat_timing.py --log-dir "$out/flat_no_netlist" --top-netlist $cases/flat/missing.v --sdc $cases/flat/good.sdc $flat
+expect FAIL flat_no_spef python3 scripts/checks/flat_timing.py --log-dir "$out/flat_no_spef" --top-netlist $cases/flat/ssb_top.v --part-netlist $cases/flat/ssb_part.v \
     --sdc $cases/flat/good.sdc --top-spef $cases/flat/missing_{tag}.spef --part-spef $cases/flat/missing_{tag}.spef \
-    --macro-lib build/kit/fakeram_256x64.lib --log-dir $out/flat
-expect PASS skew_good python3 scripts/checks/clock_skew.py --top-netlist $cases/flat/ssb_top.v --sdc $cases/flat/good.sdc $flat
-expect FAIL skew_late_partition python3 scripts/checks/clock_skew.py --top-netlist $cases/flat/ssb_top_skewed.v --sdc $cases/flat/good.sdc $flat
+    --macro-lib build/kit/fakeram_256x64.lib
+python3 $cases/flat/make_spef.py "$out/spef"
+spef="--part-netlist $cases/flat/ssb_part.v --macro-lib build/kit/fakeram_256x64.lib --top-spef $out/spef/top_{tag}.spef"
+expect PASS flat_parasitics python3 scripts/checks/flat_timing.py --log-dir "$out/flat_parasitics" --top-netlist $cases/flat/ssb_top.v --sdc $cases/flat/good.sdc \
+    $spef --part-spef "$out/spef/part_{tag}.spef"
+expect FAIL flat_stray_parasitics python3 scripts/checks/flat_timing.py --log-dir "$out/flat_stray_parasitics" --top-netlist $cases/flat/ssb_top.v --sdc $cases/flat/good.sdc \
+    $spef --part-spef "$out/spef/stray_{tag}.spef"
+expect PASS skew_good python3 scripts/checks/clock_skew.py --log-dir "$out/skew_good" --top-netlist $cases/flat/ssb_top.v --sdc $cases/flat/good.sdc $flat
+expect FAIL skew_late_partition python3 scripts/checks/clock_skew.py --log-dir "$out/skew_late_partition" --top-netlist $cases/flat/ssb_top_skewed.v --sdc $cases/flat/good.sdc $flat
+expect FAIL skew_loaded_partition_clock python3 scripts/checks/clock_skew.py --log-dir "$out/skew_loaded_partition_clock" --top-netlist $cases/flat/ssb_top.v --sdc $cases/flat/good.sdc \
+    $spef --part-spef "$out/spef/part_{tag}.spef"
 
 # Utilization, channels and SLVT share on the small databases
 expect PASS utilization_good python3 scripts/checks/utilization.py "$out/utilization_good.odb"
