@@ -60,8 +60,12 @@ levels, which leaves its files in ``build/signoff/ssb_part`` and
    python3 scripts/checks/utilization.py build/ssb_part/final.odb
    python3 scripts/checks/channels.py build/ssb_top/final.odb
    python3 scripts/checks/slvt_share.py --top build/ssb_top/final.odb --part build/ssb_part/final.odb
-   python3 scripts/checks/power_compare.py --virus VIRUS_RUN --sustained SUSTAINED_RUN
-   python3 scripts/checks/ir_map.py --level ssb_top --run virus=VIRUS_RUN --run sustained=SUSTAINED_RUN
+   python3 scripts/checks/power_compare.py --virus build/signoff/ssb_part --sustained build/signoff/ssb_part_sustained
+   python3 scripts/checks/power_compare.py --virus build/signoff/ssb_top --sustained build/signoff/ssb_top_sustained
+   python3 scripts/checks/ir_map.py --level ssb_part \
+       --run virus=build/signoff/ssb_part --run sustained=build/signoff/ssb_part_sustained
+   python3 scripts/checks/ir_map.py --level ssb_top \
+       --run virus=build/signoff/ssb_top --run sustained=build/signoff/ssb_top_sustained
 
 In the SPEF paths, ``{tag}`` stands for the corner's name in the run folder
 (``SS``, ``FF`` or ``TT``). The timing checks take about two minutes a corner
@@ -71,10 +75,13 @@ is then no sign-off result. The scripts that read a database run themselves
 again in OpenROAD's Python. The maps are written to ``build/checks/ir``.
 
 A run folder holds ``report.json`` with its ``power`` figures,
-``power/instances.tsv`` and ``ir/NET.voltage.csv``. The configuration of each
-level runs its power and IR checks on the ``virus`` workload, so the
-sustained workload needs a run of its own, with ``+test=sustained``, into a
-folder of its own.
+``power/instances.tsv`` and ``ir/NET.voltage.csv``. Each level is compared on
+its own, and at the top the partitions count as macros, so their power is
+left out there. The configuration of each level runs its power and IR checks
+on the ``virus`` workload, which the locked limits fix, so the sustained
+workload needs a run of its own, with ``+test=sustained``, into the
+``_sustained`` folders above. No configuration for that run exists yet, so
+neither check can pass until one does.
 
 How the figures are measured
 ----------------------------
