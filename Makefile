@@ -1,92 +1,137 @@
 # Kiowa-SSB build
 
+# Runs repeat exactly only at one thread count, so it is pinned here.
 THREADS ?= 8
 OPENROAD ?= openroad
 YOSYS ?= yosys
+PYTHON_EXE ?= python3
 
 export THREADS
 ifdef FFT_WIDTH
 export FFT_WIDTH
 endif
 
+.PHONY: kit part top part-views signoff checks clean-part clean-top FORCE
+.PHONY: $(foreach level,part top,$(foreach stage,synth floorplan pdn place cts grt route final gds early,$(level)-$(stage)))
+
+part: part-gds part-views
+top: top-gds
+
+# Stage inputs
+# Every stage depends on a content stamp of its scripts and settings, so a
+# fresh checkout with new file dates rebuilds only what changed.
 KIT := build/kit/fakeram_256x64.lib build/kit/fakeram_256x128.lib
-SDC_part := constraints/ssb_part.sdc
-SDC_top := constraints/ssb_top.sdc
-RTL := $(wildcard rtl/*.sv rtl/*.svh)
-COMMON := flow/open.tcl
+RTL := $(sort $(wildcard rtl/*.sv rtl/*.svh))
+STAMP := scripts/stamp.sh
 
-.PHONY: kit part top part-synth part-floorplan part-pdn part-place part-views part-early \
-        top-synth top-floorplan top-pdn top-place top-ir top-early clean-part clean-top
-
-part: part-place
-top: top-place
+inputs_synth = $(RTL) flow/synth.tcl flow/$(1).cfg FFT_WIDTH=$(FFT_WIDTH)
+inputs_floorplan = flow/$(1).cfg flow/open.tcl flow/floorplan.tcl flow/floorplan_$(1).tcl constraints/$(1).sdc
+inputs_pdn = flow/$(1).cfg flow/open.tcl flow/pdn.tcl $(if $(filter ssb_top,$(1)),flow/pdn_ssb_top.tcl)
+inputs_place = flow/$(1).cfg flow/open.tcl flow/place.tcl flow/scan_swap.tcl $(wildcard flow/scan_stitch.tcl) constraints/$(1).sdc
+inputs_cts = flow/$(1).cfg flow/open.tcl flow/cts.tcl constraints/$(1).sdc
+inputs_grt = flow/$(1).cfg flow/open.tcl flow/grt.tcl constraints/$(1).sdc
+inputs_route = flow/$(1).cfg flow/open.tcl flow/route.tcl constraints/$(1).sdc
+inputs_final = flow/$(1).cfg flow/open.tcl flow/finish.tcl
+inputs_gds = scripts/stream_gds.py
 
 # Run-time macro views
 kit: $(KIT)
-$(KIT) &: flow/kit.tcl
+$(KIT) &: build/kit/stamps/kit
 	tclsh flow/kit.tcl build/kit
+build/kit/stamps/kit: FORCE
+	@$(STAMP) $@ flow/kit.tcl
 
-# Partition
-part-synth: build/ssb_part/synth.v
-part-floorplan: build/ssb_part/floorplan.odb
-part-pdn: build/ssb_part/pdn.odb
-part-place: build/ssb_part/place.odb
-part-views: build/ssb_part/views/ssb_part.lef
+# Stages of one level
+# run_stage names the level, extra environment and the stage's script.
+run_stage = LEVEL=$(1) $(2) $(OPENROAD) -no_init -exit flow/$(3).tcl > build/$(1)/$(3).log 2>&1 \
+	|| (tail -20 build/$(1)/$(3).log; false)
 
-build/ssb_part/synth.v: $(RTL) flow/synth.tcl flow/ssb_part.cfg $(KIT)
+define level_rules
+build/$(1)/stamps/%: FORCE
+	@$(STAMP) $$@ $$(call inputs_$$*,$(1))
+
+build/$(1)/synth.v: build/$(1)/stamps/synth $(KIT)
+	@mkdir -p $$(@D)
+	LEVEL=$(1) $(YOSYS) -c flow/synth.tcl > build/$(1)/synth.log 2>&1 || (tail -20 build/$(1)/synth.log; false)
+	@cat build/$(1)/synth_cells.txt
+
+build/$(1)/floorplan.odb: build/$(1)/synth.v build/$(1)/stamps/floorplan
+	$$(call run_stage,$(1),,floorplan)
+	@grep '^flow:' build/$(1)/floorplan.log
+
+build/$(1)/pdn.odb: build/$(1)/floorplan.odb build/$(1)/stamps/pdn
+	$$(call run_stage,$(1),,pdn)
+
+build/$(1)/place.odb: build/$(1)/pdn.odb build/$(1)/stamps/place
+	$$(call run_stage,$(1),,place)
+	@cat build/$(1)/place.rpt
+
+build/$(1)/cts.odb: build/$(1)/place.odb build/$(1)/stamps/cts
+	$$(call run_stage,$(1),CORNERS="slow fast",cts)
+	@cat build/$(1)/cts.rpt
+
+build/$(1)/grt.odb: build/$(1)/cts.odb build/$(1)/stamps/grt
+	$$(call run_stage,$(1),CORNERS="slow fast",grt)
+	@cat build/$(1)/grt.rpt
+
+build/$(1)/route.odb: build/$(1)/grt.odb build/$(1)/stamps/route
+	$$(call run_stage,$(1),CORNERS="slow fast",route)
+	@cat build/$(1)/route.rpt
+
+build/$(1)/final.odb: build/$(1)/route.odb build/$(1)/stamps/final
+	$$(call run_stage,$(1),,finish)
+
+build/$(1)/final.gds: build/$(1)/final.odb build/$(1)/stamps/gds
+	$(PYTHON_EXE) scripts/stream_gds.py build/$(1)/final.def $(1) $$@ --lef $$(gds_lefs) $$(gds_lefs_$(1)) \
+	    --gds $$(gds_cells) $$(gds_cells_$(1)) > build/$(1)/gds.log 2>&1 || (tail -20 build/$(1)/gds.log; false)
+	@tail -1 build/$(1)/gds.log
+endef
+
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+gds_lefs = $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	build/kit/fakeram_256x64.lef build/kit/fakeram_256x128.lef
+gds_cells = $(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+gds_lefs_ssb_top = build/ssb_part/views/ssb_part.lef
+gds_cells_ssb_top = build/ssb_part/final.gds
+
+$(eval $(call level_rules,ssb_part))
+$(eval $(call level_rules,ssb_top))
+
+# Level targets
+$(foreach stage,synth floorplan pdn place cts grt route final,$(eval part-$(stage): build/ssb_part/$(if $(filter synth,$(stage)),synth.v,$(stage).odb)))
+$(foreach stage,synth floorplan pdn place cts grt route final,$(eval top-$(stage): build/ssb_top/$(if $(filter synth,$(stage)),synth.v,$(stage).odb)))
+part-gds: build/ssb_part/final.gds
+top-gds: build/ssb_top/final.gds
+
+# Partition hand-off views, each corner in a session of its own
+# With several corners loaded, the fast view would get the slow
+# clock-to-output and hide hold misses at the top.
+VIEWS := build/ssb_part/views/ssb_part.lef
+part-views: $(VIEWS)
+$(VIEWS): build/ssb_part/final.odb build/ssb_part/stamps/views
 	@mkdir -p $(@D)
-	LEVEL=ssb_part $(YOSYS) -c flow/synth.tcl > build/ssb_part/synth.log 2>&1 || (tail -20 build/ssb_part/synth.log; false)
-	@cat build/ssb_part/synth_cells.txt
+	$(call run_stage,ssb_part,CORNER=slow,views)
+	$(call run_stage,ssb_part,CORNER=typical,views)
+	$(call run_stage,ssb_part,CORNER=fast,views)
+inputs_views = flow/ssb_part.cfg flow/open.tcl flow/views.tcl constraints/ssb_part.sdc
 
-build/ssb_part/floorplan.odb: build/ssb_part/synth.v flow/ssb_part.cfg flow/floorplan.tcl flow/floorplan_ssb_part.tcl $(COMMON) $(SDC_part)
-	LEVEL=ssb_part $(OPENROAD) -no_init -exit flow/floorplan.tcl > build/ssb_part/floorplan.log 2>&1 || (tail -20 build/ssb_part/floorplan.log; false)
-	@grep '^flow:' build/ssb_part/floorplan.log
-
-build/ssb_part/pdn.odb: build/ssb_part/floorplan.odb flow/ssb_part.cfg flow/pdn.tcl
-	LEVEL=ssb_part $(OPENROAD) -no_init -exit flow/pdn.tcl > build/ssb_part/pdn.log 2>&1 || (tail -20 build/ssb_part/pdn.log; false)
-
-build/ssb_part/place.odb: build/ssb_part/pdn.odb flow/ssb_part.cfg flow/place.tcl flow/scan_swap.tcl
-	LEVEL=ssb_part $(OPENROAD) -no_init -exit flow/place.tcl > build/ssb_part/place.log 2>&1 || (tail -20 build/ssb_part/place.log; false)
-	@cat build/ssb_part/place.rpt
-
-# Views of the placed partition, each corner in its own session
-build/ssb_part/views/ssb_part.lef: build/ssb_part/place.odb flow/views.tcl
-	LEVEL=ssb_part CORNER=slow $(OPENROAD) -no_init -exit flow/views.tcl > build/ssb_part/views_slow.log 2>&1 || (tail -20 build/ssb_part/views_slow.log; false)
-	LEVEL=ssb_part CORNER=typical $(OPENROAD) -no_init -exit flow/views.tcl > build/ssb_part/views_typical.log 2>&1 || (tail -20 build/ssb_part/views_typical.log; false)
-	LEVEL=ssb_part CORNER=fast $(OPENROAD) -no_init -exit flow/views.tcl > build/ssb_part/views_fast.log 2>&1 || (tail -20 build/ssb_part/views_fast.log; false)
-
-part-early: build/ssb_part/place.odb
-	signoff run signoff/ssb_part.toml --early build/ssb_part/place.odb
-
-# Top
-top-synth: build/ssb_top/synth.v
-top-floorplan: build/ssb_top/floorplan.odb
-top-pdn: build/ssb_top/pdn.odb
-top-place: build/ssb_top/place.odb
-
-build/ssb_top/synth.v: $(RTL) flow/synth.tcl flow/ssb_top.cfg $(KIT)
-	@mkdir -p $(@D)
-	LEVEL=ssb_top $(YOSYS) -c flow/synth.tcl > build/ssb_top/synth.log 2>&1 || (tail -20 build/ssb_top/synth.log; false)
-	@cat build/ssb_top/synth_cells.txt
-
-build/ssb_top/floorplan.odb: build/ssb_top/synth.v build/ssb_part/views/ssb_part.lef flow/ssb_top.cfg flow/floorplan.tcl flow/floorplan_ssb_top.tcl $(COMMON) $(SDC_top)
-	LEVEL=ssb_top $(OPENROAD) -no_init -exit flow/floorplan.tcl > build/ssb_top/floorplan.log 2>&1 || (tail -20 build/ssb_top/floorplan.log; false)
-	@grep '^flow:' build/ssb_top/floorplan.log
-
-build/ssb_top/pdn.odb: build/ssb_top/floorplan.odb flow/ssb_top.cfg flow/pdn.tcl flow/pdn_ssb_top.tcl flow/bumps.tcl
-	LEVEL=ssb_top $(OPENROAD) -no_init -exit flow/pdn.tcl > build/ssb_top/pdn.log 2>&1 || (tail -20 build/ssb_top/pdn.log; false)
-
-build/ssb_top/place.odb: build/ssb_top/pdn.odb flow/ssb_top.cfg flow/place.tcl flow/scan_swap.tcl
-	LEVEL=ssb_top $(OPENROAD) -no_init -exit flow/place.tcl > build/ssb_top/place.log 2>&1 || (tail -20 build/ssb_top/place.log; false)
-	@cat build/ssb_top/place.rpt
+# The top is floorplanned on the partition's routed views
+build/ssb_top/floorplan.odb: $(VIEWS)
+build/ssb_top/pdn.odb: flow/bumps.tcl
 
 # Grid-only drop of the top from its bumps
-top-ir: build/ssb_top/pdn.odb flow/ir_grid.tcl flow/bumps.tcl
-	LEVEL=ssb_top $(OPENROAD) -no_init -exit flow/ir_grid.tcl > build/ssb_top/ir_grid.log 2>&1 || (tail -20 build/ssb_top/ir_grid.log; false)
+top-ir: build/ssb_top/pdn.odb
+	$(call run_stage,ssb_top,,ir_grid)
 	@grep -E '^(ir|bumps):|Worstcase IR drop|Percentage drop' build/ssb_top/ir_grid.log
 
+part-early: build/ssb_part/place.odb
+	signoff run signoff/ssb_part.toml --early build/ssb_part/place.odb --out build/signoff/part-early
 top-early: build/ssb_top/place.odb
-	signoff run signoff/ssb_top.toml --early build/ssb_top/place.odb
+	signoff run signoff/ssb_top.toml --early build/ssb_top/place.odb --out build/signoff/top-early
+
+# Full sign-off of both levels and the project's own checks
+signoff: part top
+	scripts/signoff_all.sh
 
 clean-part:
 	rm -rf build/ssb_part

@@ -53,6 +53,10 @@ proc save_bumps {points folder} {
     foreach point $points { puts $channel [join $point " "] }
     close $channel
     set channel [open $folder/bump_sources.toml w]
+    puts $channel "# Bump feed points of the top's supply nets"
+    puts $channel "# Written by flow/bumps.tcl from the outline and the M9 straps (make top-pdn);"
+    puts $channel "# the committed copy must equal the built one."
+    puts $channel "\[power\]"
     foreach net {VDD VSS} {
         set entries {}
         foreach point $points {

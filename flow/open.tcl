@@ -7,19 +7,27 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform/lib/NLDM
 set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 
-# Read one corner for every Vt, the slow one unless named
+# Read every Vt at each corner, the slow one unless named
+# Stages that repair hold load the slow and fast corners together.
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
+set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : $corner}]
+set corner [lindex $corners 0]
 set tag [dict get {slow SS fast FF typical TT} $corner]
 source $platform/liberty_suppressions.tcl
-foreach vt {R L SL} {
-    foreach group [list AO_${vt}VT_${tag}_nldm_211120.lib.gz INVBUF_${vt}VT_${tag}_nldm_220122.lib.gz \
-                       OA_${vt}VT_${tag}_nldm_211120.lib.gz SIMPLE_${vt}VT_${tag}_nldm_211120.lib.gz \
-                       SEQ_${vt}VT_${tag}_nldm_220123.lib] {
-        read_liberty $lib_dir/asap7sc7p5t_$group
+if {[llength $corners] > 1} { define_corners {*}$corners }
+foreach lib_corner $corners {
+    set corner_flag [expr {[llength $corners] > 1 ? [list -corner $lib_corner] : {}}]
+    set lib_tag [dict get {slow SS fast FF typical TT} $lib_corner]
+    foreach vt {R L SL} {
+        foreach group [list AO_${vt}VT_${lib_tag}_nldm_211120.lib.gz INVBUF_${vt}VT_${lib_tag}_nldm_220122.lib.gz \
+                           OA_${vt}VT_${lib_tag}_nldm_211120.lib.gz SIMPLE_${vt}VT_${lib_tag}_nldm_211120.lib.gz \
+                           SEQ_${vt}VT_${lib_tag}_nldm_220123.lib] {
+            read_liberty {*}$corner_flag $lib_dir/asap7sc7p5t_$group
+        }
     }
+    foreach macro $macro_names { read_liberty {*}$corner_flag build/kit/$macro.lib }
+    foreach block $blackboxes { read_liberty {*}$corner_flag build/$block/views/${block}_$lib_corner.lib }
 }
-foreach macro $macro_names { read_liberty build/kit/$macro.lib }
-foreach block $blackboxes { read_liberty build/$block/views/${block}_$corner.lib }
 
 # Keep the cells that synthesis kept out, and the smallest drive strengths
 # that the platform bars for pin access

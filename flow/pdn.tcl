@@ -35,3 +35,11 @@ if {$level eq "ssb_top"} { source flow/pdn_ssb_top.tcl }
 
 pdngen
 write_stage pdn
+
+# Write the bumps' feed points for sign-off
+if {$level eq "ssb_top"} {
+    source flow/bumps.tcl
+    set block [ord::get_db_block]
+    set quarter [expr {[[$block getDieArea] dx] / 2.0 / [$block getDbUnitsPerMicron]}]
+    save_bumps [write_bumps $block $quarter $bump_pitch $pad_size] $build
+}

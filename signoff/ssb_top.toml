@@ -1,4 +1,4 @@
-include = "signoff/ssb_top.limits.toml"
+include = ["signoff/ssb_top.limits.toml", "signoff/ssb_top.bumps.toml"]
 design = "design.json"
 
 [files]
@@ -48,3 +48,8 @@ hold = { scan_en = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after synthesis"
+
+# The bumps' feed points are written from the outline by the power grid stage
+[[rebuilt]]
+committed = "signoff/ssb_top.bumps.toml"
+built = "build/ssb_top/bump_sources.toml"

@@ -1,0 +1,170 @@
+# Clock tree
+source flow/open.tcl
+read_stage place
+
+# Take the SRAM clock pins off the tree builder's macro tree
+# The builder clocks macros on a tree of their own, far earlier than the
+# flops, so the SRAMs are hung on the register tree once it is built.
+set block [ord::get_db_block]
+set sram_pins {}
+set partition_pins {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master in $macro_names} {
+        set pin [$inst findITerm clk]
+        lappend sram_pins $pin [$pin getNet]
+        $pin disconnect
+    } elseif {$master in $blackboxes} {
+        set pin [$inst findITerm clk]
+        lappend partition_pins $pin [$pin getNet]
+        $pin disconnect
+    }
+}
+
+# Build the trees
+# Clock wires are estimated on M5, where the trunks run.
+set_wire_rc -clock -layer M5
+set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+    -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
+    -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets
+set_propagated_clock [all_clocks]
+
+# Hang each SRAM on its clock's register tree at its mean arrival
+# Gated branches are left out, since the SRAMs run on the free clock.
+proc tree_nets {root} {
+    set nets {}
+    set pending [list $root]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        lappend nets $net
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set name [[[$iterm getInst] getMaster] getName]
+            if {![string match BUF* $name] && ![string match INV* $name]} continue
+            foreach output [[$iterm getInst] getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend pending [$output getNet] }
+            }
+        }
+    }
+    return $nets
+}
+
+# Choose the tap where the arrival, plus a new buffer and its wire, comes
+# nearest the target
+# The buffer and wire are first estimated at 25 ps and 0.5 ps a micron, and a
+# second pass corrects each macro by the error that the first one shows.
+proc choose_tap {pin nets target} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    lassign [$pin getAvgXY] found pin_x pin_y
+    set best_cost 1e30
+    foreach net $nets {
+        set arrival 0.0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set arrival [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+            }
+        }
+        foreach iterm [$net getITerms] {
+            lassign [$iterm getAvgXY] found x y
+            set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+            set predicted [expr {$arrival + 25.0 + 0.5 * $distance}]
+            set cost [expr {abs($predicted - $target)}]
+            if {$cost < $best_cost} {
+                set best_cost $cost
+                set best [list $net $x $y $distance $arrival $predicted]
+            }
+        }
+    }
+    return $best
+}
+
+proc move_tap {buffer pin tap} {
+    lassign $tap net x y distance arrival
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $net
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    puts "flow: [[$pin getInst] getName] clocked from [$net getName] at [format %.1f $arrival] ps, [format %.1f $distance] um away"
+}
+
+proc hang_on_tree {pin nets target master name} {
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] clkbuf_$name]
+    set output [odb::dbNet_create $block clknet_$name]
+    $output setSigType CLOCK
+    [$buffer findITerm Y] connect $output
+    $pin connect $output
+    set tap [choose_tap $pin $nets $target]
+    move_tap $buffer $pin $tap
+    return [list $pin $nets $target $buffer [lindex $tap 5]]
+}
+
+proc arrival_of {pin} {
+    return [get_property [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]] arrival_max_rise]
+}
+
+estimate_parasitics -placement
+set corner_name [expr {[llength $corners] > 1 ? $corner : ""}]
+set target [mean_clock_arrival clk $corner_name]
+set hung {}
+set trees {}
+set index 0
+foreach {pin root} $sram_pins {
+    if {![dict exists $trees [$root getName]]} { dict set trees [$root getName] [tree_nets $root] }
+    lappend hung [hang_on_tree $pin [dict get $trees [$root getName]] $target $sram_clock_buffer sram_$index]
+    incr index
+}
+
+# Feed each partition ahead of the top's registers by its own insertion delay
+# The partition's registers then land on the top's mean arrival.
+foreach block_name $blackboxes { source build/$block_name/views/${block_name}_clock_$corner.tcl }
+set index 0
+foreach {pin root} $partition_pins {
+    if {![dict exists $trees [$root getName]]} { dict set trees [$root getName] [tree_nets $root] }
+    set partition_target [expr {$target - $partition_clock_latency($corner)}]
+    lappend hung [hang_on_tree $pin [dict get $trees [$root getName]] $partition_target $partition_clock_buffer partition_$index]
+    incr index
+}
+if {[llength $partition_pins]} { repair_clock_nets -max_wire_length $clock_max_wire }
+
+# Correct each tap by the first pass's error
+estimate_parasitics -placement
+foreach entry $hung {
+    lassign $entry pin nets macro_target buffer predicted
+    set error [expr {[arrival_of $pin] - $predicted}]
+    move_tap $buffer $pin [choose_tap $pin $nets [expr {$macro_target - $error}]]
+}
+global_connect
+detailed_placement
+
+# Time with the built tree
+# The SDC is read again so that the port budgets count from the tree's mean arrival.
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set sdc_mode flow
+source constraints/$design.sdc
+report_clock_skew > $build/cts_skew.rpt
+report_clock_latency -clock [all_clocks] > $build/cts_latency.rpt
+foreach {pin root} [concat $sram_pins $partition_pins] {
+    set name [[$pin getInst] getName]/clk
+    puts "flow: $name arrives at [format %.1f [arrival_of $pin]] ps, registers at [format %.1f [mean_clock_arrival clk $corner_name]] ps"
+}
+report_stage cts_tree
+
+# Repair setup, then hold at both corners
+repair_design
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+
+write_stage cts
+report_stage cts
+report_worst_slack -min -digits 1 > $build/cts_hold.rpt
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $build/cts_paths.rpt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $build/cts_hold_paths.rpt

@@ -1,0 +1,25 @@
+# Detailed routing
+source flow/open.tcl
+set ::clock_tree_built 1
+read_stage grt
+set_propagated_clock [all_clocks]
+
+# Route in detail
+set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
+# The router's threads follow the session's thread count.
+detailed_route -output_drc $build/route_drc.rpt -droute_end_iter 64 -verbose 1
+check_antennas -report_file $build/route_antennas.rpt
+
+# Fill every gap in the rows
+filler_placement $filler_cells
+global_connect
+check_placement -verbose
+
+write_stage route
+
+# Extract and report at both corners
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+report_stage route
+report_worst_slack -min -digits 1 > $build/route_hold.rpt
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $build/route_paths.rpt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $build/route_hold_paths.rpt

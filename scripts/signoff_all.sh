@@ -1,0 +1,35 @@
+#!/usr/bin/env bash
+# Full sign-off of every level
+set -u
+cd "$(dirname "$0")/.."
+mkdir -p build/signoff
+results=()
+status=0
+
+# Run one step and record its verdict
+# Every step runs even after an earlier one has failed.
+step() {
+  local name=$1
+  shift
+  echo "=== $name"
+  local log=build/signoff/$name.log
+  "$@" > "$log" 2>&1
+  local code=$?
+  tail -n 5 "$log"
+  local verdict
+  verdict=$(grep -E '^SIGNOFF [A-Z]+|^check [a-z_]+: (PASS|FAIL)' "$log" | tail -n 1)
+  [ -n "$verdict" ] || verdict="no verdict (exit $code)"
+  results+=("$name: $verdict")
+  case $verdict in
+    *PASS*) ;;
+    *) status=1 ;;
+  esac
+}
+
+step ssb_part signoff run signoff/ssb_part.toml --out build/signoff/ssb_part
+step ssb_top signoff run signoff/ssb_top.toml --out build/signoff/ssb_top
+step checks scripts/checks/run_all.sh
+
+echo "=== summary"
+printf '%s\n' "${results[@]}"
+exit $status
