@@ -30,6 +30,7 @@ module fakeram_256x128 (
   string         path;
   integer        i;
   integer        word;
+  integer        fill_bit;
 
   // Match the fault pattern against this instance
   // The plusarg +sram_fault=TEXT makes bit 5 of word 17 stuck at 0 in every
@@ -45,6 +46,15 @@ module fakeram_256x128 (
     end
     if (faulty)
       $display("%m: bit %0d of word %0d stuck at 0", FAULT_BIT, FAULT_WORD);
+  end
+
+  // Start from random contents and output, as a macro does after power-up
+  initial begin
+    for (word = 0; word < WORD_DEPTH; word = word + 1)
+      for (fill_bit = 0; fill_bit < BITS; fill_bit = fill_bit + 32)
+        mem[word][fill_bit +: 32] = $urandom;
+    for (fill_bit = 0; fill_bit < BITS; fill_bit = fill_bit + 32)
+      rd_out[fill_bit +: 32] = $urandom;
   end
 
   // Apply the stuck bit to a word being stored

@@ -1254,6 +1254,12 @@ module ssb_tb;
       fail($sformatf("frames before a configuration gave error bits %b", error_seen[4:0]));
     error_seen = 0;
 
+    // Regions of three, two and one pixels first after power-up, so that some
+    // partitions get no stack while their accumulators hold the SRAMs' random contents
+    for (int i = 0; i < 3; i++)
+      send_tile(make_tile((i == 1) ? 2 : 1, (i == 0) ? 3 : 1, 5 + i, 0, 0), 1024);
+    wait_tiles(3, 40_000);
+
     // Hold the status stream while six packets inside the first tile are dropped, so the queue overflows
     sts_hold = 1;
     drop_allowed = 1;
@@ -1305,7 +1311,7 @@ module ssb_tb;
 
     // Frames after a preloaded tile's configuration
     send_dropped_frames(2, beats);
-    wait_tiles(regions + extremes + 1, 400_000);
+    wait_tiles(3 + regions + extremes + 1, 400_000);
     require_errors(5'b00010);
   endtask
 
