@@ -40,6 +40,8 @@ module ssb_axi_memory (
   int gap_percent = 0;
   int write_error_countdown = 0;
   int read_error_countdown = 0;
+  int spectrum_stall = 0;
+  bit hold_w = 0;
   bit checking = 0;
   int groups = 64;
   int strobes = 64;
@@ -53,7 +55,17 @@ module ssb_axi_memory (
   int early_writes = 0;
   int longest_rready_stall = 0;
   longint stack_read_time [$];
+  realtime stack_read_ns [$];
   logic [39:0] stack_read_addr [$];
+  longint row_return_time [$];
+  logic [39:0] row_return_addr [$];
+  longint piece_write_time [$];
+  logic [39:0] piece_write_addr [$];
+  longint stall_ends [$];
+  int abandoned_addresses = 0;
+  int abandoned_data = 0;
+  int abandoned_reads = 0;
+  int abandoned_responses = 0;
   bit spectrum_written [longint];
   longint spectrum_acknowledged [longint];
   int unwritten_reads = 0;
@@ -215,6 +227,8 @@ module ssb_axi_memory (
     want_strb = addr[5] ? 64'hFFFF_FFFF_0000_0000 : 64'h0000_0000_FFFF_FFFF;
     half = addr[5] ? data[511:256] : data[255:0];
     piece_writes++;
+    piece_write_time.push_back(cycle);
+    piece_write_addr.push_back(addr);
     if (addr[4:0] != 0)
       fail($sformatf("piece address %h not 32-byte aligned", addr));
     if (strb != want_strb)
@@ -272,11 +286,29 @@ module ssb_axi_memory (
 
   int rready_stall = 0;
   int cycles_out_of_reset = 0;
+  int spectrum_addresses = 0;
+  int w_stall_left = 0;
+
+  // The port is reset with rst_n, as the interface requires of the
+  // subordinate, so every transaction open at the reset is abandoned on both
+  // sides. Count them, so that a run can show which ones it abandoned.
+  function automatic void abandon_open();
+    if (write_bursts.size() + early_data.size() + read_bursts.size() + write_responses.size() == 0)
+      return;
+    abandoned_addresses += write_bursts.size();
+    abandoned_data += early_data.size();
+    abandoned_reads += read_bursts.size();
+    abandoned_responses += write_responses.size();
+    $display("%0t memory: reset abandons %0d write addresses without data, %0d data beats without address, %0d reads, %0d write responses",
+             $realtime, write_bursts.size(), early_data.size(), read_bursts.size(), write_responses.size());
+  endfunction
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
     cycles_out_of_reset <= rst_n ? cycles_out_of_reset + 1 : 0;
     if (!rst_n) begin
+      abandon_open();
+      w_stall_left <= 0;
       write_bursts.delete();
       early_data.delete();
       early_strb.delete();
@@ -334,6 +366,14 @@ module ssb_axi_memory (
             fail($sformatf("spectrum write at unaligned %h", awaddr));
         end else begin
           fail($sformatf("write with ID %0d", awid));
+        end
+        // Stall the write data once in the middle of each spectrum
+        if (awid == 4'd1) begin
+          if (spectrum_stall > 0 && spectrum_addresses % 128 == 60) begin
+            w_stall_left <= spectrum_stall;
+            stall_ends.push_back(cycle + spectrum_stall);
+          end
+          spectrum_addresses++;
         end
         if (write_error_countdown > 0) begin
           write_error_countdown--;
@@ -402,6 +442,7 @@ module ssb_axi_memory (
         end
         stack_reads++;
         stack_read_time.push_back(cycle);
+        stack_read_ns.push_back($realtime);
         stack_read_addr.push_back(araddr);
         read_bursts.push_back(burst);
       end
@@ -422,6 +463,8 @@ module ssb_axi_memory (
           addr = {read_bursts[0].addr[39:6], 6'd0} + 40'(64 * read_bursts[0].beat);
           if (!beat_exists(addr))
             unwritten_reads++;
+          row_return_time.push_back(cycle);
+          row_return_addr.push_back(addr);
           rvalid <= 1;
           rid <= read_bursts[0].id;
           rdata <= read_beat(addr);
@@ -438,8 +481,10 @@ module ssb_axi_memory (
 
       // Draw the ready gaps
       awready <= !random_gap();
-      wready <= !random_gap();
+      wready <= !random_gap() && !hold_w && w_stall_left <= 1;
       arready <= !random_gap();
+      if (w_stall_left > 0)
+        w_stall_left <= w_stall_left - 1;
     end
   end
 

@@ -201,6 +201,8 @@ module ssb_tb;
   logic [31:0] case_im [MAX_TILES][1024];
   logic [31:0] model_re [MAX_TILES][1024];
   logic [31:0] model_im [MAX_TILES][1024];
+  longint      accept_cycle [MAX_TILES];
+  longint      first_read_cycle [MAX_TILES];
   longint      done_cycle [MAX_TILES];
   longint      done_field [MAX_TILES];
   int          tile_total = 0;
@@ -584,6 +586,7 @@ module ssb_tb;
       close_boundary(t);
     if (taken) begin
       pending_tiles.push_back(t);
+      accept_cycle[t] = cycle;
       note($sformatf("tile %0d accepted: region %0dx%0d, %0s", t, tile_cfg[t].rx, tile_cfg[t].ry,
                      tile_cfg[t].skip_ingest ? "stacks preloaded" : "frames follow"));
       if (!tile_cfg[t].skip_ingest) begin
@@ -708,6 +711,52 @@ module ssb_tb;
     endcase
   endfunction
 
+  // Stack reads and returns of a tile. Its reads come after the last row of the
+  // tile processed before it, and after its own configuration.
+  longint reads_free_from = 0;
+
+  function automatic bit in_stacks(int t, logic [39:0] addr);
+    return addr >= tile_cfg[t].stack_base && addr - tile_cfg[t].stack_base < 40'(2048 * tile_cfg[t].rx * tile_cfg[t].ry);
+  endfunction
+
+  function automatic longint first_stack_read(int t);
+    longint first;
+    first = -1;
+    for (int i = memory.stack_read_time.size() - 1;
+         i >= 0 && memory.stack_read_time[i] >= accept_cycle[t] && memory.stack_read_time[i] >= reads_free_from; i--)
+      if (in_stacks(t, memory.stack_read_addr[i]))
+        first = memory.stack_read_time[i];
+    return first;
+  endfunction
+
+  function automatic longint last_stack_return(int t);
+    for (int i = memory.row_return_time.size() - 1;
+         i >= 0 && memory.row_return_time[i] >= accept_cycle[t] && memory.row_return_time[i] >= reads_free_from; i--)
+      if (in_stacks(t, memory.row_return_addr[i]))
+        return memory.row_return_time[i];
+    return -1;
+  endfunction
+
+  // Check that no piece write reached a tile's stacks while the tile was reading them,
+  // as the next tile that reuses the buffer would if its ingest were not held back
+  function automatic void check_stack_reuse(int t);
+    longint first, last;
+    int overwritten;
+    first = first_stack_read(t);
+    last = last_stack_return(t);
+    first_read_cycle[t] = first;
+    if (first < 0 || last < 0)
+      return;
+    reads_free_from = last + 1;
+    overwritten = 0;
+    for (int i = memory.piece_write_time.size() - 1; i >= 0 && memory.piece_write_time[i] >= first; i--)
+      if (memory.piece_write_time[i] <= last && in_stacks(t, memory.piece_write_addr[i]))
+        overwritten++;
+    if (overwritten > 0)
+      fail($sformatf("tile %0d: %0d piece writes into its stacks between its first stack read (cycle %0d) and its last row (cycle %0d)",
+                     t, overwritten, first, last));
+  endfunction
+
   // Check a finished tile's spectrum in memory
   function automatic void tile_done(int number, longint field, longint at);
     int t, mismatches, case_disagree, unwritten, stray, unacknowledged;
@@ -724,6 +773,7 @@ module ssb_tb;
     tiles_done++;
     if (tile_from_memory[t])
       model_from_memory(t);
+    check_stack_reuse(t);
     mismatches = 0;
     case_disagree = 0;
     unwritten = 0;
@@ -818,6 +868,7 @@ module ssb_tb;
     pending_tiles.delete();
     ingesting_tile = -1;
     expected_sequence = 0;
+    reads_free_from = cycle;
     memory.spectrum_written.delete();
     memory.spectrum_acknowledged.delete();
   endfunction
