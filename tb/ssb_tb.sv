@@ -1406,7 +1406,39 @@ module ssb_tb;
       if (memory.read_latency <= 96 && per_stack > 2100.0)
         fail($sformatf("%.0f cycles a stack at a read latency of %0d", per_stack, memory.read_latency));
     end
+
+    // Two tiles back to back, the write data held for 200 cycles in the middle of
+    // each reduction while the next tile waits with its ingest complete
+    memory.read_latency = 40;
+    memory.spectrum_stall = 200;
+    send_tile(first_reset + 1, 1024);
+    send_tile(first_reset + 2, 1024);
+    wait_tiles(5, 60_000);
+    memory.spectrum_stall = 0;
+    check_reduction_stall(first_reset + 1, first_reset + 2, 200);
   endtask
+
+  // Check that the later tile was ready during the earlier one's stalled reduction,
+  // and that its processing began only after the stall
+  function automatic void check_reduction_stall(int earlier, int later, int length);
+    longint stall_end, first_read, last_piece;
+    if (memory.stall_ends.size() != 2) begin
+      fail($sformatf("%0d spectrum write stalls, expected 2", memory.stall_ends.size()));
+      return;
+    end
+    stall_end = memory.stall_ends[0];
+    first_read = first_read_cycle[later];
+    last_piece = -1;
+    foreach (memory.piece_write_time[i])
+      if (memory.piece_write_time[i] < first_read && in_stacks(later, memory.piece_write_addr[i]))
+        last_piece = memory.piece_write_time[i];
+    note($sformatf("tile %0d: last piece at cycle %0d; tile %0d: write data held until cycle %0d; tile %0d: first stack read at cycle %0d",
+                   later, last_piece, earlier, stall_end, later, first_read));
+    if (last_piece < 0 || last_piece >= stall_end - length)
+      fail($sformatf("tile %0d was not ready while tile %0d's reduction was stalled", later, earlier));
+    if (first_read <= stall_end)
+      fail($sformatf("tile %0d read its stacks at cycle %0d, before tile %0d's stalled reduction ended", later, first_read, earlier));
+  endfunction
 
   task automatic test_mbist(bit faulty);
     logic [34:0] status;
