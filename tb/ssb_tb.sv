@@ -1197,7 +1197,15 @@ module ssb_tb;
     while (memory.stack_reads == 0)
       @(posedge clk);
     wait_cycles(3000);
-    note($sformatf("core reset in mid-tile, %0d frames of the next tile sent", frames_sent));
+
+    // Hold the write data until a piece's address waits without it while stack reads are open
+    memory.hold_w = 1;
+    wait_cycles(1);
+    for (int i = 0; i < 2000 && !(memory.write_bursts.size() > 0 && memory.read_bursts.size() > 0); i++)
+      @(posedge clk);
+    memory.hold_w = 0;
+    note($sformatf("core reset in mid-tile, %0d frames of the next tile sent, %0d write addresses without data, %0d reads open",
+                   frames_sent, memory.write_bursts.size(), memory.read_bursts.size()));
     fork
       pulse_reset(1'b1, 1'b0, 24, 14);
       begin
@@ -1208,6 +1216,9 @@ module ssb_tb;
     wait_tiles(1, 20_000);
     if (done_cycle[first + 2] == 0)
       fail("the tile after the core reset did not finish");
+    if (memory.abandoned_addresses == 0 || memory.abandoned_reads == 0)
+      fail($sformatf("the core reset abandoned %0d write addresses and %0d reads, expected some of each",
+                     memory.abandoned_addresses, memory.abandoned_reads));
 
     // Send small tiles back to back after an idle gap, some leaving partitions without a stack
     wait_cycles(5000);
