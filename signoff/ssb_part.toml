@@ -44,3 +44,9 @@ hold = { scan_en = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after synthesis"
+
+# Power window, printed by the virus run: a column pass that all four
+# partitions share, with ingest at the full rate
+[power]
+from_ns = "power_from_ns"
+to_ns = "power_to_ns"

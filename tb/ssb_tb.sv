@@ -1158,8 +1158,81 @@ module ssb_tb;
     note($sformatf("last tile reported %0d cycles from its processing start", done_field[first + tiles - 1]));
   endtask
 
+  // Lead and trail of the power window inside a column pass, in core cycles. The
+  // lead covers the FFT latency and the lune, weight and accumulator pipelines.
+  localparam int WINDOW_LEAD = 96;
+  localparam int WINDOW_TRAIL = 48;
+
+  // Place the power window inside the column pass of stack k of every partition.
+  // A partition's reads pause for its column pass, from the request of row 4 of its
+  // next stack, on the credit of its last row, to that of row 5.
+  function automatic void power_window(int t, int k, realtime started_ns);
+    realtime from_ns, to_ns;
+    longint from_cycle, to_cycle;
+    int reads_inside, pieces_inside;
+    from_ns = 0;
+    to_ns = 1.0e12;
+    from_cycle = 0;
+    to_cycle = 64'h7FFF_FFFF_FFFF;
+    for (int p = 0; p < 4; p++) begin
+      logic [39:0] next_stack;
+      int row4, row5;
+      next_stack = tile_cfg[t].stack_base + 40'(2048 * (4 * (k + 1) + p));
+      row4 = -1;
+      row5 = -1;
+      foreach (memory.stack_read_addr[i]) begin
+        if (memory.stack_read_addr[i] == next_stack + 40'(64 * 4))
+          row4 = i;
+        if (memory.stack_read_addr[i] == next_stack + 40'(64 * 5))
+          row5 = i;
+      end
+      if (row4 < 0 || row5 < 0) begin
+        fail($sformatf("partition %0d: no reads of rows 4 and 5 of its stack %0d", p, k + 1));
+        return;
+      end
+      note($sformatf("partition %0d: column pass of its stack %0d between cycles %0d and %0d", p, k,
+                     memory.stack_read_time[row4], memory.stack_read_time[row5]));
+      if (memory.stack_read_ns[row4] > from_ns) begin
+        from_ns = memory.stack_read_ns[row4];
+        from_cycle = memory.stack_read_time[row4];
+      end
+      if (memory.stack_read_ns[row5] < to_ns) begin
+        to_ns = memory.stack_read_ns[row5];
+        to_cycle = memory.stack_read_time[row5];
+      end
+    end
+    from_ns += WINDOW_LEAD * period_ns;
+    from_cycle += WINDOW_LEAD;
+    to_ns -= WINDOW_TRAIL * period_ns;
+    to_cycle -= WINDOW_TRAIL;
+
+    // Check the window: long enough, in the first 100 us, no stack read, pieces at the ingest rate
+    reads_inside = 0;
+    foreach (memory.stack_read_time[i])
+      if (memory.stack_read_time[i] >= from_cycle && memory.stack_read_time[i] <= to_cycle)
+        reads_inside++;
+    pieces_inside = 0;
+    foreach (memory.piece_write_time[i])
+      if (memory.piece_write_time[i] >= from_cycle && memory.piece_write_time[i] <= to_cycle)
+        pieces_inside++;
+    note($sformatf("power window from cycle %0d to %0d, %0d piece writes and %0d stack reads in it",
+                   from_cycle, to_cycle, pieces_inside, reads_inside));
+    if (to_cycle - from_cycle < 600)
+      fail($sformatf("power window of %0d cycles, shorter than 600", to_cycle - from_cycle));
+    if (to_ns > started_ns + 100_000.0)
+      fail("power window ends after the first 100 us");
+    if (reads_inside != 0)
+      fail($sformatf("%0d stack reads inside the power window, which is not a shared column pass", reads_inside));
+    if (real'(pieces_inside) < 0.4 * real'(to_cycle - from_cycle))
+      fail($sformatf("%0d piece writes in %0d cycles of the power window, below the ingest rate", pieces_inside,
+                     to_cycle - from_cycle));
+    $display("FIGURE power_from_ns %0d", longint'($ceil(from_ns)));
+    $display("FIGURE power_to_ns %0d", longint'($floor(to_ns)));
+  endfunction
+
   task automatic test_virus();
     int first, tiles;
+    realtime started_ns;
     tiles = load_case("virus", first);
     if (tiles == 0) begin
       void'(add_tile(config_beat0(32, 32, 31, 31, 600, 64'd2_000_000, 3000, -700, 450, 1'b1, 1'b0),
@@ -1171,12 +1244,14 @@ module ssb_tb;
     note($sformatf("virus tile: %0d lune samples of %0d", reference::lune_samples(tile_cfg[first]),
                    1023 * tile_cfg[first].rx * tile_cfg[first].ry));
     window_end_cycle = cycle + longint'(100_000.0 / period_ns);
-    note("power window: the first 100 us from here");
+    started_ns = $realtime;
+    note("ingest at the full rate: the first 100 us from here");
     for (int i = 0; i < tiles; i++)
       send_tile(first + i, 1024);
     wait_tiles(1, 700_000);
     if (frame_stall_window != 0)
-      fail($sformatf("det_tready low on %0d frame beats in the power window", frame_stall_window));
+      fail($sformatf("det_tready low on %0d frame beats in the first 100 us", frame_stall_window));
+    power_window(first, 15, started_ns);
     note($sformatf("longest wait at a tile start %0d core cycles", boundary_longest));
     if (boundary_longest > boundary_limit)
       fail($sformatf("det_tready low for %0d core cycles at a tile start, more than %0d", boundary_longest, boundary_limit));
