@@ -5,7 +5,9 @@ The plan was reviewed once before design work, against the requirements and
 the plan alone, by working concrete cases through it. This table keeps each
 finding, its severity, the fix that the plan and this specification carry, and
 the test or run that covers it. A covering item that has not yet run is marked
-as open.
+as open. The last six rows come from cases worked through the plan once the
+design existed. Most of them were already handled by this specification, and
+the table names the test that now shows it.
 
 .. list-table::
    :header-rows: 1
@@ -124,3 +126,73 @@ as open.
        the count by half. The estimate is held by the first-synthesis count
        and ``FFT_WIDTH``, and the outline by the 54% utilization.
      - First-synthesis cell counts in the README; the utilization check.
+   * - Tiles streamed back to back in buffers A, B, A: the ingest of tile
+       t+2 into A could start while tile t still reads its stacks from A, so
+       most of them would be overwritten before they are read, with no error.
+     - serious
+     - No change. A configuration packet is accepted only once every earlier
+       tile's processing has started, and tile t+1 starts only after tile t's
+       reduction, so tile t+2 waits at ``det_tready`` until every stack row of
+       tile t has been read. The interface description states that two
+       buffers used in turn are enough.
+     - Every bench run checks each tile for piece writes into its stacks
+       between its first stack read and its last row. In ``test=config``
+       tiles in two buffers used in turn waited up to 47,000 cycles at the
+       port, and every spectrum matches.
+   * - A spectrum write stalled during the reduction, with only the pack as
+       buffering, could let the next tile's first stack overwrite sums not
+       yet read.
+     - serious
+     - No change. The reduction holds a beat's words until its write data is
+       taken and reads a word again while its beat waits, and the next tile's
+       processing waits for the reduction's last read.
+     - Bench run ``test=axi``: two tiles back to back with the write data held
+       for 200 cycles in the middle of each reduction. The second tile was
+       ready during the stall and read its first stack row 604 cycles after
+       it, and both spectra match.
+   * - Aperture and aberrations switched at the next tile's start would mask
+       and weight the last samples of a tile, still in the FFT and the weight
+       pipeline, with the next tile's fields.
+     - serious
+     - No change. The next tile starts only after every partition's last
+       accumulator write and the reduction's last read, no stack row of it is
+       read before that start, and the partitions take its fields then.
+     - Bench run ``test=config``: consecutive tiles with their own regions,
+       apertures and aberrations, each started as soon as the one before was
+       reduced, each checked against the model.
+   * - A core reset while a piece's write address waits for its data left the
+       memory port out of step: the first data beat after the reset completes
+       the old address, and open reads return rows that no request expects.
+       The minimum reset length covered only the synchronizers.
+     - serious
+     - ``rst_n`` is the reset of the memory subordinate's port, which abandons
+       every open transaction and sends no beat of one after the reset.
+       ``rst_n`` is held for the longer of its minimum length and the
+       subordinate's own reset time. The memory model counts what each reset
+       abandons.
+     - Bench run ``test=reset_core``: a reset with one write address without
+       data and five reads open, every later piece at its own address, every
+       spectrum checked.
+   * - A virus power window over whole stacks counts the weight multipliers
+       and accumulators at about half their power, since they work only in
+       the column pass. No window was set at all, so the power check would
+       have averaged the whole virus run, with ingest idle for four fifths of
+       it.
+     - moderate
+     - The virus run prints a window inside a column pass that all four
+       partitions share, after the weight and accumulator pipelines have
+       filled and with ingest at the full rate, and both sign-off
+       configurations take it.
+     - Bench run ``test=virus``: a window of 879 cycles with 429 piece writes
+       and no stack read. Sign-off ``power`` on it and its share of annotated
+       pins (open until the final netlist exists).
+   * - In a region of fewer than four pixels a partition gets no stack, and
+       its accumulators keep their power-up contents, which the reduction
+       would add to the spectrum. SRAM models that start at zero hide this.
+     - serious
+     - No change. A partition returns zero for every reduction read until a
+       stack of the current tile has been written. The project's SRAM models
+       now start from random contents.
+     - Bench run ``test=config``: regions of 3, 2 and 1 pixels first after
+       power-up, each checked against the model. ``test=reset_core``: small
+       tiles after a core reset in mid-tile.

@@ -38,9 +38,13 @@ description gives (section *Clocks and resets*), which counts cycles of both
 clocks. Either reset may be asserted alone, with the outcome given in its
 section *Resets*.
 
-Reset the memory subordinate together with the core. A core reset abandons
-every outstanding AXI transaction, so the subordinate must drop them too, or
-a late response would reach an engine that expects none.
+Reset the memory subordinate's port for this block with ``rst_n`` itself. A
+core reset abandons every open AXI transaction, so the subordinate must drop
+them too, a write address that still waits for its data included, or the
+first data beat after the reset would complete it and a late read would
+reach an engine that expects none (interface description, section
+*Resets*). If the subordinate needs longer than the minimum length of
+``rst_n`` to clear its port, hold ``rst_n`` for that longer time.
 
 Memory channel
 --------------

@@ -22,7 +22,8 @@ Clocks and resets
    * - ``rst_n``
      - in
      - Core reset, active low, asynchronous assertion. Minimum length 8
-       ``clk`` cycles and 4 ``ingest_clk`` cycles (see *Resets*).
+       ``clk`` cycles and 4 ``ingest_clk`` cycles, and at least the reset
+       length that the memory subordinate needs (see *Resets*).
    * - ``ingest_clk``
      - in
      - Ingest clock, 1.6 ns (625 MHz), asynchronous to ``clk``. Every ``det_``
@@ -56,8 +57,8 @@ asserted in either domain, and ``det_tready`` is low throughout.
    * - ``rst_n``
      - Every core register is cleared: tile state, configuration queue,
        AXI engines, corner turn pointers, partitions, status queue and the
-       MBIST engine. Outstanding AXI transactions are abandoned, so the
-       memory subordinate must be reset with the core. The ingest side is held
+       MBIST engine. Every open transaction of the memory port is abandoned,
+       on both sides (see below). The ingest side is held
        in reset too and the frame in progress is lost. The TAP and its
        registers keep their values, and no BIST run starts (the MBIST start
        edge detector loads from its synchronizer during reset).
@@ -78,6 +79,18 @@ registered reset that is distributed to the partitions. A transfer may be
 presented in the first cycle after the synchronized reset releases; the first
 ``det_tready`` high after a reset is at most 6 ``ingest_clk`` cycles after the
 later of the two resets is released.
+
+The memory port has no reset of its own, so ``rst_n`` is also the reset of
+the memory subordinate's port for this block. While ``rst_n`` is asserted,
+the subordinate must abandon every transaction that was open on the port when
+it was asserted: a write address without its data, write data without its
+address, a read whose data has not been sent and a write response not yet
+given. It must send no beat of these after the reset. Write data carries no
+ID, so a subordinate that kept an accepted write address would complete it
+with the first data beat after the reset and write every later piece to the
+address of the piece before it, and a read that it kept would return a row
+that no request expects. Hold ``rst_n`` for the longer of its minimum length
+and the time that the subordinate needs to clear its port.
 
 Detector stream (``det_``)
 --------------------------
@@ -285,7 +298,21 @@ at most one tile is ingested ahead of the one being processed. Until then
 ``det_tready`` is low. With full-region tiles streamed back to back, this
 holds the next configuration packet after a tile's last frame until that
 tile's last pieces are written and acknowledged and its processing starts,
-about 1,000 core cycles when the engine is otherwise idle.
+about 1,000 core cycles when the engine is otherwise idle. When the processing
+is slower than the ingest, the hold is longer, because the packet of tile
+``t + 2`` waits until tile ``t + 1`` starts, which is after every stack row of
+tile ``t`` has been read. Tile ``t + 2`` can therefore reuse the buffer of tile
+``t``, and two buffers used in turn are enough.
+
+No stack row of a tile is read before its processing starts, and the
+partitions take its processing fields (region, centre, step, radius and
+aberrations) at that start, after their last accumulator write of the tile
+before. Every sample of a tile is therefore masked and weighted with its own
+fields. The reduction holds its summed words until their spectrum beat has
+been written, and reads a word again when it finds its beat still waiting, so
+a stalled write channel lengthens the reduction and loses no sum. Because the
+next tile's processing waits for the reduction's last read, a stall delays the
+next tile by about its own length.
 
 Processing deals stack ``s`` of the region (``s = p``) to partition
 ``s mod 4``. When all four partitions have finished, the reduction reads the

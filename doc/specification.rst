@@ -222,7 +222,9 @@ Accumulation and reduction
 Each partition keeps ``acc[32 qy + qx]`` as two 32-bit parts. The first stack
 of a tile writes ``p`` into every word without reading, and each later stack
 adds ``p``, modulo ``2^32`` in each part. A partition that receives no stack
-in a tile contributes zero to it. The spectrum word is the sum of the four
+in a tile contributes zero to it, whatever its banks hold from power-up, from
+a core reset in mid-tile or from an earlier tile (a region of fewer than four
+pixels leaves at least one partition without a stack). The spectrum word is the sum of the four
 partitions' words, modulo ``2^32`` in each part. With ``W = 16`` a word stays
 below ``2^27`` in magnitude, so the modulus is never reached.
 
@@ -244,7 +246,9 @@ cycles for turnarounds and for the stack FIFO.
 A full region is 1,024 stacks, 256 for each partition, or 537,600 cycles at
 2,100 cycles each. The reduction reads 1,024 words in about 1,040 cycles
 before the next tile's processing starts, which fits the remaining 2,400
-cycles of the 540,000-cycle tile budget.
+cycles of the 540,000-cycle tile budget. A stalled spectrum write makes the
+reduction read its words again and delays the next tile's start by about the
+stall. The next tile's stack rows are not read ahead of its start.
 
 Each partition takes 16 bits a cycle during its row pass. Each stack row is
 read as a single beat against a row credit of the partition that takes the
@@ -369,7 +373,9 @@ Each macro sits behind a wrapper (``sram_256x128``, ``sram_256x64``). The
 design never uses read data from a cycle without a read. The kit's
 simulation models OR a write into the old word and return unknown data while
 ``ce_in`` is low, so the project simulates its own models with the kit's
-pins, in which a write replaces the word.
+pins, in which a write replaces the word. They start from random contents and
+a random output word, as a macro does after power-up and as the gate-level
+runs fill them.
 
 Floorplan
 ---------
@@ -610,6 +616,23 @@ mux beside them. This is close to what the split allows, so a grid-only IR
 run of the top from its bumps (``make top-ir``) is made at the floorplan
 stage of the first netlist.
 
+The virus power is taken over a window inside a column pass that all four
+partitions share. The FFT serves both passes, so the lune mask, the weight
+multipliers and the accumulators work only in the column pass, 1,024 of the
+2,048 cycles of a stack, and a window over whole stacks would count them at
+about half their power. The partitions start their stacks together, so their
+column passes differ by about 32 cycles. The ``virus`` run finds the column
+pass of every partition's sixteenth stack, about 30 us after the start, from
+its stack reads, which stop for the column pass, and prints the window as
+``FIGURE power_from_ns`` and ``FIGURE power_to_ns``. The window begins 96
+cycles after the last partition's column pass has begun, which covers the
+FFT latency and the lune, weight and accumulator pipelines, and ends 48 cycles
+before the first one's ends, about 880 cycles in all. In it the ingest runs
+at the full stream rate and the piece writes at the ingest rate, every
+corner-turn bank, transpose bank and accumulator bank is accessed, and the
+stack reads pause, because each stack FIFO already holds the first five rows
+of its next stack.
+
 Inside a partition the FFT and weight multipliers toggle every cycle beside
 the SRAMs, and the partition's straps stop at M6. A strap added there takes
 tracks from the multipliers' wiring and from the SRAM pin access, so timing
@@ -733,7 +756,10 @@ AXI4 memory model (``tb/ssb_axi_memory.sv``, with a read latency of 40 cycles
 and a write response after 12 unless a run changes them) and checks every
 piece write. It compares every spectrum word with the model's cases, or, for
 tiles that it makes itself, with its own copy of the arithmetic
-(``tb/ssb_ref_pkg.sv``). You select a run with ``+test=NAME``, and a run
+(``tb/ssb_ref_pkg.sv``). For every tile it also checks that no piece write
+reached the tile's stacks between its first stack read and the return of its
+last row, which a later tile that reuses the buffer would do if its ingest
+were not held back. You select a run with ``+test=NAME``, and a run
 passes when its last line is ``BENCH PASS``.
 
 .. list-table::
@@ -753,12 +779,19 @@ passes when its last line is ``BENCH PASS``.
      - The ``virus`` case. Tile 0 is preloaded, and tile 1 is ingested at the
        full stream rate while tile 0 is processed.
      - Spectrum of tile 0. ``det_tready`` high on every frame beat of the
-       power window, the first 100 us.
+       first 100 us. The power window (see *Power and IR drop*) inside them,
+       at least 600 cycles, with no stack read and at least 0.4 piece writes a
+       cycle in it, printed as ``FIGURE power_from_ns`` and
+       ``FIGURE power_to_ns``.
    * - ``reset_core``
-     - A core reset in mid-tile while the next tile's frames arrive, then a
-       new tile
-     - The new tile's spectrum, which shows that its first stack overwrote
-       the old sums
+     - A core reset in mid-tile while the next tile's frames arrive, asserted
+       while a piece's write address waits for its data and stack reads are
+       open, then a new tile and small tiles that leave partitions without a
+       stack
+     - The memory model's count of the transactions that the reset abandoned
+       (at least one write address without data and one read), every later
+       piece at its own address, the new tile's spectrum, which shows that
+       its first stack overwrote the old sums
    * - ``reset_ingest``
      - An ingest reset at frame 300 of a tile while the previous tile is
        processed, then a new tile
@@ -769,16 +802,19 @@ passes when its last line is ``BENCH PASS``.
        across a transfer, the first from a random point
      - Recovery of each, and the spectrum of the tile that follows
    * - ``config``
-     - Frames before any configuration, a packet inside a tile, consecutive
-       tiles with their own regions and aberrations, a ``skip_ingest`` tile
-       with every reserved bit set
+     - Frames before any configuration, regions of 3, 2 and 1 pixels first
+       after power-up, a packet inside a tile, consecutive tiles with their
+       own regions and aberrations in two buffers used in turn, a
+       ``skip_ingest`` tile with every reserved bit set
      - Error bits 0 and 1, every spectrum
    * - ``axi``
      - Random gaps on 30% of the cycles of every channel and of
-       ``sts_tready``, one write and one read error response, then read
-       latencies of 96 and 200 cycles
+       ``sts_tready``, one write and one read error response, read latencies
+       of 96 and 200 cycles, then two tiles back to back with the write data
+       held for 200 cycles in the middle of each reduction
      - Error bits 2 and 3, every spectrum, the stack interval at each
-       latency
+       latency, the second tile ready during the first one's stall and its
+       first stack read after the stall
    * - ``mbist``
      - A start without enable, two runs with pauses of 64 and 2,064 cycles,
        a TAP reset and a core reset alone after a run, and a return to
