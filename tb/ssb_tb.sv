@@ -201,6 +201,8 @@ module ssb_tb;
   logic [31:0] case_im [MAX_TILES][1024];
   logic [31:0] model_re [MAX_TILES][1024];
   logic [31:0] model_im [MAX_TILES][1024];
+  longint      accept_cycle [MAX_TILES];
+  longint      first_read_cycle [MAX_TILES];
   longint      done_cycle [MAX_TILES];
   longint      done_field [MAX_TILES];
   int          tile_total = 0;
@@ -584,6 +586,7 @@ module ssb_tb;
       close_boundary(t);
     if (taken) begin
       pending_tiles.push_back(t);
+      accept_cycle[t] = cycle;
       note($sformatf("tile %0d accepted: region %0dx%0d, %0s", t, tile_cfg[t].rx, tile_cfg[t].ry,
                      tile_cfg[t].skip_ingest ? "stacks preloaded" : "frames follow"));
       if (!tile_cfg[t].skip_ingest) begin
@@ -708,6 +711,52 @@ module ssb_tb;
     endcase
   endfunction
 
+  // Stack reads and returns of a tile. Its reads come after the last row of the
+  // tile processed before it, and after its own configuration.
+  longint reads_free_from = 0;
+
+  function automatic bit in_stacks(int t, logic [39:0] addr);
+    return addr >= tile_cfg[t].stack_base && addr - tile_cfg[t].stack_base < 40'(2048 * tile_cfg[t].rx * tile_cfg[t].ry);
+  endfunction
+
+  function automatic longint first_stack_read(int t);
+    longint first;
+    first = -1;
+    for (int i = memory.stack_read_time.size() - 1;
+         i >= 0 && memory.stack_read_time[i] >= accept_cycle[t] && memory.stack_read_time[i] >= reads_free_from; i--)
+      if (in_stacks(t, memory.stack_read_addr[i]))
+        first = memory.stack_read_time[i];
+    return first;
+  endfunction
+
+  function automatic longint last_stack_return(int t);
+    for (int i = memory.row_return_time.size() - 1;
+         i >= 0 && memory.row_return_time[i] >= accept_cycle[t] && memory.row_return_time[i] >= reads_free_from; i--)
+      if (in_stacks(t, memory.row_return_addr[i]))
+        return memory.row_return_time[i];
+    return -1;
+  endfunction
+
+  // Check that no piece write reached a tile's stacks while the tile was reading them,
+  // as the next tile that reuses the buffer would if its ingest were not held back
+  function automatic void check_stack_reuse(int t);
+    longint first, last;
+    int overwritten;
+    first = first_stack_read(t);
+    last = last_stack_return(t);
+    first_read_cycle[t] = first;
+    if (first < 0 || last < 0)
+      return;
+    reads_free_from = last + 1;
+    overwritten = 0;
+    for (int i = memory.piece_write_time.size() - 1; i >= 0 && memory.piece_write_time[i] >= first; i--)
+      if (memory.piece_write_time[i] <= last && in_stacks(t, memory.piece_write_addr[i]))
+        overwritten++;
+    if (overwritten > 0)
+      fail($sformatf("tile %0d: %0d piece writes into its stacks between its first stack read (cycle %0d) and its last row (cycle %0d)",
+                     t, overwritten, first, last));
+  endfunction
+
   // Check a finished tile's spectrum in memory
   function automatic void tile_done(int number, longint field, longint at);
     int t, mismatches, case_disagree, unwritten, stray, unacknowledged;
@@ -724,6 +773,7 @@ module ssb_tb;
     tiles_done++;
     if (tile_from_memory[t])
       model_from_memory(t);
+    check_stack_reuse(t);
     mismatches = 0;
     case_disagree = 0;
     unwritten = 0;
@@ -818,6 +868,7 @@ module ssb_tb;
     pending_tiles.delete();
     ingesting_tile = -1;
     expected_sequence = 0;
+    reads_free_from = cycle;
     memory.spectrum_written.delete();
     memory.spectrum_acknowledged.delete();
   endfunction
@@ -1107,8 +1158,81 @@ module ssb_tb;
     note($sformatf("last tile reported %0d cycles from its processing start", done_field[first + tiles - 1]));
   endtask
 
+  // Lead and trail of the power window inside a column pass, in core cycles. The
+  // lead covers the FFT latency and the lune, weight and accumulator pipelines.
+  localparam int WINDOW_LEAD = 96;
+  localparam int WINDOW_TRAIL = 48;
+
+  // Place the power window inside the column pass of stack k of every partition.
+  // A partition's reads pause for its column pass, from the request of row 4 of its
+  // next stack, on the credit of its last row, to that of row 5.
+  function automatic void power_window(int t, int k, realtime started_ns);
+    realtime from_ns, to_ns;
+    longint from_cycle, to_cycle;
+    int reads_inside, pieces_inside;
+    from_ns = 0;
+    to_ns = 1.0e12;
+    from_cycle = 0;
+    to_cycle = 64'h7FFF_FFFF_FFFF;
+    for (int p = 0; p < 4; p++) begin
+      logic [39:0] next_stack;
+      int row4, row5;
+      next_stack = tile_cfg[t].stack_base + 40'(2048 * (4 * (k + 1) + p));
+      row4 = -1;
+      row5 = -1;
+      foreach (memory.stack_read_addr[i]) begin
+        if (memory.stack_read_addr[i] == next_stack + 40'(64 * 4))
+          row4 = i;
+        if (memory.stack_read_addr[i] == next_stack + 40'(64 * 5))
+          row5 = i;
+      end
+      if (row4 < 0 || row5 < 0) begin
+        fail($sformatf("partition %0d: no reads of rows 4 and 5 of its stack %0d", p, k + 1));
+        return;
+      end
+      note($sformatf("partition %0d: column pass of its stack %0d between cycles %0d and %0d", p, k,
+                     memory.stack_read_time[row4], memory.stack_read_time[row5]));
+      if (memory.stack_read_ns[row4] > from_ns) begin
+        from_ns = memory.stack_read_ns[row4];
+        from_cycle = memory.stack_read_time[row4];
+      end
+      if (memory.stack_read_ns[row5] < to_ns) begin
+        to_ns = memory.stack_read_ns[row5];
+        to_cycle = memory.stack_read_time[row5];
+      end
+    end
+    from_ns += WINDOW_LEAD * period_ns;
+    from_cycle += WINDOW_LEAD;
+    to_ns -= WINDOW_TRAIL * period_ns;
+    to_cycle -= WINDOW_TRAIL;
+
+    // Check the window: long enough, in the first 100 us, no stack read, pieces at the ingest rate
+    reads_inside = 0;
+    foreach (memory.stack_read_time[i])
+      if (memory.stack_read_time[i] >= from_cycle && memory.stack_read_time[i] <= to_cycle)
+        reads_inside++;
+    pieces_inside = 0;
+    foreach (memory.piece_write_time[i])
+      if (memory.piece_write_time[i] >= from_cycle && memory.piece_write_time[i] <= to_cycle)
+        pieces_inside++;
+    note($sformatf("power window from cycle %0d to %0d, %0d piece writes and %0d stack reads in it",
+                   from_cycle, to_cycle, pieces_inside, reads_inside));
+    if (to_cycle - from_cycle < 600)
+      fail($sformatf("power window of %0d cycles, shorter than 600", to_cycle - from_cycle));
+    if (to_ns > started_ns + 100_000.0)
+      fail("power window ends after the first 100 us");
+    if (reads_inside != 0)
+      fail($sformatf("%0d stack reads inside the power window, which is not a shared column pass", reads_inside));
+    if (real'(pieces_inside) < 0.4 * real'(to_cycle - from_cycle))
+      fail($sformatf("%0d piece writes in %0d cycles of the power window, below the ingest rate", pieces_inside,
+                     to_cycle - from_cycle));
+    $display("FIGURE power_from_ns %0d", longint'($ceil(from_ns)));
+    $display("FIGURE power_to_ns %0d", longint'($floor(to_ns)));
+  endfunction
+
   task automatic test_virus();
     int first, tiles;
+    realtime started_ns;
     tiles = load_case("virus", first);
     if (tiles == 0) begin
       void'(add_tile(config_beat0(32, 32, 31, 31, 600, 64'd2_000_000, 3000, -700, 450, 1'b1, 1'b0),
@@ -1120,12 +1244,14 @@ module ssb_tb;
     note($sformatf("virus tile: %0d lune samples of %0d", reference::lune_samples(tile_cfg[first]),
                    1023 * tile_cfg[first].rx * tile_cfg[first].ry));
     window_end_cycle = cycle + longint'(100_000.0 / period_ns);
-    note("power window: the first 100 us from here");
+    started_ns = $realtime;
+    note("ingest at the full rate: the first 100 us from here");
     for (int i = 0; i < tiles; i++)
       send_tile(first + i, 1024);
     wait_tiles(1, 700_000);
     if (frame_stall_window != 0)
-      fail($sformatf("det_tready low on %0d frame beats in the power window", frame_stall_window));
+      fail($sformatf("det_tready low on %0d frame beats in the first 100 us", frame_stall_window));
+    power_window(first, 15, started_ns);
     note($sformatf("longest wait at a tile start %0d core cycles", boundary_longest));
     if (boundary_longest > boundary_limit)
       fail($sformatf("det_tready low for %0d core cycles at a tile start, more than %0d", boundary_longest, boundary_limit));
@@ -1146,7 +1272,15 @@ module ssb_tb;
     while (memory.stack_reads == 0)
       @(posedge clk);
     wait_cycles(3000);
-    note($sformatf("core reset in mid-tile, %0d frames of the next tile sent", frames_sent));
+
+    // Hold the write data until a piece's address waits without it while stack reads are open
+    memory.hold_w = 1;
+    wait_cycles(1);
+    for (int i = 0; i < 2000 && !(memory.write_bursts.size() > 0 && memory.read_bursts.size() > 0); i++)
+      @(posedge clk);
+    memory.hold_w = 0;
+    note($sformatf("core reset in mid-tile, %0d frames of the next tile sent, %0d write addresses without data, %0d reads open",
+                   frames_sent, memory.write_bursts.size(), memory.read_bursts.size()));
     fork
       pulse_reset(1'b1, 1'b0, 24, 14);
       begin
@@ -1157,6 +1291,9 @@ module ssb_tb;
     wait_tiles(1, 20_000);
     if (done_cycle[first + 2] == 0)
       fail("the tile after the core reset did not finish");
+    if (memory.abandoned_addresses == 0 || memory.abandoned_reads == 0)
+      fail($sformatf("the core reset abandoned %0d write addresses and %0d reads, expected some of each",
+                     memory.abandoned_addresses, memory.abandoned_reads));
 
     // Send small tiles back to back after an idle gap, some leaving partitions without a stack
     wait_cycles(5000);
@@ -1254,6 +1391,12 @@ module ssb_tb;
       fail($sformatf("frames before a configuration gave error bits %b", error_seen[4:0]));
     error_seen = 0;
 
+    // Regions of three, two and one pixels first after power-up, so that some
+    // partitions get no stack while their accumulators hold the SRAMs' random contents
+    for (int i = 0; i < 3; i++)
+      send_tile(make_tile((i == 1) ? 2 : 1, (i == 0) ? 3 : 1, 5 + i, 0, 0), 1024);
+    wait_tiles(3, 40_000);
+
     // Hold the status stream while six packets inside the first tile are dropped, so the queue overflows
     sts_hold = 1;
     drop_allowed = 1;
@@ -1305,7 +1448,7 @@ module ssb_tb;
 
     // Frames after a preloaded tile's configuration
     send_dropped_frames(2, beats);
-    wait_tiles(regions + extremes + 1, 400_000);
+    wait_tiles(3 + regions + extremes + 1, 400_000);
     require_errors(5'b00010);
   endtask
 
@@ -1349,7 +1492,39 @@ module ssb_tb;
       if (memory.read_latency <= 96 && per_stack > 2100.0)
         fail($sformatf("%.0f cycles a stack at a read latency of %0d", per_stack, memory.read_latency));
     end
+
+    // Two tiles back to back, the write data held for 200 cycles in the middle of
+    // each reduction while the next tile waits with its ingest complete
+    memory.read_latency = 40;
+    memory.spectrum_stall = 200;
+    send_tile(first_reset + 1, 1024);
+    send_tile(first_reset + 2, 1024);
+    wait_tiles(5, 60_000);
+    memory.spectrum_stall = 0;
+    check_reduction_stall(first_reset + 1, first_reset + 2, 200);
   endtask
+
+  // Check that the later tile was ready during the earlier one's stalled reduction,
+  // and that its processing began only after the stall
+  function automatic void check_reduction_stall(int earlier, int later, int length);
+    longint stall_end, first_read, last_piece;
+    if (memory.stall_ends.size() != 2) begin
+      fail($sformatf("%0d spectrum write stalls, expected 2", memory.stall_ends.size()));
+      return;
+    end
+    stall_end = memory.stall_ends[0];
+    first_read = first_read_cycle[later];
+    last_piece = -1;
+    foreach (memory.piece_write_time[i])
+      if (memory.piece_write_time[i] < first_read && in_stacks(later, memory.piece_write_addr[i]))
+        last_piece = memory.piece_write_time[i];
+    note($sformatf("tile %0d: last piece at cycle %0d; tile %0d: write data held until cycle %0d; tile %0d: first stack read at cycle %0d",
+                   later, last_piece, earlier, stall_end, later, first_read));
+    if (last_piece < 0 || last_piece >= stall_end - length)
+      fail($sformatf("tile %0d was not ready while tile %0d's reduction was stalled", later, earlier));
+    if (first_read <= stall_end)
+      fail($sformatf("tile %0d read its stacks at cycle %0d, before tile %0d's stalled reduction ended", later, first_read, earlier));
+  endfunction
 
   task automatic test_mbist(bit faulty);
     logic [34:0] status;
