@@ -82,20 +82,12 @@ proc center {object} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# Cut a list of units in two along the longer side of their box, by flop count,
-# until each part holds one chain
+# Cut a list of units in two across the south edge, by flop count, until each
+# part holds one chain
+# Every part then reaches the south edge, where the scan ports are.
 proc split_units {units count} {
     if {$count == 1} { return [list $units] }
-    set xs {}
-    set ys {}
-    foreach unit $units {
-        lappend xs [lindex $unit 0]
-        lappend ys [lindex $unit 1]
-    }
-    set xs [lsort -integer $xs]
-    set ys [lsort -integer $ys]
-    set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
-    set units [lsort -integer -index $axis $units]
+    set units [lsort -integer -index 0 $units]
     set total 0
     foreach unit $units { incr total [llength [lindex $unit 2]] }
     set low_count [expr {$count / 2}]
@@ -111,7 +103,9 @@ proc split_units {units count} {
            [split_units [lrange $units $cut end] [expr {$count - $low_count}]]
 }
 
-# Order a region's units along a serpentine of bands across its longer side
+# Order a region's units along a serpentine of upright bands
+# The scan ports are on the south edge at both levels, so the bands run north
+# and back in an even number, and each chain starts and ends near its ports.
 # Bands about sqrt(3 area / n) apart give the shortest sweep over n scattered flops.
 proc serpentine {units} {
     set xs {}
@@ -122,26 +116,15 @@ proc serpentine {units} {
     }
     set xs [lsort -integer $xs]
     set ys [lsort -integer $ys]
-    set width [expr {max(1, [lindex $xs end] - [lindex $xs 0])}]
-    set height [expr {max(1, [lindex $ys end] - [lindex $ys 0])}]
-    if {$width >= $height} {
-        set along 0
-        set across 1
-        set low [lindex $ys 0]
-        set span $height
-        set long $width
-    } else {
-        set along 1
-        set across 0
-        set low [lindex $xs 0]
-        set span $width
-        set long $height
-    }
+    set low [lindex $xs 0]
+    set span [expr {max(1, [lindex $xs end] - $low)}]
+    set long [expr {max(1, [lindex $ys end] - [lindex $ys 0])}]
     set bands [expr {max(1, round(sqrt([llength $units] * double($span) / (3.0 * $long))))}]
+    set bands [expr {$bands + $bands % 2}]
     set keyed {}
     foreach unit $units {
-        set band [expr {min($bands - 1, int(double([lindex $unit $across] - $low) * $bands / $span))}]
-        set position [lindex $unit $along]
+        set band [expr {min($bands - 1, int(double([lindex $unit 0] - $low) * $bands / $span))}]
+        set position [lindex $unit 1]
         if {$band % 2} { set position [expr {-$position}] }
         lappend keyed [list $band $position $unit]
     }
