@@ -114,13 +114,13 @@ set_output_delay {*}$test -max 8000 [get_ports jtag_tdo]
 set_output_delay {*}$test -min 0 [get_ports jtag_tdo]
 
 # Test ports
-# Chains 0 to 5 hold the top's core flops, 6 its ingest flops and 7 its
+# Chains 0 to 4 hold the top's core flops, 5 and 6 its ingest flops and 7 its
 # TCK flops. The partitions' chains 8 to 39 are on the core clock.
 set core_budget [expr {0.4 * ($shift ? 10000.0 : 937.5)}]
 set_input_delay {*}$core -max $core_budget [get_ports {scan_en test_mode}]
 set_input_delay {*}$core -min 0 [get_ports {scan_en test_mode}]
 for {set chain 0} {$chain < 40} {incr chain} {
-    if {$chain == 6} {
+    if {$chain == 5 || $chain == 6} {
         set arrival $ingest
         set budget [expr {0.4 * ($shift ? 10000.0 : 1600.0)}]
     } elseif {$chain == 7} {
@@ -134,6 +134,25 @@ for {set chain 0} {$chain < 40} {incr chain} {
     set_input_delay {*}$arrival -min 0 [get_ports "scan_in\[$chain\]"]
     set_output_delay {*}$arrival -max $budget [get_ports "scan_out\[$chain\]"]
     set_output_delay {*}$arrival -min 0 [get_ports "scan_out\[$chain\]"]
+}
+
+# Scan data outside shift
+# With scan_en held low every scan flop takes D, so scan_in reaches no
+# register, and the tester samples scan_out only while the chains shift, at
+# the shift period. The flow keeps the hold checks of both.
+switch $sdc_mode {
+    func - capture - bist {
+        # scan_in is not selected while scan_en is low
+        set_false_path -from [get_ports scan_in*]
+        # scan_out is sampled only in shift mode
+        set_false_path -to [get_ports scan_out*]
+    }
+    flow {
+        # Timed at the shift period in sign-off, so only hold is repaired here
+        set_false_path -setup -from [get_ports scan_in*]
+        # Timed at the shift period in sign-off, so only hold is repaired here
+        set_false_path -setup -to [get_ports scan_out*]
+    }
 }
 
 # Asynchronous resets

@@ -691,10 +691,10 @@ the chains. There are 40 chains:
    * - Chains
      - Flops
      - Clock
-   * - 0 to 5
+   * - 0 to 4
      - The top's core logic
      - ``clk``
-   * - 6
+   * - 5 and 6
      - The top's ingest logic
      - ``ingest_clk``
    * - 7
@@ -706,7 +706,15 @@ the chains. There are 40 chains:
 
 Every chain holds flops of one clock domain, and no chain ends on the first
 stage of a synchronizer (``stage1_q`` in ``sync_2ff``), to avoid driving a
-scan output from a node that can be metastable in functional use.
+scan output from a node that can be metastable in functional use. The top's
+eight chains are shared out by flop count, at least one to each domain, and
+every chain starts and ends near its ports on the south edge.
+
+Scan data is timed only in shift. While ``scan_en`` is low every scan flop
+takes its D input, so ``scan_in`` reaches no register, and the tester samples
+``scan_out`` only while the chains shift. The top's constraints therefore
+make the paths from ``scan_in`` and to ``scan_out`` false in the ``func``,
+``capture`` and ``bist`` modes.
 
 ``test_mode`` opens every clock gate (the SE input of its ICG cell) and
 bypasses the reset synchronizers, so ``rst_n`` and ``ingest_rst_n`` act

@@ -29,6 +29,9 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
     -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets
 set_propagated_clock [all_clocks]
+foreach {pin root} $partition_pins {
+    unset_clock_latency [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]]
+}
 
 # Hang each SRAM on its clock's register tree at its mean arrival
 # Gated branches are left out, since the SRAMs run on the free clock.
@@ -105,29 +108,92 @@ proc arrival_of {pin} {
     return [get_property [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]] arrival_max_rise]
 }
 
+# Put a chain of buffers in front of a net's loads, inserted one at a time
+# until the delay condition no longer holds
+proc delay_loads {net loads master name condition} {
+    set block [ord::get_db_block]
+    set count 0
+    while {[uplevel #0 $condition] && $count < 40} {
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] delay_${name}_$count]
+        set output [odb::dbNet_create $block delaynet_${name}_$count]
+        $output setSigType CLOCK
+        foreach load $loads {
+            $load disconnect
+            $load connect $output
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $output
+        lassign [[lindex $loads 0] getAvgXY] found x y
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set loads [list [$buffer findITerm A]]
+        set last $output
+        incr count
+        estimate_parasitics -placement
+    }
+    puts "flow: $count delay buffers in front of $name"
+    return [expr {$count ? $last : $net}]
+}
+
 estimate_parasitics -placement
 set corner_name [expr {[llength $corners] > 1 ? $corner : ""}]
+
+# Feed each partition from the clock port, and hold back the register tree
+# A partition's registers sit its own insertion delay behind its clock pin,
+# and no feed across the L is that fast, so every feed is padded to the
+# slowest one and the top's register tree is delayed to land on the same
+# mean arrival.
+foreach block_name $blackboxes { source build/$block_name/views/${block_name}_clock_$corner.tcl }
+set feeds {}
+set index 0
+foreach {pin root} $partition_pins {
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $partition_clock_buffer] clkbuf_partition_$index]
+    set output [odb::dbNet_create $block clknet_partition_$index]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $root
+    [$buffer findITerm Y] connect $output
+    $pin connect $output
+    set port_box [[lindex [$root getBTerms] 0] getBBox]
+    $buffer setLocation [$port_box xMin] [$port_box yMin]
+    $buffer setPlacementStatus PLACED
+    lappend feeds $pin $root $buffer
+    incr index
+}
+if {[llength $partition_pins]} {
+    estimate_parasitics -placement
+    repair_clock_nets -max_wire_length $clock_max_wire
+    estimate_parasitics -placement
+    set slowest 0.0
+    foreach {pin root buffer} $feeds { set slowest [expr {max($slowest, [arrival_of $pin])}] }
+    foreach {pin root buffer} $feeds {
+        delay_loads $root [list [$buffer findITerm A]] $partition_delay_buffer [[$pin getInst] getName] \
+            [list expr "\[arrival_of $pin\] < $slowest - 10.0"]
+    }
+    set register_target [expr {$slowest + $partition_clock_latency($corner)}]
+    set root [lindex $partition_pins 1]
+    set tree_loads {}
+    foreach iterm [$root getITerms] {
+        if {[$iterm isInputSignal] && ![string match delay_* [[$iterm getInst] getName]] \
+                && ![string match clkbuf_partition_* [[$iterm getInst] getName]]} { lappend tree_loads $iterm }
+    }
+    set register_root [delay_loads $root $tree_loads $clock_root_buffer registers \
+        [list expr "\[mean_clock_arrival clk [list $corner_name]\] < $register_target - 10.0"]]
+    foreach {pin root buffer} $feeds {
+        puts "flow: [[$pin getInst] getName]/clk at [format %.1f [arrival_of $pin]] ps, registers then at [format %.1f [expr {[arrival_of $pin] + $partition_clock_latency($corner)}]] ps"
+    }
+}
+
+# Hang the SRAMs on the register tree
 set target [mean_clock_arrival clk $corner_name]
 set hung {}
 set trees {}
 set index 0
 foreach {pin root} $sram_pins {
+    if {[info exists register_root] && $root eq [lindex $partition_pins 1]} { set root $register_root }
     if {![dict exists $trees [$root getName]]} { dict set trees [$root getName] [tree_nets $root] }
     lappend hung [hang_on_tree $pin [dict get $trees [$root getName]] $target $sram_clock_buffer sram_$index]
     incr index
 }
-
-# Feed each partition ahead of the top's registers by its own insertion delay
-# The partition's registers then land on the top's mean arrival.
-foreach block_name $blackboxes { source build/$block_name/views/${block_name}_clock_$corner.tcl }
-set index 0
-foreach {pin root} $partition_pins {
-    if {![dict exists $trees [$root getName]]} { dict set trees [$root getName] [tree_nets $root] }
-    set partition_target [expr {$target - $partition_clock_latency($corner)}]
-    lappend hung [hang_on_tree $pin [dict get $trees [$root getName]] $partition_target $partition_clock_buffer partition_$index]
-    incr index
-}
-if {[llength $partition_pins]} { repair_clock_nets -max_wire_length $clock_max_wire }
 
 # Correct each tap by the first pass's error
 estimate_parasitics -placement
@@ -148,7 +214,7 @@ set sdc_mode flow
 source constraints/$design.sdc
 report_clock_skew > $build/cts_skew.rpt
 report_clock_latency -clock [all_clocks] > $build/cts_latency.rpt
-foreach {pin root} [concat $sram_pins $partition_pins] {
+foreach {pin root} $sram_pins {
     set name [[$pin getInst] getName]/clk
     puts "flow: $name arrives at [format %.1f [arrival_of $pin]] ps, registers at [format %.1f [mean_clock_arrival clk $corner_name]] ps"
 }

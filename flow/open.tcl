@@ -52,8 +52,22 @@ proc read_stage {stage} {
     puts -nonewline $sdc_report
     if {$failed} { error "flow: constraints/$design.sdc: $message" }
     if {[regexp {not found} $sdc_report]} { error "flow: a constraint matches nothing" }
+    plan_partition_clocks
     source $::platform/setRC.tcl
     set_dont_use $::dont_use_cells
+}
+
+# Plan each partition's early clock until the top's tree is built
+# A partition's views count its own insertion delay into every arc, and the
+# top's tree will feed the partition that much ahead of the top's registers.
+proc plan_partition_clocks {} {
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} return
+    foreach block_name $::blackboxes {
+        uplevel #0 [list source build/$block_name/views/${block_name}_clock_$::corner.tcl]
+        set pins [get_pins -of_objects [get_cells -filter "ref_name == $block_name" *] -filter "name == clk"]
+        set_clock_latency [expr {-$::partition_clock_latency($::corner)}] $pins
+        puts "flow: [llength $pins] clock pins of $block_name planned $::partition_clock_latency($::corner) ps early"
+    }
 }
 
 proc write_stage {stage} {

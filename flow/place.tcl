@@ -44,7 +44,10 @@ report_stage place
 # Report the functional mode as signoff reads it
 set sdc_mode func
 source constraints/$design.sdc
+plan_partition_clocks
 report_stage place_func
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} > $build/place_paths.rpt
 report_tns > $build/place_tns.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/place_drv.rpt
+sta::redirect_file_begin $build/place_drv.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+sta::redirect_file_end

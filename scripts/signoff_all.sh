@@ -19,15 +19,22 @@ step() {
   local verdict
   verdict=$(grep -E '^SIGNOFF [A-Z]+|^check [a-z_]+: (PASS|FAIL)' "$log" | tail -n 1)
   [ -n "$verdict" ] || verdict="no verdict (exit $code)"
+  # A run of some checks alone ends PARTIAL, and passes when none of them failed
+  case $verdict in
+    *PARTIAL*) grep -q '^FAIL ' "$log" || [ $code -ne 0 ] && verdict="$verdict, with a failed check" ;;
+  esac
   results+=("$name: $verdict")
   case $verdict in
-    *PASS*) ;;
+    *"failed check"*) status=1 ;;
+    *PASS*|*PARTIAL*) ;;
     *) status=1 ;;
   esac
 }
 
 step ssb_part signoff run signoff/ssb_part.toml --out build/signoff/ssb_part
 step ssb_top signoff run signoff/ssb_top.toml --out build/signoff/ssb_top
+step ssb_part_sustained signoff run signoff/ssb_part_sustained.toml --only power,ir --out build/signoff/ssb_part_sustained
+step ssb_top_sustained signoff run signoff/ssb_top_sustained.toml --only power,ir --out build/signoff/ssb_top_sustained
 step checks scripts/checks/run_all.sh
 
 echo "=== summary"
