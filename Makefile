@@ -133,6 +133,10 @@ top-early: build/ssb_top/place.odb
 signoff: part top
 	scripts/signoff_all.sh
 
+# The project's own checks on the last sign-off runs
+checks:
+	scripts/checks/run_all.sh
+
 clean-part:
 	rm -rf build/ssb_part
 clean-top:

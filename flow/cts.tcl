@@ -61,7 +61,8 @@ proc tree_nets {root} {
 proc choose_tap {pin nets target} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     lassign [$pin getAvgXY] found pin_x pin_y
-    set best_cost 1e30
+    set candidates {}
+    set nearest 1e30
     foreach net $nets {
         set arrival 0.0
         foreach iterm [$net getITerms] {
@@ -72,12 +73,20 @@ proc choose_tap {pin nets target} {
         foreach iterm [$net getITerms] {
             lassign [$iterm getAvgXY] found x y
             set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
-            set predicted [expr {$arrival + 25.0 + 0.5 * $distance}]
-            set cost [expr {abs($predicted - $target)}]
-            if {$cost < $best_cost} {
-                set best_cost $cost
-                set best [list $net $x $y $distance $arrival $predicted]
-            }
+            set nearest [expr {min($nearest, $distance)}]
+            lappend candidates [list $net $x $y $distance $arrival [expr {$arrival + 25.0 + 0.5 * $distance}]]
+        }
+    }
+
+    # Keep to taps near the pin, where the wire estimate holds
+    set reach [expr {max($::clock_tap_reach, $nearest + 10.0)}]
+    set best_cost 1e30
+    foreach candidate $candidates {
+        if {[lindex $candidate 3] > $reach} continue
+        set cost [expr {abs([lindex $candidate 5] - $target)}]
+        if {$cost < $best_cost} {
+            set best_cost $cost
+            set best $candidate
         }
     }
     return $best

@@ -17,8 +17,10 @@ step() {
   local code=$?
   tail -n 5 "$log"
   local verdict
-  verdict=$(grep -E '^SIGNOFF [A-Z]+|^check [a-z_]+: (PASS|FAIL)' "$log" | tail -n 1)
-  [ -n "$verdict" ] || verdict="no verdict (exit $code)"
+  verdict=$(grep -E '^SIGNOFF [A-Z]+' "$log" | tail -n 1)
+  if [ -z "$verdict" ]; then
+    verdict=$([ $code -eq 0 ] && echo "PASS" || echo "FAIL (exit $code)")
+  fi
   # A run of some checks alone ends PARTIAL, and passes when none of them failed
   case $verdict in
     *PARTIAL*) grep -q '^FAIL ' "$log" || [ $code -ne 0 ] && verdict="$verdict, with a failed check" ;;

@@ -16,7 +16,7 @@ check() {
   local code=$?
   tail -n 3 "$log"
   local verdict
-  verdict=$(grep -E '^check [a-z_]+: (PASS|FAIL)' "$log" | tail -n 1)
+  verdict=$(grep -E '^check [a-z_]+: (PASS|FAIL)|^(PASS|FAIL) ' "$log" | tail -n 1)
   [ -n "$verdict" ] || verdict="check $name: FAIL (no verdict, exit $code)"
   [ $code -eq 0 ] || case $verdict in *PASS*) verdict="check $name: FAIL (exit $code)" ;; esac
   verdicts+=("$verdict")
@@ -37,9 +37,11 @@ check part_power python3 scripts/checks/power_compare.py --virus $out/ssb_part -
 check top_power python3 scripts/checks/power_compare.py --virus $out/ssb_top --sustained $out/ssb_top_sustained
 check part_ir_maps python3 scripts/checks/ir_map.py --level ssb_part --run virus=$out/ssb_part --run sustained=$out/ssb_part_sustained
 check top_ir_maps python3 scripts/checks/ir_map.py --level ssb_top --run virus=$out/ssb_top --run sustained=$out/ssb_top_sustained
-check scan_flush_part python3 scripts/scan_flush.py --netlist build/ssb_part/final.v --level ssb_part
-check scan_flush_top python3 scripts/scan_flush.py --netlist build/ssb_top/final.v --level ssb_top --partition-netlist build/ssb_part/final.v
+check scan_flush_part python3 scripts/scan_flush.py ssb_part --self-test
+check scan_flush_top python3 scripts/scan_flush.py ssb_top
 
 echo "=== checks"
 printf '%s\n' "${verdicts[@]}"
+failed=$(printf '%s\n' "${verdicts[@]}" | grep -vc PASS)
+echo "checks: $((${#verdicts[@]} - failed)) passed, $failed failed"
 exit $status
