@@ -1171,6 +1171,9 @@ module ssb_tb;
 
   task automatic test_reset_ingest();
     int first;
+    int closed, writes, written;
+    logic [511:0] row;
+    logic [255:0] old_piece [96];
     error_allowed = 5'b10000;
     if (load_case("reset", first) != 3)
       finish_run();
@@ -1192,6 +1195,46 @@ module ssb_tb;
     join
     wait_tiles(3, 40_000);
     require_errors(5'b10000);
+
+    // Ingest reset in frame 15 of a tile's first group, after the corner turn has taken the group
+    // for reading. Beat 5 of that frame is never sent, so pixels 80 to 95 must keep their old rows.
+    error_seen = 0;
+    closed = make_tile(12, 8, 7, 0, 0);
+    preload_old(tile_cfg[closed].stack_base, 96);
+    for (int p = 0; p < 96; p++) begin
+      row = memory.read_beat(tile_cfg[closed].stack_base + 40'(2048 * p));
+      old_piece[p] = row[255:0];
+    end
+    writes = memory.piece_writes;
+    mark_frame = 15;
+    mark_beat = 4;
+    fork
+      send_tile(closed, 1024);
+    join_none
+    @(frame_mark);
+    note("ingest reset in the last frame of the first group");
+    fork
+      pulse_reset(1'b0, 1'b1, 12, 10);
+      abort_ingest();
+    join
+    wait_tiles(4, 80_000);
+    require_errors(5'b10000);
+
+    // Check that each pixel holds its old row or its whole piece
+    written = 0;
+    for (int p = 0; p < 96; p++) begin
+      logic [255:0] piece;
+      row = memory.read_beat(tile_cfg[closed].stack_base + 40'(2048 * p));
+      for (int n = 0; n < lanes; n++)
+        piece[16 * n +: 16] = 16'(counts[96 * n + p]);
+      if (row[255:0] == piece && p < 80)
+        written++;
+      else if (row[255:0] != old_piece[p])
+        fail($sformatf("pixel %0d holds %h after the ingest reset, neither its old row nor its piece", p, row[255:0]));
+    end
+    note($sformatf("%0d whole pieces of the closed group written, %0d piece writes", written, memory.piece_writes - writes));
+    if (memory.piece_writes - writes != written)
+      fail($sformatf("%0d piece writes for %0d whole pieces of the closed group", memory.piece_writes - writes, written));
   endtask
 
   // Minimum-length resets, swept across the phases of a transfer into the core.
@@ -1500,6 +1543,50 @@ module ssb_tb;
     end
   endtask
 
+  // Walk the Pause, Exit2 and direct Capture-to-Exit1 arcs of both columns,
+  // writing MBIST_CTRL in two parts with a pause between them
+  task automatic tap_pause_walk(input logic [33:0] value, output logic [3:0] captured, output logic [33:0] previous);
+    bit tdo;
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    for (int i = 0; i < 4; i++) begin
+      tap_step(i == 3, IR_MBIST_CTRL[i], tdo);
+      captured[i] = tdo;
+    end
+    tap_step(1'b0, 1'b0, tdo);
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    for (int i = 0; i < 34; i++) begin
+      tap_step(i == 16 || i == 33, value[i], tdo);
+      previous[i] = tdo;
+      if (i == 16) begin
+        tap_step(1'b0, 1'b0, tdo);
+        tap_step(1'b0, 1'b0, tdo);
+        tap_step(1'b1, 1'b0, tdo);
+        tap_step(1'b0, 1'b0, tdo);
+      end
+    end
+    tap_step(1'b0, 1'b0, tdo);
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+  endtask
+
   task automatic test_tap();
     logic [3:0] captured;
     logic [63:0] out;
@@ -1568,6 +1655,37 @@ module ssb_tb;
     mbist_status(status);
     if (status != 0)
       fail($sformatf("MBIST_STATUS of a fresh core is %h", status));
+
+    // Pauses inside both shifts, and an update straight from Capture-IR
+    value = {32'(draw()), 1'b0, 1'b0};
+    tap_pause_walk(value, captured, previous);
+    if (captured != 4'b0001)
+      fail($sformatf("Capture-IR gave %b through Pause-IR", captured));
+    if (previous != 0)
+      fail($sformatf("MBIST_CTRL shifted out %h through Pause-DR, expected 0", previous));
+    mbist_read_ctrl(previous);
+    if (previous != value)
+      fail($sformatf("MBIST_CTRL reads %h after writing %h through Pause-DR", previous, value));
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    tap_shift_dr(32, 64'd0, out);
+    if (out[31:0] != IDCODE_VALUE)
+      fail($sformatf("Update-IR straight from Capture-IR selects a register that shifts %h", out[31:0]));
+
+    // Core and ingest resets in test mode, which bypasses their synchronizers
+    mbist_write(value[33:2], 1'b0, 1'b0, previous);
+    test_mode = 1;
+    note("core and ingest resets with test_mode high");
+    pulse_reset(1'b1, 1'b1, 8, 4);
+    mbist_read_ctrl(previous);
+    if (previous != value)
+      fail($sformatf("MBIST_CTRL reads %h after a core reset in test mode, expected %h", previous, value));
+    test_mode = 0;
+    minimum_reset(1'b1, 1'b1);
   endtask
 
   // Watchdog
