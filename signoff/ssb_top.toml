@@ -48,3 +48,24 @@ hold = { scan_en = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after synthesis"
+
+# Coverage points that no input reaches
+[[coverage.exclude]]
+module = "fft32"
+text = ["end else if (stage == 3) begin"]
+reason = "rotate_depth is called only with the constant stage numbers of the generate loop and of LATENCY, so no input selects its arms, and stage 4 is asked for only while LATENCY is elaborated"
+
+[[coverage.exclude]]
+module = "spectrum_acc"
+text = ["assign fetched   = hit1_q[2] ? sum_q", "assign base = tag2_q.first ? '0 : (hit2_q ? sum_q : base_q);"]
+reason = "a column pass writes each of the 1,024 words once and the next column pass comes a whole row pass (1,024 samples) later, so no write finds its word in flight one to three samples ahead and the forwarded arms are never taken"
+
+[[coverage.exclude]]
+module = "stack_engine"
+text = ["column_stack  <= start_stack ? started_stack : row_stack;"]
+reason = "a stack's first row would have to end the stack, but deal raises stk_last only on beat 127, the last beat of row 31"
+
+[[coverage.exclude]]
+module = "mbist_ctrl"
+text = ["default: begin"]
+reason = "the state register is reset to IDLE and only ever loaded with its six named codes, so the two unused codes are never reached"
