@@ -1,0 +1,116 @@
+#!/usr/bin/env python3
+# Four-state run after reset
+import argparse
+import json
+import os
+import shutil
+import subprocess
+import sys
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+HARNESS = "tb/fourstate_tb.sv"
+MODELS = ["sim/fakeram_256x64.v", "sim/fakeram_256x128.v"]
+BAD_CASE = "tests/cases/fourstate_status_count.patch"
+BAD_OUTPUT = "sts_tvalid"
+CELL_MODEL = "platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
+
+
+def fail(message):
+    print(f"fourstate: {message}")
+    print("FOURSTATE FAIL")
+    sys.exit(1)
+
+
+def run(command, log, env=None):
+    print("fourstate: running " + " ".join(command[:3]) + " ...", flush=True)
+    with open(log, "w") as handle:
+        result = subprocess.run(command, cwd=ROOT, env=env, stdout=handle, stderr=subprocess.STDOUT)
+    return result.returncode
+
+
+# Build the netlist, compile it with the harness and simulate it
+def simulate(work, rtl_dir, cycles, idle):
+    os.makedirs(work, exist_ok=True)
+    with open(os.path.join(ROOT, "design.json")) as handle:
+        design = json.load(handle)
+    sources = [os.path.join(rtl_dir, os.path.relpath(path, "rtl")) for path in design["files"]]
+    for path in sources + MODELS + [HARNESS]:
+        if not os.path.isfile(os.path.join(ROOT, path)):
+            fail(f"missing file {path}")
+
+    # Icarus 13 cannot parse the RTL's unpacked array parameters and named
+    # assignment patterns, so it runs on yosys's word-level netlist of the RTL.
+    netlist = os.path.join(work, "ssb_top_rtl.v")
+    env = dict(os.environ, RTL_DIR=rtl_dir, NETLIST=netlist, RTL_FILES=" ".join(sources), MODEL_FILES=" ".join(MODELS))
+    log = os.path.join(work, "yosys.log")
+    if run(["yosys", "-q", "-l", log, "-c", "scripts/fourstate_netlist.tcl"], log + ".out", env) != 0:
+        fail(f"yosys failed, see {log}")
+    print(f"fourstate: netlist {netlist}")
+
+    # Compile with the kit's clock gate model, read in place
+    cell_model = os.path.join(os.environ["FLOW_HOME"], CELL_MODEL)
+    if not os.path.isfile(cell_model):
+        fail(f"missing cell model {cell_model}")
+    image = os.path.join(work, "sim.vvp")
+    log = os.path.join(work, "iverilog.log")
+    command = ["iverilog", "-g2012", "-o", image, "-s", "fourstate_tb", HARNESS, netlist] + MODELS + ["-l", cell_model]
+    if run(command, log) != 0:
+        fail(f"iverilog failed, see {log}")
+
+    # Simulate and keep the harness's report
+    log = os.path.join(work, "vvp.log")
+    status = run(["vvp", "-n", image, f"+cycles={cycles}"] + (["+idle"] if idle else []), log)
+    with open(log) as handle:
+        lines = [line.rstrip("\n") for line in handle]
+    report = [line for line in lines if line.startswith("fourstate:") or line.startswith("FOURSTATE")]
+    for line in report:
+        if not line.startswith("FOURSTATE"):
+            print(line)
+    verdicts = [line for line in report if line.startswith("FOURSTATE")]
+    if status != 0 or len(verdicts) != 1:
+        fail(f"the simulation ended without one verdict (status {status}), see {log}")
+    return verdicts[0], report
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Icarus four-state run of ssb_top after reset")
+    parser.add_argument("--self-test", action="store_true",
+                        help=f"run on a copy of the RTL with {BAD_CASE} applied, which must fail")
+    parser.add_argument("--cycles", type=int, default=2000, help="core cycles to run after the resets")
+    options = parser.parse_args()
+
+    for tool in ["yosys", "iverilog", "vvp", "patch"]:
+        if shutil.which(tool) is None:
+            fail(f"missing tool {tool}")
+    if "FLOW_HOME" not in os.environ:
+        fail("FLOW_HOME is not set")
+    build = os.path.join(ROOT, "build", "fourstate")
+
+    # Check the RTL as it stands
+    if not options.self_test:
+        verdict, report = simulate(os.path.join(build, "rtl"), "rtl", options.cycles, False)
+        print(verdict)
+        sys.exit(0 if verdict == "FOURSTATE PASS" else 1)
+
+    # Check that a register left without its reset makes the run fail
+    work = os.path.join(build, "self_test")
+    copy = os.path.join(work, "rtl")
+    shutil.rmtree(work, ignore_errors=True)
+    shutil.copytree(os.path.join(ROOT, "rtl"), copy)
+    log = os.path.join(work, "patch.log")
+    if run(["patch", "-p1", "-d", work, "-i", os.path.join(ROOT, BAD_CASE)], log) != 0:
+        fail(f"{BAD_CASE} does not apply, see {log}")
+    print(f"fourstate: self-test on the RTL with {BAD_CASE} applied")
+    # The run stops after the idle phase, because the status queue it breaks also ends the tile
+    verdict, report = simulate(work, os.path.relpath(copy, ROOT), options.cycles, True)
+    print(verdict)
+    caught = any(line.startswith(f"fourstate: FAIL {BAD_OUTPUT} ") for line in report)
+    if verdict.startswith("FOURSTATE FAIL") and caught:
+        print(f"fourstate: self-test PASS, the run fails on {BAD_OUTPUT} as it must")
+        sys.exit(0)
+    print(f"fourstate: self-test FAIL, the run did not fail on {BAD_OUTPUT}")
+    sys.exit(1)
+
+
+if __name__ == "__main__":
+    main()
