@@ -761,9 +761,11 @@ passes when its last line is ``BENCH PASS``.
        the old sums
    * - ``reset_ingest``
      - An ingest reset at frame 300 of a tile while the previous tile is
-       processed, then a new tile
-     - Error bit 4, every spectrum, the closed tile's from the old stack
-       contents
+       processed, then a new tile, then an ingest reset in frame 15 of a
+       12x8 tile after 5 of its 6 beats
+     - Error bit 4, every spectrum, the closed tiles' from the old stack
+       contents. In the 12x8 tile every pixel holds either its old row or its
+       whole first piece, pixels 80 to 95 their old row.
    * - ``reset_minimum``
      - Ingest, core and both resets at their minimum length, in 12 phases
        across a transfer, the first from a random point
@@ -790,8 +792,11 @@ passes when its last line is ``BENCH PASS``.
      - Fail map bits ``11 + 6 K`` to ``16 + 6 K`` of MBIST_STATUS
    * - ``tap``
      - IDCODE, Capture-IR, BYPASS for its own and unused codes, MBIST_CTRL
-       read-back, resets by TMS and by ``jtag_trst_n``
-     - Every value shifted out
+       read-back, resets by TMS and by ``jtag_trst_n``, shifts through
+       Pause-IR and Pause-DR, Update-IR straight from Capture-IR, and core
+       and ingest resets with ``test_mode`` high
+     - Every value shifted out, ``jtag_tdo`` low in the pause states,
+       MBIST_CTRL kept through the core reset
 
 The bench and every gate-level run use the project's own models of both
 macros, ``sim/fakeram_256x64.v`` and ``sim/fakeram_256x128.v`` (see
@@ -841,8 +846,9 @@ The project's own scripts check the rest:
      - Limit
    * - Scan shift through every chain (Verilator)
      - Every chain shifts a pattern through intact
-   * - Four-state run after reset (Icarus)
-     - No control output unknown
+   * - Four-state run after reset (Icarus, ``scripts/fourstate_run.py``)
+     - No control output unknown, and no data output unknown while its
+       valid is high
    * - Flat timing across the hierarchy
      - No negative slack
    * - Clock skew through the hierarchy
@@ -858,3 +864,27 @@ The project's own scripts check the rest:
    * - Placed floorplan and scan settings (utilization, keep-outs, pin
        sides, macro orientation, chains, routing layers), in CI
      - As in *Floorplan* and *Modes and test*
+
+Line and branch coverage is measured over every bench run by the command. The
+few points that no input can reach (the accumulator's forwarding arms, a
+stack that ends in its first row, the unused MBIST state codes and one arm of
+a constant function in ``fft32``) are excluded in both sign-off
+configurations, each with its reason.
+
+You run the four-state check with ``python3 scripts/fourstate_run.py``.
+Icarus cannot parse the RTL's unpacked array parameters and named assignment
+patterns, so the script has Yosys write a word-level netlist of the RTL
+(``read_slang``, hierarchy kept, no optimization) and simulates that with the
+SRAM models and the kit's clock gate model. The harness,
+``tb/fourstate_tb.sv``, holds every input at a known value, asserts the three
+resets for their minimum lengths, runs idle for 2,000 core cycles and then
+processes a preloaded 1x1 tile. It samples ``jtag_tdo``, ``det_tready``,
+every AXI valid, ready, last, ID and length, ``sts_tvalid``, ``sts_tlast``
+and ``scan_out`` throughout, and ``mem_awaddr``, ``mem_wdata``,
+``mem_wstrb``, ``mem_araddr`` and ``sts_tdata`` while their valid is high.
+With ``--self-test`` it runs on a copy of the RTL without the reset of the
+status queue's count (``tests/cases/fourstate_status_count.patch``) and must
+see ``sts_tvalid`` unknown. Note that the TAP reset must act before the core
+leaves reset, because a start toggle that is still unknown at that point
+leaves ``busy`` of ``mbist_ctrl`` unknown in simulation, and ``det_tready``
+with it.
