@@ -3,7 +3,14 @@ source flow/open.tcl
 set ::clock_tree_built 1
 read_stage route
 
+# Fill every gap in the rows
+# Each row takes the filler of its own threshold voltage.
+filler_placement $filler_cells
+global_connect
+check_placement -verbose
+
 write_stage final
 write_def $build/final.def
-write_verilog $build/final.v
+# Leave the fillers and taps, which have no logic, out of the netlist
+write_verilog -remove_cells [concat $filler_cells TAPCELL_ASAP7_75t_R] $build/final.v
 puts "flow: wrote $build/final.def and $build/final.v"

@@ -10,11 +10,6 @@ set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
 detailed_route -output_drc $build/route_drc.rpt -droute_end_iter 64 -verbose 1
 check_antennas -report_file $build/route_antennas.rpt
 
-# Fill every gap in the rows
-filler_placement $filler_cells
-global_connect
-check_placement -verbose
-
 write_stage route
 
 # Extract and report at both corners
