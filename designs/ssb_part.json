@@ -51,6 +51,7 @@
       "rtl/ssb_top.sv",
       "sim/fakeram_256x64.v",
       "sim/fakeram_256x128.v",
+      "sim/fakeram_model.v",
       "tb/ssb_ref_pkg.sv",
       "tb/ssb_axi_memory.sv",
       "tb/ssb_tb.sv"

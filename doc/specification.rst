@@ -844,8 +844,10 @@ passes when its last line is ``BENCH PASS``.
 
 The bench and every gate-level run use the project's own models of both
 macros, ``sim/fakeram_256x64.v`` and ``sim/fakeram_256x128.v`` (see
-*Memories*). With ``+sram_fault=TEXT`` they make bit 5 of word 17 stuck at 0
-in every instance whose hierarchical path contains ``TEXT``.
+*Memories*). Both are thin wrappers of one model, ``sim/fakeram_model.v``,
+which must be read with them. With ``+sram_fault=TEXT`` they make bit 5 of
+word 17 stuck at 0 in every instance whose hierarchical path contains
+``TEXT``.
 
 Sign-off is the installed ``signoff`` command, configured in ``signoff/`` for
 ``ssb_part`` and for ``ssb_top``. Setup is timed at the SS corner (0.63 V,

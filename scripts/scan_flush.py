@@ -16,7 +16,8 @@ LIBERTY_GROUPS = ["AO_{vt}VT_TT_nldm_211120.lib.gz", "INVBUF_{vt}VT_TT_nldm_2201
                   "SEQ_{vt}VT_TT_nldm_220123.lib"]
 OWN_MODELS = [os.path.join(ROOT, "sim", "cells", "ICGx1_ASAP7_75t_R.v"),
               os.path.join(ROOT, "sim", "fakeram_256x64.v"),
-              os.path.join(ROOT, "sim", "fakeram_256x128.v")]
+              os.path.join(ROOT, "sim", "fakeram_256x128.v"),
+              os.path.join(ROOT, "sim", "fakeram_model.v")]
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[bBhHdD][0-9a-fA-FxXzZ_]+|\d+|//[^\n]*|/\*.*?\*/|\S",
                    re.S)
 DECLARATIONS = {"input", "output", "inout", "wire", "reg", "tri", "supply0", "supply1"}

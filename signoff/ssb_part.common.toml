@@ -37,7 +37,7 @@ load_ff = 10.0
 name = "fakeram_256x64"
 lef = "build/kit/fakeram_256x64.lef"
 lib = { typical = "build/kit/fakeram_256x64.lib" }
-model = ["sim/fakeram_256x64.v"]
+model = ["sim/fakeram_256x64.v", "sim/fakeram_model.v"]
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -35,13 +35,13 @@ lib = { slow = "build/ssb_part/views/ssb_part_slow.lib", typical = "build/ssb_pa
 name = "fakeram_256x128"
 lef = "build/kit/fakeram_256x128.lef"
 lib = { typical = "build/kit/fakeram_256x128.lib" }
-model = ["sim/fakeram_256x128.v"]
+model = ["sim/fakeram_256x128.v", "sim/fakeram_model.v"]
 
 [[macro]]
 name = "fakeram_256x64"
 lef = "build/kit/fakeram_256x64.lef"
 lib = { typical = "build/kit/fakeram_256x64.lib" }
-model = ["sim/fakeram_256x64.v"]
+model = ["sim/fakeram_256x64.v", "sim/fakeram_model.v"]
 
 [[inserted]]
 hold = { scan_en = 0 }
