@@ -9,7 +9,7 @@ import sys
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 HARNESS = "tb/fourstate_tb.sv"
-MODELS = ["sim/fakeram_256x64.v", "sim/fakeram_256x128.v"]
+MODELS = ["sim/fakeram_model.v", "sim/fakeram_256x64.v", "sim/fakeram_256x128.v"]
 BAD_CASE = "tests/cases/fourstate_status_count.patch"
 BAD_OUTPUT = "sts_tvalid"
 CELL_MODEL = "platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
