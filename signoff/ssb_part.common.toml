@@ -1,4 +1,7 @@
 # Settings of the partition that every configuration of it shares
+
+# Every tool gets three times its usual time, since both levels are large
+patience = 3
 design = "designs/ssb_part.json"
 
 [files]
