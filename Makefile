@@ -12,7 +12,7 @@ export FFT_WIDTH
 endif
 
 .PHONY: kit part top part-views signoff checks clean-part clean-top FORCE
-.PHONY: $(foreach level,part top,$(foreach stage,synth floorplan pdn place cts grt route final gds early,$(level)-$(stage)))
+.PHONY: $(foreach level,part top,$(foreach stage,synth floorplan pdn place cts grt route eco final gds early,$(level)-$(stage)))
 
 part: part-gds part-views
 top: top-gds
@@ -31,6 +31,7 @@ inputs_place = flow/$(1).cfg flow/open.tcl flow/place.tcl flow/scan_swap.tcl $(w
 inputs_cts = flow/$(1).cfg flow/open.tcl flow/cts.tcl constraints/$(1).sdc
 inputs_grt = flow/$(1).cfg flow/open.tcl flow/grt.tcl constraints/$(1).sdc
 inputs_route = flow/$(1).cfg flow/open.tcl flow/route.tcl constraints/$(1).sdc
+inputs_eco = flow/$(1).cfg flow/open.tcl flow/eco.tcl constraints/$(1).sdc
 inputs_final = flow/$(1).cfg flow/open.tcl flow/finish.tcl
 inputs_gds = scripts/stream_gds.py
 
@@ -78,7 +79,11 @@ build/$(1)/route.odb: build/$(1)/grt.odb build/$(1)/stamps/route
 	$$(call run_stage,$(1),CORNERS="slow fast",route)
 	@cat build/$(1)/route.rpt
 
-build/$(1)/final.odb: build/$(1)/route.odb build/$(1)/stamps/final
+build/$(1)/eco.odb: build/$(1)/route.odb build/$(1)/stamps/eco
+	$$(call run_stage,$(1),CORNERS="slow fast",eco)
+	@cat build/$(1)/eco.rpt
+
+build/$(1)/final.odb: build/$(1)/eco.odb build/$(1)/stamps/final
 	$$(call run_stage,$(1),,finish)
 
 build/$(1)/final.gds: build/$(1)/final.odb build/$(1)/stamps/gds
@@ -98,8 +103,8 @@ $(eval $(call level_rules,ssb_part))
 $(eval $(call level_rules,ssb_top))
 
 # Level targets
-$(foreach stage,synth floorplan pdn place cts grt route final,$(eval part-$(stage): build/ssb_part/$(if $(filter synth,$(stage)),synth.v,$(stage).odb)))
-$(foreach stage,synth floorplan pdn place cts grt route final,$(eval top-$(stage): build/ssb_top/$(if $(filter synth,$(stage)),synth.v,$(stage).odb)))
+$(foreach stage,synth floorplan pdn place cts grt route eco final,$(eval part-$(stage): build/ssb_part/$(if $(filter synth,$(stage)),synth.v,$(stage).odb)))
+$(foreach stage,synth floorplan pdn place cts grt route eco final,$(eval top-$(stage): build/ssb_top/$(if $(filter synth,$(stage)),synth.v,$(stage).odb)))
 part-gds: build/ssb_part/final.gds
 top-gds: build/ssb_top/final.gds
 
