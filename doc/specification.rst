@@ -386,14 +386,17 @@ controller, so the memory and status ports face it. Signals are routed on M1
 to M6 inside a partition and on M1 to M7 at the top. M8 and M9 carry power
 only.
 
-Q is set by the two arms. The lower-right arm holds, from the south, a 4 um
-margin, a partition 172 um tall, a 4 um channel and the 30 um pin band, which
-needs 4 + 172 + 4 + 30 = 210 um. The upper-left arm holds, from the west, a
-4 um margin, two partitions 84 um wide with an 8 um channel between them, and
-the band, which needs 4 + 84 + 8 + 84 + 30 = 210 um. The first estimate is
-therefore Q = 210 um, a box of 420 by 420 um and an outline of
-3 Q\ :sup:`2` = 0.132 mm\ :sup:`2`. Q is set from the first synthesis, which
-fixes the partition's width, through the same two sums.
+Q is set by the two arms, and by the area of the top's cells and banks at
+54% utilization beside the four partitions, whichever needs more. The
+lower-right arm holds, from the south, a 1.08 um margin, a partition 216 um
+tall, a 1.08 um margin and the 30 um pin band, which needs 248.2 um. The
+upper-left arm holds, from the west, a 1.08 um margin, two partitions
+105.4 um wide with an 8 um channel between them, and the band, which needs
+249.9 um. The area needs only 203.8 um, so the arms decide, and Q is rounded
+up to 250.56 um, a multiple of 4.32 um that keeps the rows, sites and M4 and
+M5 tracks aligned. The box is 501.12 by 501.12 um, and the outline
+3 Q\ :sup:`2` = 0.188 mm\ :sup:`2`, with a core of 0.186 mm\ :sup:`2` inside
+a 1.08 um margin.
 
 .. list-table::
    :header-rows: 1
@@ -450,19 +453,21 @@ west long edge and the two transpose macros along the east long edge, beside
 its middle. Every macro has its M4 pins facing the core, so the accumulators
 are mirrored (MY) and the transpose banks are placed R0. The column of four
 42 um macros with 0.54 um between them and a core margin of 1.08 um at each
-end needs 171.8 um, which is rounded up to 172.8 um, a multiple of 2.16 um, so
-that mirrored copies stay on the row and M4 grid. At Q = 210 um the two 4 um
-spaces of the lower-right arm therefore shrink to 3.6 um.
+end needs 171.8 um, which sets the least height of 172.8 um.
 
-The width follows from the synthesized area at 54% utilization. The six
-macros take 4,213 um\ :sup:`2`, so a width of 84 um leaves room for about
-3,300 um\ :sup:`2` of standard cells with their scan flops. The fakeram pins
-all lie on one edge and need about 50 ps of hold buffering at every corner,
-about five buffers an input. A strip 5 um wide in front of each macro column
-is kept free during global placement, and the hold buffers are placed there
-later. The 392 pins, ``clk`` included, stand on M5 along the south edge,
-between the accumulator column's strip and the east corner, at about three
-tracks a pin.
+The outline follows from the synthesized area at 54% utilization. The six
+macros take 4,213 um\ :sup:`2` and the standard cells with their scan flops
+7,677 um\ :sup:`2`, so the core needs 22,079 um\ :sup:`2`. The height is
+made twice the width plus 4.16 um, so that the top's two arms come out equal,
+and is rounded up to a multiple of 2.16 um (rows and M4), and the width to a
+multiple of 0.432 um (sites and M5), so that mirrored copies stay on the
+routing grid. The partition is therefore 105.408 by 216 um, with a core of
+103.2 by 213.8 um inside a 1.08 um margin. The fakeram pins all lie on one
+edge and need about 50 ps of hold buffering at every corner, about five
+buffers an input. A strip 5 um wide in front of each macro column is kept
+free during global placement, and the hold buffers are placed there later.
+The 392 pins, ``clk`` included, stand on M5 along the south edge, between the
+accumulator column's strip and the east corner, at about four tracks a pin.
 They are grouped by interface in the order ``stk_``, ``tile_``, ``cfg_``,
 ``red_``, ``bist_``, then the clock, reset and test pins.
 
@@ -490,7 +495,7 @@ Top pins
      - South edge of the lower-left quadrant
      - 91
 
-The memory pins take about 0.17 um of the 210 um edge each. They start at the
+The memory pins take about 0.2 um of the 250.56 um edge each. They start at the
 inner corner, so the AXI engines reach them from the lower-left quadrant
 across the band.
 
@@ -531,7 +536,7 @@ outside of every port 65% of the period (609 ps) as input and output delay,
 counted from the mean clock arrival at its registers. The flat timing across
 the hierarchy then checks each whole path, clock skew included. The longest
 flight is from ``u_part3``, whose pins lie farthest from the inner corner, and
-runs along the band for up to about one arm's width (210 um).
+runs along the band for up to about one arm's width (250 um).
 
 The reduction reads the four partitions in lockstep and holds each sum in a
 register 7 cycles after it issued the read. Every stage of that path is a
@@ -567,8 +572,10 @@ Power and IR drop
 
 The block has one supply pair, VDD and VSS. Power comes from bumps at a 50 um
 pitch placed over the L only, with VDD and VSS alternating in a checkerboard.
-At Q = 210 um the L holds 48 bump sites, 24 of each supply. Each bump feeds
-the grid through a set of source points under its pad on M9. M8 and M9 are
+At Q = 250.56 um the L holds 75 bump sites, which a script places from the
+outline, alternating VDD and VSS. Each bump feeds the grid through source
+points 2 um apart along every M9 strap of its net under its 16 um pad, 1,200
+points in all, which the power grid stage writes for sign-off. M8 and M9 are
 given wholly to power, as wide straps, and the top's M7 straps land on the
 partitions' supply pins, which are their M6 straps. Inside a partition the
 grid has M1 rails, M5 and M6 straps and a macro grid on M5 over the SRAMs' M4

@@ -24,8 +24,10 @@ proc changed {inst} {
     expr {[dict get $::before $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]}
 }
 
-# Repair hold, then setup, and legalize the new cells around the old ones
+# Buffer the ports, repair hold, then setup, and legalize the new cells
+# around the old ones
 global_route -start_incremental
+buffer_logic_ports $port_buffer
 repair_timing -hold -hold_margin $eco_hold_margin
 repair_timing -setup -setup_margin 0
 foreach inst [$block getInsts] {

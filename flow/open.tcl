@@ -179,3 +179,43 @@ proc check_flow_health {} {
     if {$open_supplies} { error "flow: $open_supplies supply pins are unconnected" }
     puts "flow: constraints, macros and supplies checked"
 }
+
+# Put a buffer between every signal port and the logic it meets directly
+# Sign-off wants a buffer at each port, and the chain ends and some control
+# inputs reach a flop or gate without one.
+proc buffer_logic_ports {master} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set count 0
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getIoType] eq "INOUT"} continue
+        set logic 0
+        foreach iterm [$net getITerms] {
+            if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} { set logic 1 }
+        }
+        if {!$logic} continue
+
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] port_buffer_$count]
+        set inner [odb::dbNet_create $block port_net_$count]
+        if {[$bterm getIoType] eq "INPUT"} {
+            foreach iterm [$net getITerms] {
+                $iterm disconnect
+                $iterm connect $inner
+            }
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm Y] connect $inner
+        } else {
+            $bterm disconnect
+            $bterm connect $inner
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm Y] connect $inner
+        }
+        set box [$bterm getBBox]
+        $buffer setLocation [$box xMin] [$box yMin]
+        $buffer setPlacementStatus PLACED
+        incr count
+    }
+    puts "flow: $count ports buffered"
+    global_connect
+}

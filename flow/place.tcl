@@ -20,8 +20,9 @@ set_routing_layers -signal M2-$max_routing_layer -clock M2-$max_routing_layer
 global_placement -density $place_density -timing_driven -routability_driven
 global_connect
 
-# Stitch the scan chains by location
+# Stitch the scan chains by location, and buffer the ports
 source flow/scan_stitch.tcl
+buffer_logic_ports $port_buffer
 check_flow_health
 estimate_parasitics -placement
 report_stage global_place
