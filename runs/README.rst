@@ -2,8 +2,8 @@ Runs
 ====
 
 One row for each run that decided something. Slack is at the SS corner in the
-``func`` mode with ideal clocks, before any clock tree. Nothing has been routed,
-so overflow and DRC counts are not yet measured.
+``func`` mode. Before the clock tree it is taken with ideal clocks; after
+routing it is sign-off's, with extracted parasitics and propagated clocks.
 
 .. list-table::
    :header-rows: 1
@@ -80,3 +80,30 @@ so overflow and DRC counts are not yet measured.
      -
      - 3 checks fail as planted
      - ``floorplan-check.rst``
+   * - Partition, SRAMs on the nearest leaf
+     - clock tree
+     - +20.5
+     - 0
+     - +10.1
+     -
+     -
+     - bank 0 clock 424 ps slew
+     - ``first-layout.rst``
+   * - Partition, stitched, SRAMs tapped at the mean
+     - detailed route
+     - +29.1
+     - 0
+     - +19.4 SS, +3.6 FF
+     - 0
+     - 0
+     - 22,079 um2 core, 53.9%
+     - ``first-layout.rst``
+   * - Top, first detailed route
+     - detailed route (stopped)
+     - -27.7 at global route
+     - -2,710 at global route
+     - repaired at global route
+     - 0
+     - not reached
+     - 186,181 um2 core, 59.5%
+     - ``first-layout.rst``
