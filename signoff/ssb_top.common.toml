@@ -78,3 +78,39 @@ module = "mbist_ctrl"
 text = ["default: begin"]
 reason = "the state register is reset to IDLE and only ever loaded with its six named codes, so the two unused codes are never reached"
 
+
+# Ports that the interface specification fixes or leaves unused
+[[allow]]
+what = "constant_output"
+names = ["mem_awaddr[0]", "mem_awaddr[1]", "mem_awaddr[2]", "mem_awaddr[3]", "mem_awaddr[4]", "mem_araddr[0]", "mem_araddr[1]", "mem_araddr[2]", "mem_araddr[3]", "mem_araddr[4]", "mem_araddr[5]"]
+reason = "piece writes are 32-byte aligned and stack-row reads 64-byte aligned, so the low address bits are zero"
+
+[[allow]]
+what = "constant_output"
+names = ["mem_awid[1]", "mem_awid[2]", "mem_awid[3]", "mem_arid[0]", "mem_arid[1]", "mem_arid[2]", "mem_arid[3]"]
+reason = "pieces and spectra use write IDs 0 and 1 and stack rows read ID 0, so the other ID bits are zero"
+
+[[allow]]
+what = "constant_output"
+names = ["mem_awlen[0]", "mem_awlen[1]", "mem_awlen[2]", "mem_awlen[3]", "mem_awlen[4]", "mem_awlen[5]", "mem_awlen[6]", "mem_awlen[7]", "mem_arlen[0]", "mem_arlen[1]", "mem_arlen[2]", "mem_arlen[3]", "mem_arlen[4]", "mem_arlen[5]", "mem_arlen[6]", "mem_arlen[7]", "mem_wlast"]
+reason = "every AXI transfer is a single beat, so the burst lengths are zero and WLAST is always high"
+
+[[allow]]
+what = "constant_output"
+names = ["sts_tdata[37]", "sts_tdata[38]", "sts_tdata[39]", "sts_tdata[40]", "sts_tdata[41]", "sts_tdata[42]", "sts_tdata[43]", "sts_tdata[44]", "sts_tdata[45]", "sts_tdata[46]", "sts_tdata[47]", "sts_tdata[62]", "sts_tdata[63]", "sts_tlast"]
+reason = "every status message is one beat with TLAST high, bits 47 to 37 are zero in every message, and message types 1 to 3 leave bits 63 and 62 zero"
+
+[[allow]]
+what = "unread_input"
+names = ["det_tdata[140]", "det_tdata[141]", "det_tdata[142]", "det_tdata[143]", "det_tdata[156]", "det_tdata[157]", "det_tdata[158]", "det_tdata[159]", "det_tdata[172]", "det_tdata[173]", "det_tdata[174]", "det_tdata[175]", "det_tdata[188]", "det_tdata[189]", "det_tdata[190]", "det_tdata[191]", "det_tdata[204]", "det_tdata[205]", "det_tdata[206]", "det_tdata[207]", "det_tdata[220]", "det_tdata[221]", "det_tdata[222]", "det_tdata[223]", "det_tdata[236]", "det_tdata[237]", "det_tdata[238]", "det_tdata[239]", "det_tdata[252]", "det_tdata[253]", "det_tdata[254]", "det_tdata[255]"]
+reason = "counts are 12 bits in 16-bit lanes, and the configuration packet's fields end below bit 140, so the top four bits of lanes 8 to 15 are never read"
+
+[[allow]]
+what = "unread_input"
+names = ["det_tlast"]
+reason = "frames are counted by beats from the configured region, so TLAST is not needed"
+
+[[allow]]
+what = "unread_input"
+names = ["mem_rid[0]", "mem_rid[1]", "mem_rid[2]", "mem_rid[3]", "mem_rlast"]
+reason = "every read is a single beat with ID 0, so the read ID and RLAST carry nothing"
