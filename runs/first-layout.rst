@@ -161,3 +161,48 @@ the partition was started beside it, the two needed 46 GB together, and the
 kernel ended the top's router (``oom-kill``). The route was started again
 alone, at 12 threads to save time, so that run does not repeat exactly at
 make's pinned 8 threads.
+
+The second detailed route of the top ran alone at 12 threads and finished in
+49 minutes with no violation. The repair stage was not run at the top in
+this pass, so ``build/ssb_top/eco.odb`` is a copy of the routed database,
+and the final stage placed the fillers on it.
+
+The top's sign-off run (``signoff run signoff/ssb_top.toml --record``, 8
+jobs) read the partition's views and GDS from its first routed database.
+Its misses:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Miss
+     - Cause
+   * - ``slack``
+     - setup -5.7 ps at SS (3 endpoints in the corner turn); hold -74.7 ps at
+       SS and -42.8 ps at FF (122 endpoints at FF), worst from
+       ``u_part3/red_data`` into ``u_reduce``
+     - no repair after routing; the partition feeds came out earlier than
+       the clock tree stage estimated
+   * - ``electrical``
+     - 202 pins over the 320 ps slew limit (``u_ingest/u_turn``, ``u_wr``)
+     - no repair after routing
+   * - ``clocks``
+     - 6 of 1,949 port registers up to 51.9 ps from the mean (limit
+       46.9 ps); one clock pin at 120 ps slew at TT
+     - the register tree's spread
+   * - ``structure``, ``crossings``
+     - 49 constant outputs and 38 unread inputs not listed; the clock-domain
+       crossings not listed
+     - the settings lacked them; with ``[[allow]]`` and ``[[crossing]]``
+       entries added, ``--only structure,crossings`` passes
+       (``build/signoff/top-fix``)
+
+The project's flat timing across the hierarchy, in sta with both levels'
+netlists and SPEF, reads worse than the top's own run, which times each
+partition by its Liberty view: setup -159 ps and hold -186 ps at SS, and the
+spread of ``clk`` over all 33,334 register and SRAM clock pins is 399 ps at
+SS, 280 ps at TT and 211 ps at FF, against 100 ps. After routing, the
+partitions' registers arrive near 390 ps and the top's near 650 to 730 ps at
+SS, so the placement-based balance of the clock tree stage did not hold.
+The next pass balances the partition feeds again on the routed database,
+from extracted timing, in the repair stage.

@@ -114,3 +114,58 @@ reason = "frames are counted by beats from the configured region, so TLAST is no
 what = "unread_input"
 names = ["mem_rid[0]", "mem_rid[1]", "mem_rid[2]", "mem_rid[3]", "mem_rlast"]
 reason = "every read is a single beat with ID 0, so the read ID and RLAST carry nothing"
+
+# Clock-domain crossings and asynchronous inputs
+# In capture the tester owns every reset and clock, and test_mode bypasses
+# the reset synchronizers.
+[[crossing]]
+scheme = "other"
+modes = ["capture"]
+from = ["ingest_rst_n", "rst_n", "u_ingest.u_fifo.g_slot[*].entry_q"]
+reason = "capture patterns hold both resets and the FIFO words static, with the reset synchronizers bypassed by test_mode"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["ingest_bist_en", "u_ingest.u_fifo.read_code", "u_ingest.u_fifo.write_code", "u_mbist.busy", "u_mbist.done", "u_mbist.fail", "u_mbist.fail_map_q", "u_tap.start_toggle"]
+reason = "Gray FIFO pointers, the BIST enable, the start toggle and the BIST status each pass two flip-flops of the sync_2ff wrapper"
+
+[[crossing]]
+scheme = "reset"
+from = ["ingest_rst_n"]
+to = ["u_ingest_reset.stage1_q", "u_ingest_reset.stage2_q", "u_ingest_reset_core.stage1_q", "u_ingest_reset_core.stage2_q"]
+reason = "the ingest reset is synchronized in its own domain and into the core domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.stage1_q", "u_core_reset.stage2_q", "u_core_reset_ingest.stage1_q", "u_core_reset_ingest.stage2_q"]
+reason = "the core reset is synchronized in its own domain and into the ingest domain"
+
+[[crossing]]
+scheme = "other"
+from = ["jtag_trst_n"]
+to = ["u_tap.ctrl", "u_tap.instruction", "u_tap.start_toggle", "u_tap.state", "u_tap.tdo"]
+reason = "TRST is the TAP's own asynchronous reset, as IEEE 1149.1 defines it, and TCK is held while it is released"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_part*.scan_in"]
+reason = "scan_in is read only while scan_en is high, in shift mode, and passes straight to the partitions' chains"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.ctrl"]
+to = ["u_enable_sync.stage1_q"]
+reason = "the static BIST enable of MBIST_CTRL passes a sync_2ff wrapper into the core domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_tap.ctrl"]
+to = ["u_mbist.element", "u_mbist.pause_count", "u_mbist.state"]
+reason = "MBIST_CTRL is static while a run starts, and the core loads it only on the synchronized start toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ingest.u_fifo.g_slot[*].entry_q"]
+reason = "FIFO words are written a slot ahead of the Gray write pointer, and read only once the synchronized pointer shows them"
