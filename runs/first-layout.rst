@@ -206,3 +206,9 @@ partitions' registers arrive near 390 ps and the top's near 650 to 730 ps at
 SS, so the placement-based balance of the clock tree stage did not hold.
 The next pass balances the partition feeds again on the routed database,
 from extracted timing, in the repair stage.
+
+The repair stage itself is not yet proven. Its one try, on the routed
+partition, buffered 8 ports, found no hold or setup miss, and rerouted 16
+nets, but the detailed router then reported 563,365 violations a third of
+the way through its first pass, which suggests that it was routing every net
+again, and the run was stopped for memory before it ended.
