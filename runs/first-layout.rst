@@ -212,3 +212,35 @@ partition, buffered 8 ports, found no hold or setup miss, and rerouted 16
 nets, but the detailed router then reported 563,365 violations a third of
 the way through its first pass, which suggests that it was routing every net
 again, and the run was stopped for memory before it ended.
+
+Power and drop of both workloads (``signoff/*_sustained.toml``, ``--only
+power,ir``) against the virus runs, with the maps in ``doc/images/ir``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and run
+     - Power
+     - Standard cells
+     - Drop VDD / VSS
+   * - Partition, virus window
+     - 45.6 mW
+     - 26.7 mW
+     - 0.155% / 0.155%
+   * - Partition, sustained
+     - 39.4 mW
+     - 20.6 mW
+     - 0.149% / 0.148%
+   * - Top, virus window
+     - the four partitions at 45.6 mW each, with the top's own cells
+     - 18.1 mW
+     - 0.933% / 0.949%
+   * - Top, sustained
+     - 235.2 mW
+     - 11.9 mW
+     - 0.932% / 0.948%
+
+The top counts each partition with the power of the partition's own run,
+which is the virus run in both top configurations, so the top's sustained
+drop is nearly its virus drop. The drops of the two levels add to 1.10% at
+the virus power, against 2.4%.
