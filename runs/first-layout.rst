@@ -230,7 +230,7 @@ power,ir``) against the virus runs, with the maps in ``doc/images/ir``:
    * - Partition, sustained
      - 39.4 mW
      - 20.6 mW
-     - 0.149% / 0.148%
+     - 0.148% / 0.148%
    * - Top, virus window
      - the four partitions at 45.6 mW each, with the top's own cells
      - 18.1 mW
