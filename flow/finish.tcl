@@ -12,5 +12,5 @@ check_placement -verbose
 write_stage final
 write_def $build/final.def
 # Leave the fillers and taps, which have no logic, out of the netlist
-write_verilog -remove_cells [concat $filler_cells TAPCELL_ASAP7_75t_R] $build/final.v
+write_verilog -remove_cells $physical_cells $build/final.v
 puts "flow: wrote $build/final.def and $build/final.v"

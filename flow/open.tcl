@@ -33,6 +33,16 @@ foreach lib_corner $corners {
 # that the platform bars for pin access
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* ICG*}
 
+# Fillers of every threshold voltage, since each row takes its own, and the
+# cells without logic that netlists leave out
+set filler_cells {}
+foreach vt {R L SL} {
+    foreach filler {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend filler_cells ${filler}_ASAP7_75t_$vt
+    }
+}
+set physical_cells [concat $filler_cells TAPCELL_ASAP7_75t_R]
+
 # Scan twin of a plain flop, or nothing
 proc scan_twin {master_name} {
     if {[regexp {^DFF([HL])QN(x\d)_(ASAP7_75t_\w+)$} $master_name -> edge drive suffix]} {
@@ -185,7 +195,6 @@ proc check_flow_health {} {
 # inputs reach a flop or gate without one.
 proc buffer_logic_ports {master} {
     set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
     set count 0
     foreach bterm [$block getBTerms] {
         set net [$bterm getNet]
@@ -203,14 +212,12 @@ proc buffer_logic_ports {master} {
                 $iterm disconnect
                 $iterm connect $inner
             }
-            [$buffer findITerm A] connect $net
-            [$buffer findITerm Y] connect $inner
         } else {
             $bterm disconnect
             $bterm connect $inner
-            [$buffer findITerm A] connect $net
-            [$buffer findITerm Y] connect $inner
         }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $inner
         set box [$bterm getBBox]
         $buffer setLocation [$box xMin] [$box yMin]
         $buffer setPlacementStatus PLACED

@@ -31,7 +31,7 @@ puts "flow: wrote $build/views/${design}_$corner.lib"
 # Write the layout abstract, netlist and constraints once
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $build/views/$design.lef
-    write_verilog -remove_cells [concat $filler_cells TAPCELL_ASAP7_75t_R] $build/views/$design.v
+    write_verilog -remove_cells $physical_cells $build/views/$design.v
     write_sdc $build/views/$design.sdc
     puts "flow: wrote $build/views/$design.lef, .v and .sdc"
 }
