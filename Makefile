@@ -12,7 +12,7 @@ export FFT_WIDTH
 endif
 
 .PHONY: kit part top part-views signoff checks clean-part clean-top FORCE
-.PHONY: $(foreach level,part top,$(foreach stage,synth floorplan pdn place cts grt route eco final gds early,$(level)-$(stage)))
+.PHONY: $(foreach level,part top,$(foreach stage,synth floorplan pdn place cts skew grt route eco final gds early,$(level)-$(stage)))
 
 part: part-gds part-views
 top: top-gds
@@ -29,9 +29,10 @@ inputs_floorplan = flow/$(1).cfg flow/open.tcl flow/floorplan.tcl flow/floorplan
 inputs_pdn = flow/$(1).cfg flow/open.tcl flow/pdn.tcl $(if $(filter ssb_top,$(1)),flow/pdn_ssb_top.tcl)
 inputs_place = flow/$(1).cfg flow/open.tcl flow/place.tcl flow/scan_swap.tcl $(wildcard flow/scan_stitch.tcl) constraints/$(1).sdc
 inputs_cts = flow/$(1).cfg flow/open.tcl flow/cts.tcl constraints/$(1).sdc
-inputs_grt = flow/$(1).cfg flow/open.tcl flow/grt.tcl constraints/$(1).sdc
+inputs_skew = flow/$(1).cfg flow/open.tcl flow/balance.tcl flow/skew.tcl constraints/$(1).sdc
+inputs_grt = flow/$(1).cfg flow/open.tcl flow/balance.tcl flow/grt.tcl constraints/$(1).sdc
 inputs_route = flow/$(1).cfg flow/open.tcl flow/route.tcl constraints/$(1).sdc
-inputs_eco = flow/$(1).cfg flow/open.tcl flow/eco.tcl constraints/$(1).sdc
+inputs_eco = flow/$(1).cfg flow/open.tcl flow/balance.tcl flow/eco.tcl constraints/$(1).sdc
 inputs_final = flow/$(1).cfg flow/open.tcl flow/finish.tcl
 inputs_gds = scripts/stream_gds.py
 
@@ -71,7 +72,11 @@ build/$(1)/cts.odb: build/$(1)/place.odb build/$(1)/stamps/cts
 	$$(call run_stage,$(1),CORNERS="slow fast",cts)
 	@cat build/$(1)/cts.rpt
 
-build/$(1)/grt.odb: build/$(1)/cts.odb build/$(1)/stamps/grt
+build/$(1)/skew.odb: build/$(1)/cts.odb build/$(1)/stamps/skew
+	$$(call run_stage,$(1),CORNERS="slow fast",skew)
+	@cat build/$(1)/skew.rpt
+
+build/$(1)/grt.odb: build/$(1)/skew.odb build/$(1)/stamps/grt
 	$$(call run_stage,$(1),CORNERS="slow fast",grt)
 	@cat build/$(1)/grt.rpt
 
@@ -103,8 +108,8 @@ $(eval $(call level_rules,ssb_part))
 $(eval $(call level_rules,ssb_top))
 
 # Level targets
-$(foreach stage,synth floorplan pdn place cts grt route eco final,$(eval part-$(stage): build/ssb_part/$(if $(filter synth,$(stage)),synth.v,$(stage).odb)))
-$(foreach stage,synth floorplan pdn place cts grt route eco final,$(eval top-$(stage): build/ssb_top/$(if $(filter synth,$(stage)),synth.v,$(stage).odb)))
+$(foreach stage,synth floorplan pdn place cts skew grt route eco final,$(eval part-$(stage): build/ssb_part/$(if $(filter synth,$(stage)),synth.v,$(stage).odb)))
+$(foreach stage,synth floorplan pdn place cts skew grt route eco final,$(eval top-$(stage): build/ssb_top/$(if $(filter synth,$(stage)),synth.v,$(stage).odb)))
 part-gds: build/ssb_part/final.gds
 top-gds: build/ssb_top/final.gds
 

@@ -1,33 +1,45 @@
-# Timing repair on the routed database
+# Repair on the routed database
 source flow/open.tcl
+source flow/balance.tcl
 set ::clock_tree_built 1
 read_stage route
 set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
 
-# Time with the routed wires at both corners
+# Time the routed wires at both corners
 # The kit has one set of extraction rules, so both corners read the same file.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/eco_before.spef
-foreach lib_corner $corners { read_spef -corner $lib_corner $build/eco_before.spef }
-source constraints/$design.sdc
+proc read_routed_parasitics {name} {
+    extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+    write_spef $::build/$name.spef
+    foreach lib_corner $::corners { read_spef -corner $lib_corner $::build/$name.spef }
+    source constraints/$::design.sdc
+}
+read_routed_parasitics eco_before
 report_stage eco_before
+report_worst_slack -min -digits 1 > $build/eco_before_hold.rpt
 
 # Note every instance's place before the repair
-set block [ord::get_db_block]
 set before {}
 foreach inst [$block getInsts] { dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]] }
 
-# Tell whether an instance is new, resized or moved since then
 proc changed {inst} {
     set name [$inst getName]
     if {![dict exists $::before $name]} { return 1 }
     expr {[dict get $::before $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]}
 }
 
-# Buffer the ports, repair hold, then setup, and legalize the new cells
-# around the old ones
+# Buffer the ports, balance the clock pins, repair slew, hold and setup, and
+# legalize the new cells around the old ones
 global_route -start_incremental
 buffer_logic_ports $port_buffer
+# New nets carry no extracted wires, which the short chains can spare.
+for {set pass 1} {$pass <= 3 && $leaf_quantile ne ""} {incr pass} {
+    if {![balance_leaves clk $leaf_quantile $pass]} break
+}
+for {set pass 1} {$pass <= 3} {incr pass} {
+    if {![balance_clock_pins $pass]} break
+}
+repair_design
 repair_timing -hold -hold_margin $eco_hold_margin
 repair_timing -setup -setup_margin 0
 foreach inst [$block getInsts] {
@@ -37,29 +49,32 @@ detailed_placement
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
 }
-
-# Reroute every net on a new, resized or moved instance
-set touched {}
-foreach inst [$block getInsts] {
-    if {![changed $inst]} continue
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
-    }
-}
-foreach net [dict values $touched] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
-puts "flow: [dict size $touched] nets rerouted"
 global_connect
+
+# Route again in detail where anything changed
+# An incremental detailed route stops on pins without an access point (DRT-1231)
+# next to the new cells, so every signal wire is destroyed and the whole
+# block is routed again along its global routes.
+set touched 0
+foreach inst [$block getInsts] {
+    if {[changed $inst]} { incr touched }
+}
 global_route -end_incremental
-detailed_route -output_drc $build/eco_drc.rpt -droute_end_iter 64 -verbose 1
+puts "flow: $touched instances new, resized or moved"
+if {$touched} {
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
+    detailed_route -output_drc $build/eco_drc.rpt -droute_end_iter 64 -verbose 1
+}
 write_stage eco
 
 # Report at both corners
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/eco.spef
-foreach lib_corner $corners { read_spef -corner $lib_corner $build/eco.spef }
+read_routed_parasitics eco
 report_stage eco
 report_worst_slack -min -digits 1 > $build/eco_hold.rpt
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $build/eco_paths.rpt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $build/eco_hold_paths.rpt

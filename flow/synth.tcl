@@ -72,11 +72,17 @@ foreach module $blackboxes {
 }
 
 # Keep every module of the RTL, so cells carry their unit's name
-synth -booth -run :fine -top $design
+# State machines keep their RTL encoding and no register is merged into an
+# equal one, since sign-off matches every register's next state to the RTL by
+# name. Registers are kept until they are mapped, and unread ones go after.
+synth -booth -run :coarse -top $design
+yosys proc
+if {$keep_registers} { setattr -set keep 1 t:\$dff t:\$adff t:\$dffe t:\$adffe t:\$sdff t:\$sdffe t:\$sdffce }
+synth -booth -nofsm -run coarse:fine -top $design
 keep_hierarchy
-synth -flatten -booth -noabc -run coarse:fine -top $design \
+synth -flatten -booth -nofsm -noabc -run coarse:fine -top $design \
     -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
-synth -booth -noabc -run fine: -top $design
+synth -booth -nofsm -noabc -run fine: -top $design
 chformal -remove
 renames -wire
 opt -purge
@@ -84,6 +90,7 @@ opt -purge
 # Map flops and latches
 techmap -map $platform/yoSys/cells_latch_R.v
 dfflibmap -liberty $flop_lib {*}$dont_use_args
+setattr -unset keep t:*DFF*
 opt
 setundef -zero
 

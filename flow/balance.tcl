@@ -1,0 +1,231 @@
+# Clock balance of SRAMs and partitions against the register tree
+# The tree stage hangs each SRAM and partition on the tree from placement
+# estimates, which routing moves by up to 130 ps. Here each such clock pin is
+# measured on routes and padded with delay buffers, or unpadded, until it
+# lands on the registers' mean arrival. A partition lands when its registers
+# do, one insertion delay behind its pin.
+
+set balance_step_guess 25.0
+set balance_tolerance 8.0
+
+proc clock_pin_arrival {iterm} {
+    return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+}
+
+# Delay buffers between a clock pin and its driver, nearest the pin first
+proc pad_chain {iterm name} {
+    set chain {}
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        set driver ""
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} { set driver [$other getInst] }
+        }
+        if {$driver eq "" || ![string match "skew_${name}_*" [$driver getName]]} break
+        lappend chain $driver
+        set net [[$driver findITerm A] getNet]
+    }
+    return $chain
+}
+
+# Add or remove delay buffers at the pin end of its chain
+proc pad_clock_pin {iterm change master name} {
+    set block [ord::get_db_block]
+    lassign [$iterm getAvgXY] found x y
+    for {set i 0} {$i < $change} {incr i} {
+        set index 0
+        while {[$block findInst skew_${name}_$index] ne "NULL"} { incr index }
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] skew_${name}_$index]
+        set output [odb::dbNet_create $block skewnet_${name}_$index]
+        $output setSigType CLOCK
+        set input [$iterm getNet]
+        $iterm disconnect
+        $iterm connect $output
+        [$buffer findITerm A] connect $input
+        [$buffer findITerm Y] connect $output
+        $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+        $buffer setPlacementStatus PLACED
+    }
+    for {set i 0} {$i < -$change} {incr i} {
+        set chain [pad_chain $iterm $name]
+        if {![llength $chain]} break
+        set buffer [lindex $chain 0]
+        set output [[$buffer findITerm Y] getNet]
+        set input [[$buffer findITerm A] getNet]
+        $iterm disconnect
+        $iterm connect $input
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $output
+    }
+}
+
+# The clock pins to balance, with the delay from each pin to the registers
+# it stands for
+proc balance_targets {} {
+    set targets {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        if {$master in $::macro_names} {
+            lappend targets [$inst findITerm clk] 0.0
+        } elseif {$master in $::blackboxes} {
+            uplevel #0 [list source build/$master/views/${master}_clock_slow.tcl]
+            lappend targets [$inst findITerm clk] $::partition_clock_latency(slow)
+        }
+    }
+    return $targets
+}
+
+proc balance_name {iterm} {
+    return [regsub -all {[^A-Za-z0-9]+} [[$iterm getInst] getName] _]
+}
+
+# One pass: move every pin by whole buffers towards the registers' mean
+# arrival at the slow corner. A pin's step is measured from its previous pass
+# where there was one.
+proc balance_clock_pins {pass} {
+    global balance_step balance_before balance_change
+    set corner_name [expr {[llength $::corners] > 1 ? "slow" : ""}]
+    set target [mean_clock_arrival clk $corner_name]
+    set moved 0
+    foreach {iterm latency} [balance_targets] {
+        set name [balance_name $iterm]
+        set arrival [expr {[clock_pin_arrival $iterm] + $latency}]
+        if {![info exists balance_step($name)]} { set balance_step($name) $::balance_step_guess }
+        if {[info exists balance_change($name)] && $balance_change($name) != 0} {
+            set measured [expr {($arrival - $balance_before($name)) / $balance_change($name)}]
+            if {$measured > 4.0 && $measured < 60.0} { set balance_step($name) $measured }
+        }
+        set error [expr {$target - $arrival}]
+        set change 0
+        if {abs($error) > $::balance_tolerance} {
+            set change [expr {int(round($error / $balance_step($name)))}]
+            if {$change < 0} { set change [expr {max($change, -[llength [pad_chain $iterm $name]])}] }
+        }
+        set balance_before($name) $arrival
+        set balance_change($name) $change
+        puts [format "flow: balance %d %s at %.1f ps against %.1f, %+d buffers of %.1f ps" \
+                  $pass [[$iterm getInst] getName] $arrival $target $change $balance_step($name)]
+        if {$change != 0} {
+            pad_clock_pin $iterm $change $::skew_buffer $name
+            incr moved
+        }
+    }
+    return $moved
+}
+
+# Balance on global routes, estimating the parasitics again after each pass
+proc balance_on_global_routes {passes} {
+    for {set pass 1} {$pass <= $passes} {incr pass} {
+        global_route -start_incremental
+        set moved [balance_clock_pins $pass]
+        detailed_placement
+        global_connect
+        global_route -end_incremental
+        estimate_parasitics -global_routing
+        if {!$moved} break
+    }
+}
+
+# Pad the early leaves of a register tree
+# Routing spreads the leaves of a tree over 200 ps where their wires cross the
+# partitions on the top layer. Each leaf whose registers arrive early on
+# average gets delay buffers ahead of its driver, up to a target near the
+# latest leaves, so that the registers close up around one arrival.
+proc leaf_drivers {clock} {
+    set leaves {}
+    set leaf_nets {}
+    foreach pin [get_pins -of_objects [all_registers -clock $clock -edge_triggered] -filter "is_clock==1"] {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} continue
+        if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        set driver ""
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} { set driver [$other getInst] }
+        }
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+        dict lappend leaves [$driver getName] [list [$driver findITerm A] [get_property $pin arrival_max_rise]]
+        dict set leaf_nets [$driver getName] $net
+    }
+
+    # Keep the buffers that clock only registers and clock gates, so that no
+    # leaf's padding delays another's. A gated leaf moves with the leaf that
+    # clocks its gate.
+    set pure {}
+    dict for {name sinks} $leaves {
+        set others 0
+        foreach iterm [[dict get $leaf_nets $name] getITerms] {
+            if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} { incr others }
+        }
+        if {[llength [[dict get $leaf_nets $name] getITerms]] != [llength $sinks] + $others + 1} continue
+        dict set pure $name $sinks
+    }
+    return $pure
+}
+
+proc balance_leaves {clock quantile pass} {
+    global leaf_step leaf_before leaf_change
+    set means {}
+    dict for {name sinks} [leaf_drivers $clock] {
+        set sum 0.0
+        foreach sink $sinks { set sum [expr {$sum + [lindex $sink 1]}] }
+        lappend means [list $name [lindex [lindex $sinks 0] 0] [expr {$sum / [llength $sinks]}]]
+    }
+    # The target is set once, from the first pass
+    global leaf_target
+    if {![info exists leaf_target]} {
+        set sorted [lsort -real -index 2 $means]
+        set leaf_target [lindex [lindex $sorted [expr {int($quantile * ([llength $sorted] - 1))}]] 2]
+    }
+    set target $leaf_target
+    set moved 0
+    foreach leaf $means {
+        lassign $leaf driver_name driver_pin arrival
+        set name leaf_[regsub -all {[^A-Za-z0-9]+} $driver_name _]
+        if {![info exists leaf_step($name)]} { set leaf_step($name) $::balance_step_guess }
+        if {[info exists leaf_change($name)] && $leaf_change($name) != 0} {
+            set measured [expr {($arrival - $leaf_before($name)) / $leaf_change($name)}]
+            if {$measured > 4.0 && $measured < 60.0} { set leaf_step($name) $measured }
+        }
+        set change 0
+        set error [expr {$target - $arrival}]
+        if {abs($error) > $::balance_tolerance} {
+            set change [expr {int(round($error / $leaf_step($name)))}]
+            if {$change < 0} { set change [expr {max($change, -[llength [pad_chain $driver_pin $name]])}] }
+        }
+        set leaf_before($name) $arrival
+        set leaf_change($name) $change
+        if {$change != 0} {
+            pad_clock_pin $driver_pin $change $::skew_buffer $name
+            incr moved
+        }
+    }
+    set arrivals [lsort -real [lmap leaf $means { lindex $leaf 2 }]]
+    puts [format "flow: leaves %d of %s, %d leaves from %.1f to %.1f ps, target %.1f ps, %d moved" $pass $clock \
+              [llength $means] [lindex $arrivals 0] [lindex $arrivals end] $target $moved]
+    return $moved
+}
+
+proc balance_leaves_on_global_routes {clock quantile passes} {
+    for {set pass 1} {$pass <= $passes} {incr pass} {
+        global_route -start_incremental
+        set moved [balance_leaves $clock $quantile $pass]
+        detailed_placement
+        global_connect
+        global_route -end_incremental
+        estimate_parasitics -global_routing
+        if {!$moved} break
+    }
+}
+
+# Route globally and estimate the wires from the routes
+# Lower layers are derated harder, since M2 and M3 also carry the cells' pin access.
+proc route_globally {report} {
+    set_routing_layers -signal M2-$::max_routing_layer -clock M4-$::max_routing_layer
+    foreach {layer adjustment} $::route_adjustments {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+    global_route -congestion_iterations 100 -congestion_report_file $::build/$report.rpt -verbose
+    estimate_parasitics -global_routing
+}
