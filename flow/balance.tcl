@@ -8,8 +8,16 @@
 set balance_step_guess 25.0
 set balance_tolerance 8.0
 
+# Clock arrival at a pin, midway between early and late at the slow corner,
+# as the registers' mean arrival counts it
+proc clock_mid_arrival {pin} {
+    set corners [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk]
+    set seconds [expr {[dict size $corners] == 1 ? [lindex $corners 1] : [dict get $corners slow]}]
+    return [sta::time_sta_ui $seconds]
+}
+
 proc clock_pin_arrival {iterm} {
-    return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+    return [clock_mid_arrival [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
 }
 
 # Delay buffers between a clock pin and its driver, nearest the pin first
@@ -86,6 +94,7 @@ proc balance_clock_pins {pass} {
     global balance_step balance_before balance_change
     set corner_name [expr {[llength $::corners] > 1 ? "slow" : ""}]
     set target [mean_clock_arrival clk $corner_name]
+    sta::worst_slack_cmd max
     set moved 0
     foreach {iterm latency} [balance_targets] {
         set name [balance_name $iterm]
@@ -132,6 +141,7 @@ proc balance_on_global_routes {passes} {
 # average gets delay buffers ahead of its driver, up to a target near the
 # latest leaves, so that the registers close up around one arrival.
 proc leaf_drivers {clock} {
+    sta::worst_slack_cmd max
     set leaves {}
     set leaf_nets {}
     foreach pin [get_pins -of_objects [all_registers -clock $clock -edge_triggered] -filter "is_clock==1"] {
@@ -145,7 +155,7 @@ proc leaf_drivers {clock} {
             if {[$other isOutputSignal]} { set driver [$other getInst] }
         }
         if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
-        dict lappend leaves [$driver getName] [list [$driver findITerm A] [get_property $pin arrival_max_rise]]
+        dict lappend leaves [$driver getName] [list [$driver findITerm A] [clock_mid_arrival $pin]]
         dict set leaf_nets [$driver getName] $net
     }
 

@@ -92,11 +92,14 @@ proc choose_tap {pin nets target} {
     return $best
 }
 
+# Each SRAM's buffer stands at its clock pin, so that the long wire from a
+# distant tap drives only the buffer's input, not the SRAM's 25 fF pin.
 proc move_tap {buffer pin tap} {
     lassign $tap net x y distance arrival
     [$buffer findITerm A] disconnect
     [$buffer findITerm A] connect $net
-    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    lassign [$pin getAvgXY] found pin_x pin_y
+    $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
     $buffer setPlacementStatus PLACED
     puts "flow: [[$pin getInst] getName] clocked from [$net getName] at [format %.1f $arrival] ps, [format %.1f $distance] um away"
 }
@@ -192,8 +195,12 @@ if {[llength $partition_pins]} {
     }
 }
 
-# Hang the SRAMs on the register tree
-set target [mean_clock_arrival clk $corner_name]
+# Hang the SRAMs on the register tree, early by a margin
+# Routing moved SRAM clocks by up to 170 ps either way from these estimates,
+# and the balance stages after the tree can only add delay, so each SRAM is
+# aimed early and padded onto the mean there.
+set sram_clock_lead 60.0
+set target [expr {[mean_clock_arrival clk $corner_name] - $sram_clock_lead}]
 set hung {}
 set trees {}
 set index 0
