@@ -9,6 +9,7 @@ import sys
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 HARNESS = "tb/fourstate_tb.sv"
+HARNESS_INCLUDE = "tb/ssb_top_dut.svh"
 MODELS = ["sim/fakeram_model.v", "sim/fakeram_256x64.v", "sim/fakeram_256x128.v"]
 BAD_CASE = "tests/cases/fourstate_status_count.patch"
 BAD_OUTPUT = "sts_tvalid"
@@ -34,7 +35,7 @@ def simulate(work, rtl_dir, cycles, idle):
     with open(os.path.join(ROOT, "design.json")) as handle:
         design = json.load(handle)
     sources = [os.path.join(rtl_dir, os.path.relpath(path, "rtl")) for path in design["files"]]
-    for path in sources + MODELS + [HARNESS]:
+    for path in sources + MODELS + [HARNESS, HARNESS_INCLUDE]:
         if not os.path.isfile(os.path.join(ROOT, path)):
             fail(f"missing file {path}")
 
@@ -53,7 +54,8 @@ def simulate(work, rtl_dir, cycles, idle):
         fail(f"missing cell model {cell_model}")
     image = os.path.join(work, "sim.vvp")
     log = os.path.join(work, "iverilog.log")
-    command = ["iverilog", "-g2012", "-o", image, "-s", "fourstate_tb", HARNESS, netlist] + MODELS + ["-l", cell_model]
+    command = ["iverilog", "-g2012", "-I", os.path.dirname(HARNESS_INCLUDE), "-o", image, "-s", "fourstate_tb", HARNESS, netlist]
+    command += MODELS + ["-l", cell_model]
     if run(command, log) != 0:
         fail(f"iverilog failed, see {log}")
 
