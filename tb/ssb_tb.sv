@@ -159,7 +159,8 @@ module ssb_tb;
     end
   endfunction
 
-  function automatic void model_from_counts(int t);
+  // Expected spectrum of a tile, from the counts sent or from the stacks in memory
+  function automatic void build_model(int t, bit from_memory);
     int pixels;
     int stack [1024];
     logic [31:0] acc_re [1024];
@@ -170,31 +171,16 @@ module ssb_tb;
       acc_im[i] = 0;
     end
     for (int p = 0; p < pixels; p++) begin
-      for (int f = 0; f < 1024; f++)
-        stack[f] = counts[f * pixels + p];
-      reference::add_stack(tile_cfg[t], p % tile_cfg[t].rx, p / tile_cfg[t].rx, stack, acc_re, acc_im);
-    end
-    model_re[t] = acc_re;
-    model_im[t] = acc_im;
-    tile_has_model[t] = 1;
-  endfunction
-
-  function automatic void model_from_memory(int t);
-    int pixels;
-    int stack [1024];
-    logic [31:0] acc_re [1024];
-    logic [31:0] acc_im [1024];
-    pixels = tile_cfg[t].rx * tile_cfg[t].ry;
-    for (int i = 0; i < 1024; i++) begin
-      acc_re[i] = 0;
-      acc_im[i] = 0;
-    end
-    for (int p = 0; p < pixels; p++) begin
-      for (int y = 0; y < rows; y++) begin
-        logic [511:0] row;
-        row = memory.read_beat(tile_cfg[t].stack_base + 40'(2048 * p) + 40'(64 * y));
-        for (int x = 0; x < rows; x++)
-          stack[32 * y + x] = int'(row[16 * x +: 12]);
+      if (from_memory) begin
+        for (int y = 0; y < rows; y++) begin
+          logic [511:0] row;
+          row = memory.read_beat(tile_cfg[t].stack_base + 40'(2048 * p) + 40'(64 * y));
+          for (int x = 0; x < rows; x++)
+            stack[32 * y + x] = int'(row[16 * x +: 12]);
+        end
+      end else begin
+        for (int f = 0; f < 1024; f++)
+          stack[f] = counts[f * pixels + p];
       end
       reference::add_stack(tile_cfg[t], p % tile_cfg[t].rx, p / tile_cfg[t].rx, stack, acc_re, acc_im);
     end
@@ -513,7 +499,7 @@ module ssb_tb;
       expect_pieces(t);
     end
     if (!tile_has_model[t] && !tile_from_memory[t])
-      model_from_counts(t);
+      build_model(t, 1'b0);
     open_boundary();
     send_config(tile_beat0[t], tile_beat1[t], taken);
     if (tile_cfg[t].skip_ingest || !taken)
@@ -706,7 +692,7 @@ module ssb_tb;
     done_field[t] = field;
     tiles_done++;
     if (tile_from_memory[t])
-      model_from_memory(t);
+      build_model(t, 1'b1);
     check_stack_reuse(t);
     mismatches = 0;
     case_disagree = 0;
