@@ -991,6 +991,35 @@ module ssb_tb;
     status = out[34:0];
   endtask
 
+  // Start a run without a pause and wait up to 6,000 cycles for its done message
+  task automatic start_bist(input int messages);
+    logic [33:0] previous;
+    mbist_write(32'd0, 1'b1, 1'b1, previous);
+    while (bist_messages == messages && cycle - update_cycle < 6000)
+      @(posedge clk);
+  endtask
+
+  // Start a run and expect one done message
+  task automatic start_bist_once(input int messages, input string what);
+    start_bist(messages);
+    wait_cycles(3000);
+    if (bist_messages != messages + 1)
+      fail($sformatf("%s gave %0d BIST done messages", what, bist_messages - messages));
+  endtask
+
+  // Check that a core reset alone after a completed run starts no run and clears done
+  task automatic core_reset_after_bist(input int settle_cycles, input string what);
+    int messages;
+    logic [34:0] status;
+    messages = bist_messages;
+    wait_cycles(settle_cycles);
+    pulse_reset(1'b1, 1'b0, 8, 4);
+    wait_cycles(4000);
+    mbist_status(status);
+    if (bist_messages != messages || status[2] != 0 || status[0] != 0)
+      fail($sformatf("after %s: %0d BIST messages, status %h", what, bist_messages - messages, status));
+  endtask
+
   // Run start-up: clocks settle, every reset held, then released
   task automatic power_up();
     rst_n = 0;
@@ -1585,33 +1614,14 @@ module ssb_tb;
 
     // Core reset alone after a completed run, enable still set
     messages = bist_messages;
-    mbist_write(32'd0, 1'b1, 1'b1, previous);
-    while (bist_messages == messages && cycle - update_cycle < 6000)
-      @(posedge clk);
+    start_bist(messages);
     if (bist_messages == messages)
       fail("no BIST done message for the run before the core reset");
-    messages = bist_messages;
-    wait_cycles(50);
-    pulse_reset(1'b1, 1'b0, 8, 4);
-    wait_cycles(4000);
-    mbist_status(status);
-    if (bist_messages != messages || status[2] != 0 || status[0] != 0)
-      fail($sformatf("after the core reset: %0d BIST messages, status %h", bist_messages - messages, status));
+    core_reset_after_bist(50, "the core reset");
 
     // Toggle the start back to its reset level with one more run, then a core reset again
-    messages = bist_messages;
-    mbist_write(32'd0, 1'b1, 1'b1, previous);
-    while (bist_messages == messages && cycle - update_cycle < 6000)
-      @(posedge clk);
-    wait_cycles(3000);
-    if (bist_messages != messages + 1)
-      fail($sformatf("the start after the core reset gave %0d BIST done messages", bist_messages - messages));
-    messages = bist_messages;
-    pulse_reset(1'b1, 1'b0, 8, 4);
-    wait_cycles(4000);
-    mbist_status(status);
-    if (bist_messages != messages || status[2] != 0 || status[0] != 0)
-      fail($sformatf("after the second core reset: %0d BIST messages, status %h", bist_messages - messages, status));
+    start_bist_once(bist_messages, "the start after the core reset");
+    core_reset_after_bist(0, "the second core reset");
 
     // Set the enable alone, then start once with it
     messages = bist_messages;
@@ -1619,12 +1629,7 @@ module ssb_tb;
     wait_cycles(4000);
     if (bist_messages != messages)
       fail("setting the enable without a start ran the BIST");
-    mbist_write(32'd0, 1'b1, 1'b1, previous);
-    while (bist_messages == messages && cycle - update_cycle < 6000)
-      @(posedge clk);
-    wait_cycles(3000);
-    if (bist_messages != messages + 1)
-      fail($sformatf("one start with the enable already set gave %0d BIST done messages", bist_messages - messages));
+    start_bist_once(messages, "one start with the enable already set");
     mbist_status(status);
     if (status[0] != 1 || status[2] != 0 || status[34:3] != expected_map)
       fail($sformatf("MBIST_STATUS after the last run is %h", status));
