@@ -911,11 +911,16 @@ module ssb_tb;
     tdo = jtag_tdo;
   endtask
 
-  task automatic tap_reset_by_tms();
+  // Step through the TMS levels of a string, first character first, with TDI low
+  task automatic tap_move(input string levels);
     bit tdo;
+    for (int i = 0; i < levels.len(); i++)
+      tap_step(levels[i] == "1", 1'b0, tdo);
+  endtask
+
+  task automatic tap_reset_by_tms();
     bist_enabled = 0;
-    repeat (5) tap_step(1'b1, 1'b0, tdo);
-    tap_step(1'b0, 1'b0, tdo);
+    tap_move("111110");
   endtask
 
   task automatic tap_reset_by_trst();
@@ -929,24 +934,18 @@ module ssb_tb;
   // Shift from and back to Run-Test/Idle
   task automatic tap_shift_ir(input logic [3:0] code, output logic [3:0] captured);
     bit tdo;
-    tap_step(1'b1, 1'b0, tdo);
-    tap_step(1'b1, 1'b0, tdo);
-    tap_step(1'b0, 1'b0, tdo);
-    tap_step(1'b0, 1'b0, tdo);
+    tap_move("1100");
     for (int i = 0; i < 4; i++) begin
       tap_step(i == 3, code[i], tdo);
       captured[i] = tdo;
     end
-    tap_step(1'b1, 1'b0, tdo);
-    tap_step(1'b0, 1'b0, tdo);
+    tap_move("10");
   endtask
 
   task automatic tap_shift_dr(input int length, input logic [63:0] data_in, output logic [63:0] data_out);
     bit tdo;
     data_out = '0;
-    tap_step(1'b1, 1'b0, tdo);
-    tap_step(1'b0, 1'b0, tdo);
-    tap_step(1'b0, 1'b0, tdo);
+    tap_move("100");
     for (int i = 0; i < length; i++) begin
       tap_step(i == length - 1, data_in[i], tdo);
       data_out[i] = tdo;
@@ -962,21 +961,25 @@ module ssb_tb;
   localparam logic [3:0] IR_BYPASS = 4'b1111;
   localparam logic [31:0] IDCODE_VALUE = 32'h1055_B001;
 
+  // Select a data register and shift it
+  task automatic tap_access(input logic [3:0] code, input int length, input logic [63:0] data_in,
+                            output logic [63:0] data_out);
+    logic [3:0] captured;
+    tap_shift_ir(code, captured);
+    tap_shift_dr(length, data_in, data_out);
+  endtask
+
   task automatic mbist_write(input logic [31:0] pause, input bit start, input bit enable,
                              output logic [33:0] previous);
-    logic [3:0] captured;
     logic [63:0] out;
-    tap_shift_ir(IR_MBIST_CTRL, captured);
-    tap_shift_dr(34, {30'd0, pause, start, enable}, out);
+    tap_access(IR_MBIST_CTRL, 34, {30'd0, pause, start, enable}, out);
     previous = out[33:0];
     bist_enabled = enable;
   endtask
 
   task automatic mbist_read_ctrl(output logic [33:0] value);
-    logic [3:0] captured;
     logic [63:0] out;
-    tap_shift_ir(IR_MBIST_CTRL, captured);
-    tap_shift_dr(34, 64'd0, out);
+    tap_access(IR_MBIST_CTRL, 34, 64'd0, out);
     value = out[33:0];
     if (value[0] != bist_enabled)
       fail("the MBIST_CTRL read-back changed the enable");
@@ -984,10 +987,8 @@ module ssb_tb;
 
   // Read MBIST_STATUS: {fail map, busy, fail, done}
   task automatic mbist_status(output logic [34:0] status);
-    logic [3:0] captured;
     logic [63:0] out;
-    tap_shift_ir(IR_MBIST_STATUS, captured);
-    tap_shift_dr(35, 64'd0, out);
+    tap_access(IR_MBIST_STATUS, 35, 64'd0, out);
     status = out[34:0];
   endtask
 
@@ -1527,7 +1528,6 @@ module ssb_tb;
     int busy_reads;
     string fault;
     int messages;
-    bit tdo;
     expected_map = 0;
     if ($value$plusargs("sram_fault=%s", fault)) begin
       if (!$value$plusargs("fail_map=%h", expected_map)) begin
@@ -1603,7 +1603,7 @@ module ssb_tb;
     // TAP reset alone after a completed run
     messages = bist_messages;
     tap_reset_by_trst();
-    tap_step(1'b0, 1'b0, tdo);
+    tap_move("0");
     wait_cycles(4000);
     mbist_read_ctrl(previous);
     if (previous != 0)
@@ -1647,44 +1647,33 @@ module ssb_tb;
   // writing MBIST_CTRL in two parts with a pause between them
   task automatic tap_pause_walk(input logic [33:0] value, output logic [3:0] captured, output logic [33:0] previous);
     bit tdo;
-    tap_step(1'b1, 1'b0, tdo);
-    tap_step(1'b1, 1'b0, tdo);
-    tap_step(1'b0, 1'b0, tdo);
-    tap_step(1'b1, 1'b0, tdo);
-    tap_step(1'b0, 1'b0, tdo);
-    tap_step(1'b0, 1'b0, tdo);
-    tap_step(1'b1, 1'b0, tdo);
-    tap_step(1'b0, 1'b0, tdo);
+    tap_move("11010010");
     for (int i = 0; i < 4; i++) begin
       tap_step(i == 3, IR_MBIST_CTRL[i], tdo);
       captured[i] = tdo;
     end
-    tap_step(1'b0, 1'b0, tdo);
-    tap_step(1'b1, 1'b0, tdo);
-    tap_step(1'b1, 1'b0, tdo);
-    tap_step(1'b0, 1'b0, tdo);
+    tap_move("0110");
 
-    tap_step(1'b1, 1'b0, tdo);
-    tap_step(1'b0, 1'b0, tdo);
-    tap_step(1'b1, 1'b0, tdo);
-    tap_step(1'b0, 1'b0, tdo);
-    tap_step(1'b0, 1'b0, tdo);
-    tap_step(1'b1, 1'b0, tdo);
-    tap_step(1'b0, 1'b0, tdo);
+    tap_move("1010010");
     for (int i = 0; i < 34; i++) begin
       tap_step(i == 16 || i == 33, value[i], tdo);
       previous[i] = tdo;
-      if (i == 16) begin
-        tap_step(1'b0, 1'b0, tdo);
-        tap_step(1'b0, 1'b0, tdo);
-        tap_step(1'b1, 1'b0, tdo);
-        tap_step(1'b0, 1'b0, tdo);
-      end
+      if (i == 16)
+        tap_move("0010");
     end
-    tap_step(1'b0, 1'b0, tdo);
-    tap_step(1'b1, 1'b0, tdo);
-    tap_step(1'b1, 1'b0, tdo);
-    tap_step(1'b0, 1'b0, tdo);
+    tap_move("0110");
+  endtask
+
+  // Check that a TAP reset selected IDCODE and cleared MBIST_CTRL
+  task automatic check_tap_reset(input string after);
+    logic [63:0] out;
+    logic [33:0] previous;
+    tap_shift_dr(32, 64'd0, out);
+    if (out[31:0] != IDCODE_VALUE)
+      fail($sformatf("IDCODE after %s is %h", after, out[31:0]));
+    mbist_read_ctrl(previous);
+    if (previous != 0)
+      fail($sformatf("MBIST_CTRL after %s is %h", after, previous));
   endtask
 
   task automatic test_tap();
@@ -1692,10 +1681,9 @@ module ssb_tb;
     logic [63:0] out;
     logic [33:0] value, previous;
     logic [34:0] status;
-    bit tdo;
 
     // IDCODE from Test-Logic-Reset
-    tap_step(1'b0, 1'b0, tdo);
+    tap_move("0");
     tap_shift_dr(32, 64'd0, out);
     if (out[31:0] != IDCODE_VALUE)
       fail($sformatf("IDCODE after reset is %h", out[31:0]));
@@ -1733,23 +1721,13 @@ module ssb_tb;
 
     // Reset by TMS clears the register and selects IDCODE
     tap_reset_by_tms();
-    tap_shift_dr(32, 64'd0, out);
-    if (out[31:0] != IDCODE_VALUE)
-      fail($sformatf("IDCODE after a TMS reset is %h", out[31:0]));
-    mbist_read_ctrl(previous);
-    if (previous != 0)
-      fail($sformatf("MBIST_CTRL after a TMS reset is %h", previous));
+    check_tap_reset("a TMS reset");
 
     // Reset by TRST does the same
     mbist_write(32'h1234_5678, 1'b0, 1'b0, previous);
     tap_reset_by_trst();
-    tap_step(1'b0, 1'b0, tdo);
-    tap_shift_dr(32, 64'd0, out);
-    if (out[31:0] != IDCODE_VALUE)
-      fail($sformatf("IDCODE after TRST is %h", out[31:0]));
-    mbist_read_ctrl(previous);
-    if (previous != 0)
-      fail($sformatf("MBIST_CTRL after TRST is %h", previous));
+    tap_move("0");
+    check_tap_reset("TRST");
 
     // A fresh core reports an idle BIST
     mbist_status(status);
@@ -1766,12 +1744,7 @@ module ssb_tb;
     mbist_read_ctrl(previous);
     if (previous != value)
       fail($sformatf("MBIST_CTRL reads %h after writing %h through Pause-DR", previous, value));
-    tap_step(1'b1, 1'b0, tdo);
-    tap_step(1'b1, 1'b0, tdo);
-    tap_step(1'b0, 1'b0, tdo);
-    tap_step(1'b1, 1'b0, tdo);
-    tap_step(1'b1, 1'b0, tdo);
-    tap_step(1'b0, 1'b0, tdo);
+    tap_move("110110");
     tap_shift_dr(32, 64'd0, out);
     if (out[31:0] != IDCODE_VALUE)
       fail($sformatf("Update-IR straight from Capture-IR selects a register that shifts %h", out[31:0]));
