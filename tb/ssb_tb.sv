@@ -836,6 +836,19 @@ module ssb_tb;
       fail($sformatf("det_tready still low %0d ingest cycles after the reset", edges_after));
   endtask
 
+  // Reset while the stream driver stops, then send the next tile unless it is -1
+  task automatic reset_and_send(input bit core, input bit ingest, input int core_edges, input int ingest_edges,
+                                input int next);
+    fork
+      pulse_reset(core, ingest, core_edges, ingest_edges);
+      begin
+        abort_ingest();
+        if (next >= 0)
+          send_tile(next, 1024);
+      end
+    join
+  endtask
+
   task automatic minimum_reset(input bit core, input bit ingest);
     pulse_reset(core, ingest, 8, 4);
   endtask
@@ -1231,13 +1244,7 @@ module ssb_tb;
     memory.hold_w = 0;
     note($sformatf("core reset in mid-tile, %0d frames of the next tile sent, %0d write addresses without data, %0d reads open",
                    frames_sent, memory.write_bursts.size(), memory.read_bursts.size()));
-    fork
-      pulse_reset(1'b1, 1'b0, 24, 14);
-      begin
-        abort_ingest();
-        send_tile(first + 2, 1024);
-      end
-    join
+    reset_and_send(1'b1, 1'b0, 24, 14, first + 2);
     wait_tiles(1, 20_000);
     if (done_cycle[first + 2] == 0)
       fail("the tile after the core reset did not finish");
@@ -1273,13 +1280,7 @@ module ssb_tb;
     join_none
     @(frame_mark);
     note("ingest reset in mid-frame while the previous tile is processed");
-    fork
-      pulse_reset(1'b0, 1'b1, 12, 10);
-      begin
-        abort_ingest();
-        send_tile(first + 2, 1024);
-      end
-    join
+    reset_and_send(1'b0, 1'b1, 12, 10, first + 2);
     wait_tiles(3, 40_000);
     require_errors(5'b10000);
 
@@ -1300,10 +1301,7 @@ module ssb_tb;
     join_none
     @(frame_mark);
     note("ingest reset in the last frame of the first group");
-    fork
-      pulse_reset(1'b0, 1'b1, 12, 10);
-      abort_ingest();
-    join
+    reset_and_send(1'b0, 1'b1, 12, 10, -1);
     wait_tiles(4, 80_000);
     require_errors(5'b10000);
 
