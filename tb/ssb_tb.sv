@@ -304,32 +304,32 @@ module ssb_tb;
     return tiles;
   endfunction
 
+  // Counts of one pixel in consecutive frames, a 16-bit lane each
+  function automatic logic [511:0] pixel_frames(int p, int pixels, int first, int count);
+    logic [511:0] beat;
+    beat = '0;
+    for (int n = 0; n < count; n++)
+      beat[16 * n +: 16] = 16'(counts[(first + n) * pixels + p]);
+    return beat;
+  endfunction
+
   // Expected pieces and preloaded stacks
   function automatic void expect_pieces(int t);
     int pixels;
     pixels = tile_cfg[t].rx * tile_cfg[t].ry;
     memory.clear_piece_area(tile_cfg[t].piece_base, pixels, 1'b1);
-    for (int p = 0; p < pixels; p++) begin
-      for (int g = 0; g < groups; g++) begin
-        logic [255:0] piece;
-        for (int n = 0; n < lanes; n++)
-          piece[16 * n +: 16] = 16'(counts[(16 * g + n) * pixels + p]);
-        memory.expect_piece(tile_cfg[t].piece_base + 40'(2048 * p) + 40'(32 * g), piece);
-      end
-    end
+    for (int p = 0; p < pixels; p++)
+      for (int g = 0; g < groups; g++)
+        memory.expect_piece(tile_cfg[t].piece_base + 40'(2048 * p) + 40'(32 * g),
+                            256'(pixel_frames(p, pixels, 16 * g, lanes)));
   endfunction
 
   function automatic void preload_stacks(int t);
     int pixels;
     pixels = tile_cfg[t].rx * tile_cfg[t].ry;
-    for (int p = 0; p < pixels; p++) begin
-      for (int y = 0; y < rows; y++) begin
-        logic [511:0] row;
-        for (int x = 0; x < rows; x++)
-          row[16 * x +: 16] = 16'(counts[(32 * y + x) * pixels + p]);
-        memory.write_beat(tile_cfg[t].stack_base + 40'(2048 * p) + 40'(64 * y), row);
-      end
-    end
+    for (int p = 0; p < pixels; p++)
+      for (int y = 0; y < rows; y++)
+        memory.write_beat(tile_cfg[t].stack_base + 40'(2048 * p) + 40'(64 * y), pixel_frames(p, pixels, 32 * y, rows));
   endfunction
 
   // Fill a stack area with old contents that a closed tile may read
@@ -1310,8 +1310,7 @@ module ssb_tb;
     for (int p = 0; p < 96; p++) begin
       logic [255:0] piece;
       row = memory.read_beat(tile_cfg[closed].stack_base + 40'(2048 * p));
-      for (int n = 0; n < lanes; n++)
-        piece[16 * n +: 16] = 16'(counts[96 * n + p]);
+      piece = 256'(pixel_frames(p, 96, 0, lanes));
       if (row[255:0] == piece && p < 80)
         written++;
       else if (row[255:0] != old_piece[p])
