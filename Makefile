@@ -1,7 +1,10 @@
 # Kiowa-SSB build
 
 # Runs repeat exactly only at one thread count, so it is pinned here.
+# Detailed routing, which only one level at a time can run in memory, takes
+# the whole machine.
 THREADS ?= 8
+ROUTE_THREADS ?= 14
 OPENROAD ?= openroad
 YOSYS ?= yosys
 PYTHON_EXE ?= python3
@@ -81,11 +84,11 @@ build/$(1)/grt.odb: build/$(1)/skew.odb build/$(1)/stamps/grt
 	@cat build/$(1)/grt.rpt
 
 build/$(1)/route.odb: build/$(1)/grt.odb build/$(1)/stamps/route
-	$$(call run_stage,$(1),CORNERS="slow fast",route)
+	$$(call run_stage,$(1),CORNERS="slow fast" THREADS=$(ROUTE_THREADS),route)
 	@cat build/$(1)/route.rpt
 
 build/$(1)/eco.odb: build/$(1)/route.odb build/$(1)/stamps/eco
-	$$(call run_stage,$(1),CORNERS="slow fast",eco)
+	$$(call run_stage,$(1),CORNERS="slow fast" THREADS=$(ROUTE_THREADS),eco)
 	@cat build/$(1)/eco.rpt
 
 build/$(1)/final.odb: build/$(1)/eco.odb build/$(1)/stamps/final

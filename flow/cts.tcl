@@ -78,16 +78,22 @@ proc choose_tap {pin nets target} {
         }
     }
 
-    # Keep to taps near the pin, where the wire estimate holds
-    set reach [expr {max($::clock_tap_reach, $nearest + 10.0)}]
+    # Keep to taps near the pin, where the wire estimate holds, and reach
+    # farther only where no near tap comes within 30 ps of the target
+    # An SRAM whose neighbours are all behind a clock gate has only late
+    # leaves within 90 um, and needs an earlier net from farther away.
     set best_cost 1e30
-    foreach candidate $candidates {
-        if {[lindex $candidate 3] > $reach} continue
-        set cost [expr {abs([lindex $candidate 5] - $target)}]
-        if {$cost < $best_cost} {
-            set best_cost $cost
-            set best $candidate
+    foreach scale {1 2 3} {
+        set reach [expr {$scale * max($::clock_tap_reach, $nearest + 10.0)}]
+        foreach candidate $candidates {
+            if {[lindex $candidate 3] > $reach} continue
+            set cost [expr {abs([lindex $candidate 5] - $target)}]
+            if {$cost < $best_cost} {
+                set best_cost $cost
+                set best $candidate
+            }
         }
+        if {$best_cost <= 30.0} break
     }
     return $best
 }
