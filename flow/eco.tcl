@@ -32,13 +32,10 @@ proc changed {inst} {
 # legalize the new cells around the old ones
 global_route -start_incremental
 buffer_logic_ports $port_buffer
-# New nets carry no extracted wires, which the short chains can spare.
-for {set pass 1} {$pass <= 3 && $leaf_quantile ne ""} {incr pass} {
-    if {![balance_leaves clk $leaf_quantile $pass]} break
-}
-for {set pass 1} {$pass <= 3} {incr pass} {
-    if {![balance_clock_pins $pass]} break
-}
+# One pass each, since a net that the padding changes loses its extracted
+# wires, and a second pass would chase that error.
+if {$leaf_quantile ne ""} { balance_leaves clk $leaf_quantile 1 }
+balance_clock_pins 1
 repair_design
 repair_timing -hold -hold_margin $eco_hold_margin
 repair_timing -setup -setup_margin 0
@@ -59,8 +56,13 @@ set touched 0
 foreach inst [$block getInsts] {
     if {[changed $inst]} { incr touched }
 }
+set unrouted 0
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { incr unrouted }
+}
 global_route -end_incremental
-puts "flow: $touched instances new, resized or moved"
+puts "flow: $touched instances new, resized or moved, $unrouted nets without wires"
+set touched [expr {$touched + $unrouted}]
 if {$touched} {
     foreach net [$block getNets] {
         if {[$net isSpecial]} continue
