@@ -3,32 +3,32 @@ ssb_part,bench_power_from_ns,30015
 ssb_part,bench_power_to_ns,30839
 ssb_part,bench_stack_cycles,2049
 ssb_part,bench_tile_cycles,525600
-ssb_part,cell_area_um2,7599.87
+ssb_part,cell_area_um2,7617.45
 ssb_part,core_area_um2,22078.6
 ssb_part,die_area_um2,22768.1
 ssb_part,excepted_endpoints,0
 ssb_part,exceptions,8
-ssb_part,hold_slack_ns,0.003611
+ssb_part,hold_slack_ns,0.007364
 ssb_part,period_ns,0.9375
-ssb_part,power_mw,45.5505
-ssb_part,setup_slack_ns,0.029055
+ssb_part,power_mw,45.6465
+ssb_part,setup_slack_ns,0.023915
 ssb_part,synth_cells,57103
 ssb_part,timed_endpoints,53746
-ssb_part,wire_length_um,247269
+ssb_part,wire_length_um,247875
 ssb_top,bench_power_from_ns,30015
 ssb_top,bench_power_to_ns,30839
 ssb_top,bench_stack_cycles,2049
 ssb_top,bench_tile_cycles,525600
-ssb_top,cell_area_um2,8041.79
+ssb_top,cell_area_um2,8211.4
 ssb_top,core_area_um2,248961
 ssb_top,die_area_um2,251121
-ssb_top,excepted_endpoints,13616
+ssb_top,excepted_endpoints,13600
 ssb_top,exceptions,18
-ssb_top,hold_slack_ns,-0.074692
+ssb_top,hold_slack_ns,-0.0049
 ssb_top,max_delays_ns,0.9375
 ssb_top,period_ns,0.9375
-ssb_top,power_mw,241.477
-ssb_top,setup_slack_ns,-0.005699
-ssb_top,synth_cells,46113
+ssb_top,power_mw,59.9698
+ssb_top,setup_slack_ns,-0.057127
+ssb_top,synth_cells,45537
 ssb_top,timed_endpoints,93940
-ssb_top,wire_length_um,683212
+ssb_top,wire_length_um,680134
