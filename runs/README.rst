@@ -107,3 +107,21 @@ routing it is sign-off's, with extracted parasitics and propagated clocks.
      - not reached
      - 186,181 um2 core, 59.5%
      - ``first-layout.rst``
+   * - Partition, second layout, balanced on routes, repaired
+     - sign-off (PASS)
+     - +23.9
+     - 0
+     - +24.5 SS, +7.4 FF
+     - 0
+     - 0
+     - 22,079 um2 core, 53.9%
+     - ``second-layout.rst``
+   * - Top, second layout, without the repair stage
+     - sign-off (OPEN)
+     - -57.1
+     - 295 endpoints
+     - 0 SS, -4.9 FF
+     - 0
+     - 0
+     - 186,181 um2 core, 59.6%
+     - ``second-layout.rst``

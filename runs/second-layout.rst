@@ -239,3 +239,55 @@ a load buffer that the tree builder adds to balance its branches, so the
 balance took it for a leaf that clocks buffers and did not pad it. A load
 buffer with no output net should count as a register's load; that change is
 not yet made.
+
+The top's first power and drop figures in that run (59.97 mW) left the
+partitions out, because their own run had not yet ended when the top's power
+item read it. A run of ``--only power,ir`` afterwards (``build/signoff/top-power``)
+counted each partition at 45.6 mW: 242.6 mW on the virus window, with a
+static drop of 0.935% on VDD and 0.951% on VSS (limit 1.8%). The sustained
+workload gave 236.2 mW and 0.935% and 0.950%.
+
+Project checks
+--------------
+
+``scripts/checks/run_all.sh`` ran on these sign-off runs. Its self-test line
+had no verdict that the script could read, and its top power and drop maps
+read the run that left the partitions out. The self-test now prints its
+verdict, and the two top checks were run again on ``build/signoff/top-power``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - First layout
+     - Second layout
+   * - Flat timing (sta, both netlists and SPEF)
+     - setup -159 ps, hold -186 ps at SS, -125 ps at FF
+     - setup -76.2 ps, hold +0.05 ps at SS, -17.0 ps at FF (fail)
+   * - Clock skew over 33,334 clock pins
+     - 399, 280 and 211 ps at SS, TT, FF
+     - 144, 130 and 118 ps (fail, limit 100 ps)
+   * - Partition utilization
+     - 53.9% with taps
+     - 53.9% with taps (pass)
+   * - Top channels
+     - 8.02 um
+     - 8.02 um (pass)
+   * - SLVT share
+     - 0.62%
+     - 0.80% of 277,868 cells (pass)
+   * - Virus over sustained standard-cell power
+     - 1.30 and 1.52
+     - 1.30 at the partition, 1.50 at the top (pass)
+   * - IR maps, virus and sustained
+     - pass
+     - pass (``doc/images/ir``)
+   * - Scan flush of the final netlists
+     - 8 of 8 and 40 of 40 chains
+     - 8 of 8 and 40 of 40 chains, cut chain caught (pass)
+   * - Checks' self-test
+     - 28 cases
+     - 28 cases, 0 wrong (pass)
+
+In the skew run the earliest pin is ``u_ingest/u_cfg/fields[152]`` at
+533 ps and the latest ``u_reduce/in_word[223]`` at 677 ps at SS.

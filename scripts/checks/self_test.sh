@@ -82,4 +82,9 @@ expect FAIL ir_broken python3 scripts/checks/ir_map.py --level ssb_part --run vi
 expect FAIL ir_missing python3 scripts/checks/ir_map.py --level ssb_part --run virus=$cases/ir/missing --out-dir "$out/ir"
 
 echo "self_test: $count cases, $wrong wrong"
-[ $wrong -eq 0 ]
+if [ $wrong -eq 0 ]; then
+  echo "check self_test: PASS ($count cases)"
+else
+  echo "check self_test: FAIL ($wrong of $count cases wrong)"
+  exit 1
+fi
