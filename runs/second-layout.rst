@@ -247,6 +247,23 @@ counted each partition at 45.6 mW: 242.6 mW on the virus window, with a
 static drop of 0.935% on VDD and 0.951% on VSS (limit 1.8%). The sustained
 workload gave 236.2 mW and 0.935% and 0.950%.
 
+Repair stage at the top
+-----------------------
+
+The top's repair stage ran after the sign-off run, on the same routed
+database, with the partition's new views (``LEVEL=ssb_top`` at 11 threads,
+61 minutes). On extracted wires it found the flow's setup WNS at -57.2 ps,
+within 0.1 ps of sign-off's. It padded 193 of 246 leaves once more, towards a
+target of 572.5 ps, and took one or two buffers off each partition feed,
+whose new views are 12.6 ps slower. That move opened 849 hold misses, which
+it repaired with 1,257 buffers, and the block then routed again with 0
+violations. The flow's report after the reroute is worse than before it:
+setup -89.4 ps (TNS -12,008 ps) and hold -19.2 ps, the worst between
+``u_ingest/u_turn`` registers. A single leaf pass on extracted wires moves
+too much at once; the repair stage should leave the leaves as the balance
+stage set them and pad only SRAMs and partitions. This database was not
+signed off in full, so the top's record stays the run above.
+
 Project checks
 --------------
 
