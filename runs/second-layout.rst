@@ -262,7 +262,11 @@ setup -89.4 ps (TNS -12,008 ps) and hold -19.2 ps, the worst between
 ``u_ingest/u_turn`` registers. A single leaf pass on extracted wires moves
 too much at once; the repair stage should leave the leaves as the balance
 stage set them and pad only SRAMs and partitions. This database was not
-signed off in full, so the top's record stays the run above.
+signed off in full, so the top's record stays the run above. A run of
+``--only slack,electrical,clocks`` on it (``build/signoff/top-eco``) agreed:
+setup -92.1 ps at SS (237 endpoints), output setup -28.3 ps (42 ports), hold
+-14.0 ps at SS and -19.2 ps at FF, and slew over the limit at 5 pins at SS
+and 33 at FF.
 
 Project checks
 --------------
