@@ -3,7 +3,7 @@ Second layout of both levels
 
 These runs took both levels through placement, clock trees, routing, the
 repair stage and GDS again, on the frozen RTL, to mend the first layout's
-misses (``first-layout.rst``). The flow was that of commit 8352896. Stages
+misses (``first-layout.rst``). The flow was that of commit 6c4dc58. Stages
 ran at 8 threads, the top's clock tree and global routing at 5, and detailed
 routing and the repair stage at 14.
 
