@@ -135,6 +135,17 @@ proc balance_on_global_routes {passes} {
     }
 }
 
+# A buffer or inverter that drives nothing, which the tree builder adds to
+# even out a leaf's load
+proc dummy_load {inst} {
+    set master [[$inst getMaster] getName]
+    if {![string match BUF* $master] && ![string match INV* $master]} { return 0 }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { return 0 }
+    }
+    return 1
+}
+
 # Pad the early leaves of a register tree
 # Routing spreads the leaves of a tree over 200 ps where their wires cross the
 # partitions on the top layer. Each leaf whose registers arrive early on
@@ -159,14 +170,15 @@ proc leaf_drivers {clock} {
         dict set leaf_nets [$driver getName] $net
     }
 
-    # Keep the buffers that clock only registers and clock gates, so that no
-    # leaf's padding delays another's. A gated leaf moves with the leaf that
-    # clocks its gate.
+    # Keep the buffers that clock only registers, clock gates and the tree
+    # builder's dummy loads, so that no leaf's padding delays another's. A
+    # gated leaf moves with the leaf that clocks its gate.
     set pure {}
     dict for {name sinks} $leaves {
         set others 0
         foreach iterm [[dict get $leaf_nets $name] getITerms] {
-            if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} { incr others }
+            set inst [$iterm getInst]
+            if {[string match ICG* [[$inst getMaster] getName]] || [dummy_load $inst]} { incr others }
         }
         if {[llength [[dict get $leaf_nets $name] getITerms]] != [llength $sinks] + $others + 1} continue
         dict set pure $name $sinks

@@ -29,6 +29,72 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
     -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets
 set_propagated_clock [all_clocks]
+
+# Split far registers off their leaves
+# The tree builder can give one leaf registers from both ends of a gated
+# clock's spread: at the top, a leaf of the corner turn's count clock reached
+# three registers 136 um from its buffer, which saw 151 ps of slew at TT.
+# Each group of such registers gets a copy of the leaf buffer beside it, fed
+# from the leaf buffer's input, so that it stays a leaf of the same depth.
+# Levels that set no clock_split_distance keep the builder's leaves.
+proc split_far_sinks {distance radius} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set index 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver ""
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm } else { lappend loads $iterm }
+        }
+        if {$driver eq "" || ![string match clkbuf_* [[$driver getInst] getName]]} continue
+        if {[lsearch -glob [lmap load $loads { [$load getInst] getName }] clkbuf_*] >= 0} continue
+        lassign [$driver getAvgXY] found dx dy
+        set far {}
+        foreach load $loads {
+            set master [[$load getInst] getMaster]
+            if {[$master isBlock] || [regexp {^(ICG|BUF|INV)} [$master getName]]} continue
+            lassign [$load getAvgXY] found x y
+            if {abs($x - $dx) + abs($y - $dy) > $distance * $dbu} { lappend far [list $load $x $y] }
+        }
+        # Group the far registers around seeds, nearest first
+        while {[llength $far]} {
+            lassign [lindex $far 0] seed sx sy
+            set group {}
+            set rest {}
+            foreach entry $far {
+                lassign $entry load x y
+                if {abs($x - $sx) + abs($y - $sy) <= $radius * $dbu} { lappend group $entry } else { lappend rest $entry }
+            }
+            set far $rest
+            set sum_x 0.0
+            set sum_y 0.0
+            foreach entry $group {
+                set sum_x [expr {$sum_x + [lindex $entry 1]}]
+                set sum_y [expr {$sum_y + [lindex $entry 2]}]
+            }
+            set leaf [$driver getInst]
+            set buffer [odb::dbInst_create $block [$leaf getMaster] clksplit_$index]
+            set output [odb::dbNet_create $block clksplitnet_$index]
+            $output setSigType CLOCK
+            [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
+            [$buffer findITerm Y] connect $output
+            foreach entry $group {
+                set load [lindex $entry 0]
+                $load disconnect
+                $load connect $output
+            }
+            $buffer setLocation [expr {int($sum_x / [llength $group])}] [expr {int($sum_y / [llength $group])}]
+            $buffer setPlacementStatus PLACED
+            puts "flow: [llength $group] registers of [$net getName] moved to clksplit_$index"
+            incr index
+        }
+    }
+}
+if {[info exists clock_split_distance]} {
+    split_far_sinks $clock_split_distance [expr {$clock_cluster_diameter / 2.0}]
+}
 foreach {pin root} $partition_pins {
     unset_clock_latency [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]]
 }

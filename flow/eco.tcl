@@ -32,9 +32,10 @@ proc changed {inst} {
 # legalize the new cells around the old ones
 global_route -start_incremental
 buffer_logic_ports $port_buffer
-# One pass each, since a net that the padding changes loses its extracted
-# wires, and a second pass would chase that error.
-if {$leaf_quantile ne ""} { balance_leaves clk $leaf_quantile 1 }
+# One pass, since a net that the padding changes loses its extracted wires,
+# and a second pass would chase that error. The register tree's leaves are
+# not padded again here: on routed wires a second leaf pass opened 849 hold
+# misses at the top.
 balance_clock_pins 1
 repair_design
 repair_timing -hold -hold_margin $eco_hold_margin
