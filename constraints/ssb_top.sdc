@@ -24,6 +24,33 @@ create_clock -name tck -period 20000.0 [get_ports jtag_tck]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# Hold across the partitions' edge
+# Flat timing of the second layout read hold at FF up to 17 ps worse across
+# the partitions' edge than the top did on the partition views, so in the flow
+# the top's registers that the partitions feed get 20 ps more hold margin.
+if {$sdc_mode eq "flow"} {
+    set registers {}
+    foreach cell [all_registers -cells] { dict set registers [get_full_name $cell] 1 }
+    set fed_clock_pins {}
+    set frontier [get_pins -quiet -filter "direction==output" u_part*/*]
+    # Through up to six levels of logic to the first registers
+    for {set depth 0} {$depth < 6 && [llength $frontier]} {incr depth} {
+        set next {}
+        foreach pin $frontier {
+            foreach load [get_pins -quiet -filter "direction==input" -of_objects [get_nets -quiet -of_objects $pin]] {
+                set cell [get_cells -of_objects $load]
+                if {[dict exists $registers [get_full_name $cell]]} {
+                    lappend fed_clock_pins {*}[get_pins -quiet -filter "is_clock==1" -of_objects $cell]
+                } else {
+                    lappend next {*}[get_pins -quiet -filter "direction==output" -of_objects $cell]
+                }
+            }
+        }
+        set frontier $next
+    }
+    if {[llength $fed_clock_pins]} { set_clock_uncertainty -hold 28 $fed_clock_pins }
+}
+
 # On-chip variation
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05
