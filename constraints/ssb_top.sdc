@@ -29,18 +29,19 @@ set_clock_uncertainty -hold 8 [all_clocks]
 # the partitions' edge than the top did on the partition views, so in the flow
 # the top's registers that the partitions feed get 20 ps more hold margin.
 if {$sdc_mode eq "flow"} {
-    set registers {}
-    foreach cell [all_registers -cells] { dict set registers [get_full_name $cell] 1 }
     set fed_clock_pins {}
     set frontier [get_pins -quiet -filter "direction==output" u_part*/*]
-    # Through up to six levels of logic to the first registers
+    # Through up to six levels of logic to the first flops, found by their
+    # clock pin in the netlist. With all_registers here, the placement stage
+    # found 49 constant output ports unconstrained.
     for {set depth 0} {$depth < 6 && [llength $frontier]} {incr depth} {
         set next {}
         foreach pin $frontier {
             foreach load [get_pins -quiet -filter "direction==input" -of_objects [get_nets -quiet -of_objects $pin]] {
                 set cell [get_cells -of_objects $load]
-                if {[dict exists $registers [get_full_name $cell]]} {
-                    lappend fed_clock_pins {*}[get_pins -quiet -filter "is_clock==1" -of_objects $cell]
+                set clock_pin [get_pins -quiet -filter "name==CLK" -of_objects $cell]
+                if {[llength $clock_pin] && ![string match ICG* [get_property $cell ref_name]]} {
+                    lappend fed_clock_pins {*}$clock_pin
                 } else {
                     lappend next {*}[get_pins -quiet -filter "direction==output" -of_objects $cell]
                 }
