@@ -125,3 +125,12 @@ routing it is sign-off's, with extracted parasitics and propagated clocks.
      - 0
      - 186,181 um2 core, 59.6%
      - ``second-layout.rst``
+   * - Top, third layout, repair stage without leaf padding
+     - sign-off (slack and electrical open)
+     - -25.9
+     - 94 endpoints, -847
+     - +10.2 SS, +3.4 FF
+     - 0
+     - 0 at sign-off (router: 2)
+     - 186,181 um2 core, 59.7%
+     - ``third-layout.rst``
