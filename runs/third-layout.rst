@@ -147,6 +147,20 @@ are read from ``build/signoff/ssb_top`` and its logs.
    * - ``drc``
      - pass
      - pass
+   * - ``routing``
+     - pass
+     - 2 ``Metal Spacing`` violations on M2 beside ``u_wr/_1251_`` at
+       x = 250.55 um, the two that the repair stage's detailed route left
+   * - ``record``
+     - 
+     - fails on power (242.64 mW against the recorded 59.97 mW) and setup
+       slack (-25.9 ps against -57.1 ps), since this run was not made with
+       ``--record``
+
+The run's verdict was SIGNOFF FAIL on ``routing``, ``clocks`` and
+``record``, with ``slack`` and ``electrical`` open and 26 checks passed.
+``levels``, ``lvs``, ``power``, ``ir``, ``gatesim`` and ``mutants`` passed.
+The virus window gave 242.64 mW with the partitions.
 
 The sustained run gave 236.2 mW and a static drop of 0.934% on VDD and
 0.950% on VSS (limit 1.8%); the virus window gave 0.935% and 0.951%
@@ -202,5 +216,7 @@ What stays open
   second layout; a pass limited to the capture leaves of failing setup
   paths, with hold timed after it, has not been tried.
 - 11 slew pins at SS, which the repair stage's slew repair left.
+- The router's 2 spacing violations at the notch, and a full run with
+  ``--record``.
 - Clock skew across the hierarchy and flat hold at the partitions' edge,
   both from the spread that routing gives the register tree's leaves.
