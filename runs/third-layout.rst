@@ -157,7 +157,10 @@ are read from ``build/signoff/ssb_top`` and its logs.
        slack (-25.9 ps against -57.1 ps), since this run was not made with
        ``--record``
 
-The run's verdict was SIGNOFF FAIL on ``routing``, ``clocks`` and
+With the stale row removed, a run of ``--only clocks``
+(``build/signoff/top-clocks``, 30 minutes) passed all 44 items.
+
+The full run's verdict was SIGNOFF FAIL on ``routing``, ``clocks`` and
 ``record``, with ``slack`` and ``electrical`` open and 26 checks passed.
 ``levels``, ``lvs``, ``power``, ``ir``, ``gatesim`` and ``mutants`` passed.
 The virus window gave 242.64 mW with the partitions.
