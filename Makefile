@@ -143,8 +143,9 @@ top-early: build/ssb_top/place.odb
 	signoff run signoff/ssb_top.toml --early build/ssb_top/place.odb --out build/signoff/top-early
 
 # Full sign-off of both levels and the project's own checks
+# RECORD=1 writes the full runs' figures to runs/signoff.csv.
 signoff: part top
-	scripts/signoff_all.sh
+	RECORD=$(RECORD) scripts/signoff_all.sh
 
 # The project's own checks on the last sign-off runs
 checks:

@@ -6,6 +6,10 @@ mkdir -p build/signoff
 results=()
 status=0
 
+# RECORD=1 writes the full runs' figures to runs/signoff.csv
+record=()
+[ "${RECORD:-0}" = 1 ] && record=(--record)
+
 # Run one step and record its verdict
 # Every step runs even after an earlier one has failed.
 step() {
@@ -33,8 +37,8 @@ step() {
   esac
 }
 
-step ssb_part signoff run signoff/ssb_part.toml --out build/signoff/ssb_part
-step ssb_top signoff run signoff/ssb_top.toml --out build/signoff/ssb_top
+step ssb_part signoff run signoff/ssb_part.toml "${record[@]}" --out build/signoff/ssb_part
+step ssb_top signoff run signoff/ssb_top.toml "${record[@]}" --out build/signoff/ssb_top
 step ssb_part_sustained signoff run signoff/ssb_part_sustained.toml --only power,ir --out build/signoff/ssb_part_sustained
 step ssb_top_sustained signoff run signoff/ssb_top_sustained.toml --only power,ir --out build/signoff/ssb_top_sustained
 step checks scripts/checks/run_all.sh
