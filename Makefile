@@ -128,8 +128,10 @@ $(VIEWS): build/ssb_part/final.odb build/ssb_part/stamps/views
 	$(call run_stage,ssb_part,CORNER=fast,views)
 inputs_views = flow/ssb_part.cfg flow/open.tcl flow/views.tcl constraints/ssb_part.sdc
 
-# The top is floorplanned on the partition's routed views
+# The top is floorplanned on the partition's routed views, and its stream
+# takes in the partition's
 build/ssb_top/floorplan.odb: $(VIEWS)
+build/ssb_top/final.gds: build/ssb_part/final.gds
 build/ssb_top/pdn.odb: flow/bumps.tcl
 
 # Grid-only drop of the top from its bumps
@@ -143,9 +145,15 @@ top-early: build/ssb_top/place.odb
 	signoff run signoff/ssb_top.toml --early build/ssb_top/place.odb --out build/signoff/top-early
 
 # Full sign-off of both levels and the project's own checks
-# RECORD=1 writes the full runs' figures to runs/signoff.csv.
-signoff: part top
-	RECORD=$(RECORD) scripts/signoff_all.sh
+# RECORD=1 writes the full runs' figures to runs/signoff.csv. With -j2 the
+# partition's sign-off runs beside the top's build.
+.PHONY: signoff-part signoff-top
+signoff-part: part
+	RECORD=$(RECORD) scripts/signoff_all.sh part
+signoff-top: top signoff-part
+	RECORD=$(RECORD) scripts/signoff_all.sh top
+signoff: signoff-part signoff-top
+	scripts/signoff_all.sh checks summary
 
 # The project's own checks on the last sign-off runs
 checks:
