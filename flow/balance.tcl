@@ -7,6 +7,8 @@
 
 set balance_step_guess 25.0
 set balance_tolerance 8.0
+# The hierarchy balance below sets the partitions itself.
+set balance_skip_partitions 0
 
 # Clock arrival at a pin, midway between early and late at the slow corner,
 # as the registers' mean arrival counts it
@@ -75,7 +77,7 @@ proc balance_targets {} {
         set master [[$inst getMaster] getName]
         if {$master in $::macro_names} {
             lappend targets [$inst findITerm clk] 0.0
-        } elseif {$master in $::blackboxes} {
+        } elseif {$master in $::blackboxes && !$::balance_skip_partitions} {
             uplevel #0 [list source build/$master/views/${master}_clock_slow.tcl]
             lappend targets [$inst findITerm clk] $::partition_clock_latency(slow)
         }
@@ -250,4 +252,185 @@ proc route_globally {report} {
     }
     global_route -congestion_iterations 100 -congestion_report_file $::build/$report.rpt -verbose
     estimate_parasitics -global_routing
+}
+
+# Clock balance through the hierarchy on routed wires
+# The skew limit holds over the late arrival at every register and SRAM clock
+# pin at the slow corner, the partitions' own among them. The balance above
+# sets each partition's mean on the registers' mean, midway between early and
+# late, which left the partitions' registers 35 ps ahead of the top's in late
+# arrival, since the top's clock path is twice as long. Here each partition
+# feed is padded and sized until the spread of late arrivals that its view
+# records sits centred on the top's own, and top leaves whose registers fall
+# below that window are padded up into it.
+proc late_arrival {pin} {
+    return [get_property $pin arrival_max_rise]
+}
+
+# The top's own register and SRAM clock pins of clk, with their drivers
+proc top_clock_sinks {} {
+    set sinks {}
+    foreach pin [all_registers -clock clk -clock_pins] {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] getName] in $::blackboxes} continue
+        lappend sinks [list $iterm [late_arrival $pin]]
+    }
+    return $sinks
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return ""
+}
+
+# Late arrival window of the top's sinks, from the lowest to the highest
+proc sink_window {sinks} {
+    set sorted [lsort -real -index 1 $sinks]
+    foreach {end sink} [list first [lindex $sorted 0] last [lindex $sorted end]] {
+        puts [format "flow: window %s sink %s at %.1f ps" $end [[[lindex $sink 0] getInst] getName] [lindex $sink 1]]
+    }
+    return [list [lindex $sorted 0 1] [lindex $sorted end 1]]
+}
+
+# Pad the sinks that arrive below the floor
+# A driver whose loads are all sinks is padded at its input, only as far as
+# its latest sink stays under the ceiling; a sink that hangs on a net of the
+# tree itself, among buffers, gets a pad of its own.
+proc raise_early_sinks {sinks floor ceiling step} {
+    set drivers {}
+    set single {}
+    foreach sink $sinks {
+        lassign $sink iterm arrival
+        if {$arrival >= $floor} continue
+        set driver [net_driver [$iterm getNet]]
+        set tree_net 0
+        foreach load [[$iterm getNet] getITerms] {
+            set inst [$load getInst]
+            if {[$load isInputSignal] && [regexp {^(BUF|INV|ICG)} [[$inst getMaster] getName]] && ![dummy_load $inst]} { set tree_net 1 }
+        }
+        if {$driver eq "" || $tree_net || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+            lappend single [list $iterm $arrival]
+        } else {
+            dict lappend drivers [$driver getName] $arrival
+        }
+    }
+    set padded 0
+    dict for {name arrivals} $drivers {
+        set driver [[ord::get_db_block] findInst $name]
+        set latest 0.0
+        foreach iterm [[[$driver findITerm Y] getNet] getITerms] {
+            if {[$iterm isInputSignal] && ![dummy_load [$iterm getInst]]} {
+                set latest [expr {max($latest, [late_arrival [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]])}]
+            }
+        }
+        set earliest [tcl::mathfunc::min {*}$arrivals]
+        set change [expr {min(int(ceil(($floor - $earliest) / $step)), int(floor(($ceiling - $latest) / $step)))}]
+        puts [format "flow: window %s from %.1f to %.1f ps, %+d buffers" $name $earliest $latest $change]
+        if {$change > 0} {
+            pad_clock_pin [$driver findITerm A] $change $::skew_buffer leaf_[regsub -all {[^A-Za-z0-9]+} $name _]
+            incr padded
+        }
+    }
+    foreach sink $single {
+        lassign $sink iterm arrival
+        set change [expr {min(int(ceil(($floor - $arrival) / $step)), int(floor(($ceiling - $arrival) / $step)))}]
+        puts [format "flow: window %s at %.1f ps, %+d buffers of its own" [[$iterm getInst] getName] $arrival $change]
+        if {$change > 0} {
+            pad_clock_pin $iterm $change $::skew_buffer [balance_name $iterm]
+            incr padded
+        }
+    }
+    return $padded
+}
+
+# Centre each partition's spread of late arrivals on a target, by whole
+# buffers measured as they go, then by the size of the buffer nearest its pin
+proc centre_partitions {target step sizes} {
+    set block [ord::get_db_block]
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {$master ni $::blackboxes} continue
+        uplevel #0 [list source build/$master/views/${master}_clock_slow.tcl]
+        lassign $::partition_clock_spread(slow) early late
+        set centre [expr {($early + $late) / 2.0 + $::partition_clock_offset}]
+        set iterm [$inst findITerm clk]
+        set pin [get_pins [$inst getName]/clk]
+        set name [balance_name $iterm]
+        set start [expr {[late_arrival $pin] + $centre}]
+        set arrival $start
+        set moved 0
+        set buffer_step $step
+        for {set pass 0} {$pass < 4} {incr pass} {
+            set change [expr {int(round(($target - $arrival) / $buffer_step))}]
+            if {$change < 0} { set change [expr {max($change, -[llength [pad_chain $iterm $name]])}] }
+            if {$change == 0} break
+            pad_clock_pin $iterm $change $::skew_buffer $name
+            set before $arrival
+            set arrival [expr {[late_arrival $pin] + $centre}]
+            set measured [expr {($arrival - $before) / $change}]
+            if {$measured > 5.0 && $measured < 80.0} { set buffer_step $measured }
+            incr moved $change
+        }
+        set chain [pad_chain $iterm $name]
+        set last ""
+        if {[llength $chain]} {
+            set buffer [lindex $chain 0]
+            set best ""
+            foreach size $sizes {
+                $buffer swapMaster [[ord::get_db] findMaster $size]
+                set error [expr {abs([late_arrival $pin] + $centre - $target)}]
+                if {$best eq "" || $error < [lindex $best 1]} { set best [list $size $error] }
+            }
+            set last [lindex $best 0]
+            $buffer swapMaster [[ord::get_db] findMaster $last]
+        }
+        puts [format "flow: centre %s from %.1f to %.1f ps against %.1f, %+d buffers of %.1f ps, last one %s" \
+                  [$inst getName] $start [expr {[late_arrival $pin] + $centre}] $target $moved $buffer_step $last]
+    }
+}
+
+# Pad the capture leaves of endpoints that miss setup by more than a margin
+# A leaf is padded only as far as the setup slack of its registers' outputs
+# and the window's ceiling allow. Returns the number of leaves padded.
+proc pad_setup_leaves {margin step ceiling} {
+    set block [ord::get_db_block]
+    set leaves {}
+    foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin] {
+        set iterm [sta::sta_to_db_pin [get_property $path endpoint]]
+        if {$iterm eq "NULL"} continue
+        set clock [[$iterm getInst] findITerm CLK]
+        if {$clock eq "NULL" || [$clock getNet] eq "NULL"} continue
+        set driver [net_driver [$clock getNet]]
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+        set slack [get_property $path slack]
+        if {![dict exists $leaves [$driver getName]] || $slack < [dict get $leaves [$driver getName]]} {
+            dict set leaves [$driver getName] $slack
+        }
+    }
+    set padded 0
+    dict for {name slack} $leaves {
+        set driver [$block findInst $name]
+        set launch 1e30
+        set latest 0.0
+        foreach iterm [[[$driver findITerm Y] getNet] getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set latest [expr {max($latest, [late_arrival [get_pins [$inst getName]/[[$iterm getMTerm] getName]]])}]
+            foreach output [$inst getITerms] {
+                if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+                set output_slack [get_property [get_pins [$inst getName]/[[$output getMTerm] getName]] slack_max]
+                if {[string is double -strict $output_slack]} { set launch [expr {min($launch, $output_slack)}] }
+            }
+        }
+        set change [expr {int(ceil(($margin - $slack) / $step))}]
+        set change [expr {min($change, int(floor(($launch - $margin) / $step)), int(floor(($ceiling - $latest) / $step)))}]
+        puts [format "flow: setup leaf %s at %.1f ps slack, outputs %.1f, latest sink %.1f ps, %+d buffers" $name $slack $launch $latest $change]
+        if {$change > 0} {
+            pad_clock_pin [$driver findITerm A] $change $::skew_buffer leaf_[regsub -all {[^A-Za-z0-9]+} $name _]
+            incr padded
+        }
+    }
+    return $padded
 }

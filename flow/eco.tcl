@@ -14,6 +14,18 @@ proc read_routed_parasitics {name} {
     foreach lib_corner $::corners { read_spef -corner $lib_corner $::build/$name.spef }
     source constraints/$::design.sdc
 }
+
+# Time new and changed nets from placement, the others from their routes
+# Without any estimate the repairer times the nets it changes by wire load,
+# with no wire at all, and the routed result came out 21 ps worse than its
+# last estimate. The estimate is made after the clock edits, which change
+# nets outside the repairer and leave its record of them stale (EST-0104).
+proc estimate_changes {name} {
+    if {![info exists ::eco_estimate_changes] || !$::eco_estimate_changes} return
+    estimate_parasitics -placement
+    foreach lib_corner $::corners { read_spef -corner $lib_corner $::build/$name.spef }
+    source constraints/$::design.sdc
+}
 read_routed_parasitics eco_before
 report_stage eco_before
 report_worst_slack -min -digits 1 > $build/eco_before_hold.rpt
@@ -30,16 +42,41 @@ proc changed {inst} {
 
 # Buffer the ports, balance the clock pins, repair slew, hold and setup, and
 # legalize the new cells around the old ones
-global_route -start_incremental
+# The incremental global route stops the repairer on the clock edits below
+# (GRT-0703), so where changes are estimated from placement the block is
+# routed globally afresh at the end instead.
+set incremental [expr {![info exists eco_estimate_changes] || !$eco_estimate_changes}]
+if {$incremental} { global_route -start_incremental }
 buffer_logic_ports $port_buffer
 # One pass, since a net that the padding changes loses its extracted wires,
 # and a second pass would chase that error. The register tree's leaves are
 # not padded again here: on routed wires a second leaf pass opened 849 hold
 # misses at the top.
+if {[info exists eco_skew_window]} { set balance_skip_partitions 1 }
 balance_clock_pins 1
-repair_design
+
+# Hold the late arrivals of the top and its partitions inside the window
+if {[info exists eco_skew_window]} {
+    lassign [sink_window [top_clock_sinks]] low high
+    raise_early_sinks [top_clock_sinks] [expr {$high - $eco_skew_window}] $high $balance_step_guess
+    lassign [sink_window [top_clock_sinks]] low high
+    puts [format "flow: window of the top's sinks %.1f to %.1f ps" $low $high]
+    centre_partitions [expr {($low + $high) / 2.0}] $balance_step_guess $partition_pad_sizes
+}
+estimate_changes eco_before
+set slew_margin [expr {[info exists eco_slew_margin] ? $eco_slew_margin : 0}]
+repair_design -slew_margin $slew_margin
 repair_timing -hold -hold_margin $eco_hold_margin
 repair_timing -setup -setup_margin 0
+
+# Delay the capture leaves of what still misses setup, then hold again
+if {[info exists eco_setup_leaf_margin]} {
+    lassign [sink_window [top_clock_sinks]] low high
+    if {[pad_setup_leaves $eco_setup_leaf_margin $balance_step_guess $high]} {
+        estimate_changes eco_before
+        repair_timing -hold -hold_margin $eco_hold_margin
+    }
+}
 foreach inst [$block getInsts] {
     if {![changed $inst]} { $inst setPlacementStatus LOCKED }
 }
@@ -61,7 +98,7 @@ set unrouted 0
 foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { incr unrouted }
 }
-global_route -end_incremental
+if {$incremental} { global_route -end_incremental } else { route_globally eco_congestion }
 puts "flow: $touched instances new, resized or moved, $unrouted nets without wires"
 set touched [expr {$touched + $unrouted}]
 if {$touched} {

@@ -23,6 +23,11 @@ if {$view_stage eq "final"} {
 # Record the registers' mean clock arrival, which the top's tree feeds ahead of
 set channel [open $build/views/${design}_clock_$corner.tcl w]
 puts $channel "set partition_clock_latency([list $corner]) [format %.2f [mean_clock_arrival clk]]"
+
+# and the spread of late arrivals over its register and SRAM clock pins,
+# which the top's clock balance keeps inside the skew limit
+set arrivals [lsort -real [lmap pin [all_registers -clock clk -clock_pins] { get_property $pin arrival_max_rise }]]
+puts $channel [list set partition_clock_spread($corner) [list [format %.2f [lindex $arrivals 0]] [format %.2f [lindex $arrivals end]]]]
 close $channel
 
 write_timing_model -library_name ${design}_$corner $build/views/${design}_$corner.lib
