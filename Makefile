@@ -15,7 +15,7 @@ export FFT_WIDTH
 endif
 
 .PHONY: kit part top part-views signoff checks clean-part clean-top FORCE
-.PHONY: $(foreach level,part top,$(foreach stage,synth floorplan pdn place cts skew grt route eco final gds early,$(level)-$(stage)))
+.PHONY: $(foreach level,part top,$(foreach stage,synth floorplan pdn place cts skew grt route eco final gds early,$(level)-$(stage))) top-close
 
 part: part-gds part-views
 top: top-gds
@@ -127,6 +127,15 @@ $(VIEWS): build/ssb_part/final.odb build/ssb_part/stamps/views
 	$(call run_stage,ssb_part,CORNER=typical,views)
 	$(call run_stage,ssb_part,CORNER=fast,views)
 inputs_views = flow/ssb_part.cfg flow/open.tcl flow/views.tcl constraints/ssb_part.sdc
+
+# The top's close stage: the repair stage again, on its own routed output
+inputs_close = $(call inputs_eco,$(1))
+top-close: build/ssb_top/close.odb
+build/ssb_top/close.odb: build/ssb_top/eco.odb build/ssb_top/stamps/close
+	LEVEL=ssb_top CORNERS="slow fast" THREADS=$(ROUTE_THREADS) ECO_INPUT=eco ECO_OUTPUT=close \
+	    $(OPENROAD) -no_init -exit flow/eco.tcl > build/ssb_top/close.log 2>&1 || (tail -20 build/ssb_top/close.log; false)
+	@cat build/ssb_top/close.rpt
+build/ssb_top/final.odb: build/ssb_top/close.odb
 
 # The top is floorplanned on the partition's routed views, and its stream
 # takes in the partition's

@@ -345,6 +345,51 @@ proc raise_early_sinks {sinks floor ceiling step} {
     return $padded
 }
 
+# Delay buffers in front of a sink's driver, or of the sink itself
+proc sink_pads {iterm} {
+    set driver [net_driver [$iterm getNet]]
+    if {$driver ne "" && [$driver findITerm A] ne "NULL"} {
+        set chain [pad_chain [$driver findITerm A] leaf_[regsub -all {[^A-Za-z0-9]+} [$driver getName] _]]
+        if {[llength $chain]} { return [list [$driver findITerm A] leaf_[regsub -all {[^A-Za-z0-9]+} [$driver getName] _] [llength $chain]] }
+    }
+    set chain [pad_chain $iterm [balance_name $iterm]]
+    return [list $iterm [balance_name $iterm] [llength $chain]]
+}
+
+# The lowest latest arrival that taking out delay buffers could reach
+proc window_ceiling {sinks step} {
+    set ceiling 0.0
+    foreach sink $sinks {
+        lassign $sink iterm arrival
+        set ceiling [expr {max($ceiling, $arrival - [lindex [sink_pads $iterm] 2] * $step)}]
+    }
+    return $ceiling
+}
+
+# Take delay buffers out in front of sinks above the ceiling
+proc lower_late_sinks {sinks ceiling step} {
+    set worst {}
+    set pads {}
+    foreach sink $sinks {
+        lassign $sink iterm arrival
+        if {$arrival <= $ceiling} continue
+        lassign [sink_pads $iterm] padded name count
+        if {!$count} continue
+        set key "$name"
+        if {![dict exists $worst $key] || $arrival > [dict get $worst $key]} {
+            dict set worst $key $arrival
+            dict set pads $key [list $padded $count]
+        }
+    }
+    dict for {name arrival} $worst {
+        lassign [dict get $pads $name] padded count
+        set change [expr {-min($count, int(ceil(($arrival - $ceiling) / $step)))}]
+        puts [format "flow: window %s latest at %.1f ps against %.1f, %+d buffers" $name $arrival $ceiling $change]
+        pad_clock_pin $padded $change $::skew_buffer $name
+    }
+    return [dict size $worst]
+}
+
 # Centre each partition's spread of late arrivals on a target, by whole
 # buffers measured as they go, then by the size of the buffer nearest its pin
 proc centre_partitions {target step sizes} {

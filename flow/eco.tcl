@@ -2,7 +2,10 @@
 source flow/open.tcl
 source flow/balance.tcl
 set ::clock_tree_built 1
-read_stage route
+# The top runs this stage a second time, on its own output, as its close stage.
+set eco_input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "route"}]
+set eco_output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "eco"}]
+read_stage $eco_input
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
@@ -26,9 +29,9 @@ proc estimate_changes {name} {
     foreach lib_corner $::corners { read_spef -corner $lib_corner $::build/$name.spef }
     source constraints/$::design.sdc
 }
-read_routed_parasitics eco_before
-report_stage eco_before
-report_worst_slack -min -digits 1 > $build/eco_before_hold.rpt
+read_routed_parasitics ${eco_output}_before
+report_stage ${eco_output}_before
+report_worst_slack -min -digits 1 > $build/${eco_output}_before_hold.rpt
 
 # Note every instance's place before the repair
 set before {}
@@ -56,14 +59,18 @@ if {[info exists eco_skew_window]} { set balance_skip_partitions 1 }
 balance_clock_pins 1
 
 # Hold the late arrivals of the top and its partitions inside the window
+# The ceiling is the lowest latest arrival that taking out delay buffers
+# reaches; sinks above it lose buffers, and sinks below the window's floor
+# gain them.
 if {[info exists eco_skew_window]} {
+    set window_high [window_ceiling [top_clock_sinks] $balance_step_guess]
+    lower_late_sinks [top_clock_sinks] $window_high $balance_step_guess
+    raise_early_sinks [top_clock_sinks] [expr {$window_high - $eco_skew_window}] $window_high $balance_step_guess
     lassign [sink_window [top_clock_sinks]] low high
-    raise_early_sinks [top_clock_sinks] [expr {$high - $eco_skew_window}] $high $balance_step_guess
-    lassign [sink_window [top_clock_sinks]] low high
-    puts [format "flow: window of the top's sinks %.1f to %.1f ps" $low $high]
+    puts [format "flow: window of the top's sinks %.1f to %.1f ps, ceiling %.1f ps" $low $high $window_high]
     centre_partitions [expr {($low + $high) / 2.0}] $balance_step_guess $partition_pad_sizes
 }
-estimate_changes eco_before
+estimate_changes ${eco_output}_before
 set slew_margin [expr {[info exists eco_slew_margin] ? $eco_slew_margin : 0}]
 repair_design -slew_margin $slew_margin
 repair_timing -hold -hold_margin $eco_hold_margin
@@ -71,9 +78,9 @@ repair_timing -setup -setup_margin 0
 
 # Delay the capture leaves of what still misses setup, then hold again
 if {[info exists eco_setup_leaf_margin]} {
-    lassign [sink_window [top_clock_sinks]] low high
-    if {[pad_setup_leaves $eco_setup_leaf_margin $balance_step_guess $high]} {
-        estimate_changes eco_before
+    set ceiling [expr {[info exists window_high] ? $window_high : 1e30}]
+    if {[pad_setup_leaves $eco_setup_leaf_margin $balance_step_guess $ceiling]} {
+        estimate_changes ${eco_output}_before
         repair_timing -hold -hold_margin $eco_hold_margin
     }
 }
@@ -98,7 +105,7 @@ set unrouted 0
 foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { incr unrouted }
 }
-if {$incremental} { global_route -end_incremental } else { route_globally eco_congestion }
+if {$incremental} { global_route -end_incremental } else { route_globally ${eco_output}_congestion }
 puts "flow: $touched instances new, resized or moved, $unrouted nets without wires"
 set touched [expr {$touched + $unrouted}]
 if {$touched} {
@@ -108,13 +115,13 @@ if {$touched} {
         if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
     }
     set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
-    detailed_route -output_drc $build/eco_drc.rpt -droute_end_iter 64 -verbose 1
+    detailed_route -output_drc $build/${eco_output}_drc.rpt -droute_end_iter 64 -verbose 1
 }
-write_stage eco
+write_stage $eco_output
 
 # Report at both corners
-read_routed_parasitics eco
-report_stage eco
-report_worst_slack -min -digits 1 > $build/eco_hold.rpt
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $build/eco_paths.rpt
-report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $build/eco_hold_paths.rpt
+read_routed_parasitics $eco_output
+report_stage $eco_output
+report_worst_slack -min -digits 1 > $build/${eco_output}_hold.rpt
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $build/${eco_output}_paths.rpt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $build/${eco_output}_hold_paths.rpt
