@@ -134,3 +134,21 @@ routing it is sign-off's, with extracted parasitics and propagated clocks.
      - 0 at sign-off (router: 2)
      - 186,181 um2 core, 59.7%
      - ``third-layout.rst``
+   * - Top, fourth layout, repair stage with the hierarchy window
+     - sign-off (routing, clocks fail; slack, electrical open)
+     - -64.2
+     - 59 endpoints
+     - -2.4 SS, -4.9 FF
+     - 0
+     - 0 (router: 0)
+     - 186,181 um2 core, 59.7%
+     - ``fourth-layout.rst``
+   * - Top, fourth layout, close stage
+     - sign-off (routing, clocks fail; slack, electrical open)
+     - -54.8
+     - 28 endpoints, -656
+     - +3.3
+     - 0
+     - 0 at the deck (router: 2)
+     - 186,181 um2 core, 59.7%
+     - ``fourth-layout.rst``
