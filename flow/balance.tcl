@@ -22,15 +22,20 @@ proc clock_pin_arrival {iterm} {
     return [clock_mid_arrival [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
 }
 
+# The instance that drives a net, or nothing
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return ""
+}
+
 # Delay buffers between a clock pin and its driver, nearest the pin first
 proc pad_chain {iterm name} {
     set chain {}
     set net [$iterm getNet]
     while {$net ne "NULL"} {
-        set driver ""
-        foreach other [$net getITerms] {
-            if {[$other isOutputSignal]} { set driver [$other getInst] }
-        }
+        set driver [net_driver $net]
         if {$driver eq "" || ![string match "skew_${name}_*" [$driver getName]]} break
         lappend chain $driver
         set net [[$driver findITerm A] getNet]
@@ -87,6 +92,11 @@ proc balance_targets {} {
 
 proc balance_name {iterm} {
     return [regsub -all {[^A-Za-z0-9]+} [[$iterm getInst] getName] _]
+}
+
+# Name of the delay buffers in front of a leaf buffer
+proc leaf_name {driver_name} {
+    return leaf_[regsub -all {[^A-Za-z0-9]+} $driver_name _]
 }
 
 # One pass: move every pin by whole buffers towards the registers' mean
@@ -163,10 +173,7 @@ proc leaf_drivers {clock} {
         if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} continue
         set net [$iterm getNet]
         if {$net eq "NULL"} continue
-        set driver ""
-        foreach other [$net getITerms] {
-            if {[$other isOutputSignal]} { set driver [$other getInst] }
-        }
+        set driver [net_driver $net]
         if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
         dict lappend leaves [$driver getName] [list [$driver findITerm A] [clock_mid_arrival $pin]]
         dict set leaf_nets [$driver getName] $net
@@ -206,7 +213,7 @@ proc balance_leaves {clock quantile pass} {
     set moved 0
     foreach leaf $means {
         lassign $leaf driver_name driver_pin arrival
-        set name leaf_[regsub -all {[^A-Za-z0-9]+} $driver_name _]
+        set name [leaf_name $driver_name]
         if {![info exists leaf_step($name)]} { set leaf_step($name) $::balance_step_guess }
         if {[info exists leaf_change($name)] && $leaf_change($name) != 0} {
             set measured [expr {($arrival - $leaf_before($name)) / $leaf_change($name)}]
@@ -278,13 +285,6 @@ proc top_clock_sinks {} {
     return $sinks
 }
 
-proc net_driver {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
-    }
-    return ""
-}
-
 # Late arrival window of the top's sinks, from the lowest to the highest
 proc sink_window {sinks} {
     set sorted [lsort -real -index 1 $sinks]
@@ -329,7 +329,7 @@ proc raise_early_sinks {sinks floor ceiling step} {
         set change [expr {min(int(ceil(($floor - $earliest) / $step)), int(floor(($ceiling - $latest) / $step)))}]
         puts [format "flow: window %s from %.1f to %.1f ps, %+d buffers" $name $earliest $latest $change]
         if {$change > 0} {
-            pad_clock_pin [$driver findITerm A] $change $::skew_buffer leaf_[regsub -all {[^A-Za-z0-9]+} $name _]
+            pad_clock_pin [$driver findITerm A] $change $::skew_buffer [leaf_name $name]
             incr padded
         }
     }
@@ -349,8 +349,9 @@ proc raise_early_sinks {sinks floor ceiling step} {
 proc sink_pads {iterm} {
     set driver [net_driver [$iterm getNet]]
     if {$driver ne "" && [$driver findITerm A] ne "NULL"} {
-        set chain [pad_chain [$driver findITerm A] leaf_[regsub -all {[^A-Za-z0-9]+} [$driver getName] _]]
-        if {[llength $chain]} { return [list [$driver findITerm A] leaf_[regsub -all {[^A-Za-z0-9]+} [$driver getName] _] [llength $chain]] }
+        set name [leaf_name [$driver getName]]
+        set chain [pad_chain [$driver findITerm A] $name]
+        if {[llength $chain]} { return [list [$driver findITerm A] $name [llength $chain]] }
     }
     set chain [pad_chain $iterm [balance_name $iterm]]
     return [list $iterm [balance_name $iterm] [llength $chain]]
@@ -375,10 +376,9 @@ proc lower_late_sinks {sinks ceiling step} {
         if {$arrival <= $ceiling} continue
         lassign [sink_pads $iterm] padded name count
         if {!$count} continue
-        set key "$name"
-        if {![dict exists $worst $key] || $arrival > [dict get $worst $key]} {
-            dict set worst $key $arrival
-            dict set pads $key [list $padded $count]
+        if {![dict exists $worst $name] || $arrival > [dict get $worst $name]} {
+            dict set worst $name $arrival
+            dict set pads $name [list $padded $count]
         }
     }
     dict for {name arrival} $worst {
@@ -473,7 +473,7 @@ proc pad_setup_leaves {margin step ceiling} {
         set change [expr {min($change, int(floor(($launch - $margin) / $step)), int(floor(($ceiling - $latest) / $step)))}]
         puts [format "flow: setup leaf %s at %.1f ps slack, outputs %.1f, latest sink %.1f ps, %+d buffers" $name $slack $launch $latest $change]
         if {$change > 0} {
-            pad_clock_pin [$driver findITerm A] $change $::skew_buffer leaf_[regsub -all {[^A-Za-z0-9]+} $name _]
+            pad_clock_pin [$driver findITerm A] $change $::skew_buffer [leaf_name $name]
             incr padded
         }
     }

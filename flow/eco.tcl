@@ -63,8 +63,9 @@ balance_clock_pins 1
 # reaches; sinks above it lose buffers, and sinks below the window's floor
 # gain them.
 if {[info exists eco_skew_window]} {
-    set window_high [window_ceiling [top_clock_sinks] $balance_step_guess]
-    lower_late_sinks [top_clock_sinks] $window_high $balance_step_guess
+    set sinks [top_clock_sinks]
+    set window_high [window_ceiling $sinks $balance_step_guess]
+    lower_late_sinks $sinks $window_high $balance_step_guess
     raise_early_sinks [top_clock_sinks] [expr {$window_high - $eco_skew_window}] $window_high $balance_step_guess
     lassign [sink_window [top_clock_sinks]] low high
     puts [format "flow: window of the top's sinks %.1f to %.1f ps, ceiling %.1f ps" $low $high $window_high]
