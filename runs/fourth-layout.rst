@@ -263,6 +263,15 @@ netlist and parasitics):
      - 28 cases
      - 28 cases, 0 wrong (pass)
 
+Excerpts of the logs (``build/signoff/ssb_top.log``,
+``build/signoff/check_clock_skew.log``)::
+
+    SIGNOFF FAIL ssb_top (not signed off): 26 passed; failed: routing, clocks; open: slack, electrical; not applicable: frozen, antenna, faults, record
+    figure skew_ps_slow 99.44
+    figure skew_ps_typical 81.7
+    figure skew_ps_fast 77.84
+    check clock_skew: PASS
+
 These were run one by one, not through ``scripts/checks/run_all.sh``; the
 partition's checks (utilization, its power and IR maps, its scan flush)
 were not run again, since the partition did not change.
