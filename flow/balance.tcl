@@ -392,6 +392,8 @@ proc lower_late_sinks {sinks ceiling step} {
 
 # Centre each partition's spread of late arrivals on a target, by whole
 # buffers measured as they go, then by the size of the buffer nearest its pin
+# The spread counts from the partition's clock pin, which drives one buffer
+# in the partition, so the view and flat timing see the pin alike.
 proc centre_partitions {target step sizes} {
     set block [ord::get_db_block]
     foreach inst [$block getInsts] {
@@ -399,7 +401,7 @@ proc centre_partitions {target step sizes} {
         if {$master ni $::blackboxes} continue
         uplevel #0 [list source build/$master/views/${master}_clock_slow.tcl]
         lassign $::partition_clock_spread(slow) early late
-        set centre [expr {($early + $late) / 2.0 + $::partition_clock_offset}]
+        set centre [expr {($early + $late) / 2.0}]
         set iterm [$inst findITerm clk]
         set pin [get_pins [$inst getName]/clk]
         set name [balance_name $iterm]

@@ -2,10 +2,44 @@
 source flow/open.tcl
 read_stage place
 
+set block [ord::get_db_block]
+
+# Buffer the clock port at its pin
+# The second layout's partition clock port drove 61 um of wire to its first
+# buffer. Its view carried that wire as 8.9 fF on the clock pin, and the top
+# timed the pin 14.5 ps and the registers 19 ps later than flat timing did,
+# by an amount that depends on the feed buffer's size. With a buffer at the
+# pin the port drives a few microns: a view written this way from the tree
+# stage carries 2.3 fF on the pin.
+# The buffer goes in once the tree is built, since with it in place the tree
+# builder balanced its macro and register trees from the pin and added 86 ps.
+proc buffer_clock_port {port_name master} {
+    set block [ord::get_db_block]
+    set port [$block findBTerm $port_name]
+    set net [$port getNet]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] clkbuf_port_$port_name]
+    set output [odb::dbNet_create $block clknet_port_$port_name]
+    $output setSigType CLOCK
+    foreach iterm [$net getITerms] {
+        $iterm disconnect
+        $iterm connect $output
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    # Stand the buffer just inside the core, in front of the pin
+    set pin [lindex [[lindex [$port getBPins] 0] getBoxes] 0]
+    set core [$block getCoreArea]
+    set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+    set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set dbu [$block getDbUnitsPerMicron]
+    puts "flow: clock port $port_name buffered by $master at [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] um"
+}
+
 # Take the SRAM clock pins off the tree builder's macro tree
 # The builder clocks macros on a tree of their own, far earlier than the
 # flops, so the SRAMs are hung on the register tree once it is built.
-set block [ord::get_db_block]
 set sram_pins {}
 set partition_pins {}
 foreach inst [$block getInsts] {
@@ -29,6 +63,7 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
     -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets
 set_propagated_clock [all_clocks]
+if {[info exists clock_port_buffer]} { buffer_clock_port clk $clock_port_buffer }
 
 # Split far registers off their leaves
 # The tree builder can give one leaf registers from both ends of a gated
