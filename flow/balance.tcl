@@ -368,7 +368,7 @@ proc window_ceiling {sinks step} {
 }
 
 # Take delay buffers out in front of sinks above the ceiling
-proc lower_late_sinks {sinks ceiling step} {
+proc lower_late_sinks {sinks ceiling step {label window}} {
     set worst {}
     set pads {}
     foreach sink $sinks {
@@ -384,7 +384,7 @@ proc lower_late_sinks {sinks ceiling step} {
     dict for {name arrival} $worst {
         lassign [dict get $pads $name] padded count
         set change [expr {-min($count, int(ceil(($arrival - $ceiling) / $step)))}]
-        puts [format "flow: window %s latest at %.1f ps against %.1f, %+d buffers" $name $arrival $ceiling $change]
+        puts [format "flow: %s %s latest at %.1f ps against %.1f, %+d buffers" $label $name $arrival $ceiling $change]
         pad_clock_pin $padded $change $::skew_buffer $name
     }
     return [dict size $worst]
@@ -438,10 +438,46 @@ proc centre_partitions {target step sizes} {
     }
 }
 
+# Registers on the paths of the named ports
+# Sign-off holds these within the port-skew limit of the registers' mean
+# clock arrival. Returns a dictionary of their instance names.
+proc port_registers {patterns} {
+    set inputs {}
+    set outputs {}
+    foreach port [get_ports $patterns] {
+        if {[get_property $port direction] eq "input"} { lappend inputs $port } else { lappend outputs $port }
+    }
+    set pins {}
+    if {[llength $inputs]} { lappend pins {*}[get_fanout -from $inputs -endpoints_only -flat] }
+    if {[llength $outputs]} { lappend pins {*}[get_fanin -to $outputs -startpoints_only -flat] }
+    set registers {}
+    foreach pin $pins {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL" || $iterm eq ""} continue
+        set inst [$iterm getInst]
+        if {[$inst findITerm CLK] ne "NULL"} { dict set registers [$inst getName] 1 }
+    }
+    puts "flow: [dict size $registers] registers on the paths of ports $patterns"
+    return $registers
+}
+
+# The clock pins of those registers, with their arrivals midway between early
+# and late, as sign-off's port skew counts them
+proc port_sinks {registers} {
+    set block [ord::get_db_block]
+    set sinks {}
+    foreach name [dict keys $registers] {
+        set iterm [[$block findInst $name] findITerm CLK]
+        lappend sinks [list $iterm [clock_pin_arrival $iterm]]
+    }
+    return $sinks
+}
+
 # Pad the capture leaves of endpoints that miss setup by more than a margin
-# A leaf is padded only as far as the setup slack of its registers' outputs
-# and the window's ceiling allow. Returns the number of leaves padded.
-proc pad_setup_leaves {margin step ceiling} {
+# A leaf is padded only as far as the setup slack of its registers' outputs,
+# the window's ceiling and, for the registers on port paths among its loads,
+# the port-skew ceiling allow. Returns the number of leaves padded.
+proc pad_setup_leaves {margin step ceiling {port_ceiling 1e30} {port_registers {}}} {
     set block [ord::get_db_block]
     set leaves {}
     foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin] {
@@ -461,10 +497,14 @@ proc pad_setup_leaves {margin step ceiling} {
         set driver [$block findInst $name]
         set launch 1e30
         set latest 0.0
+        set port_latest 0.0
         foreach iterm [[[$driver findITerm Y] getNet] getITerms] {
             if {![$iterm isInputSignal]} continue
             set inst [$iterm getInst]
             set latest [expr {max($latest, [late_arrival [get_pins [$inst getName]/[[$iterm getMTerm] getName]]])}]
+            if {[dict exists $port_registers [$inst getName]]} {
+                set port_latest [expr {max($port_latest, [clock_pin_arrival $iterm])}]
+            }
             foreach output [$inst getITerms] {
                 if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
                 set output_slack [get_property [get_pins [$inst getName]/[[$output getMTerm] getName]] slack_max]
@@ -472,8 +512,10 @@ proc pad_setup_leaves {margin step ceiling} {
             }
         }
         set change [expr {int(ceil(($margin - $slack) / $step))}]
-        set change [expr {min($change, int(floor(($launch - $margin) / $step)), int(floor(($ceiling - $latest) / $step)))}]
-        puts [format "flow: setup leaf %s at %.1f ps slack, outputs %.1f, latest sink %.1f ps, %+d buffers" $name $slack $launch $latest $change]
+        set change [expr {min($change, int(floor(($launch - $margin) / $step)), int(floor(($ceiling - $latest) / $step)),
+                               int(floor(($port_ceiling - $port_latest) / $step)))}]
+        puts [format "flow: setup leaf %s at %.1f ps slack, outputs %.1f, latest sink %.1f ps, latest port register %.1f ps, %+d buffers" \
+                  $name $slack $launch $latest $port_latest $change]
         if {$change > 0} {
             pad_clock_pin [$driver findITerm A] $change $::skew_buffer [leaf_name $name]
             incr padded

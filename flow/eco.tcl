@@ -71,20 +71,34 @@ if {[info exists eco_skew_window]} {
     puts [format "flow: window of the top's sinks %.1f to %.1f ps, ceiling %.1f ps" $low $high $window_high]
     centre_partitions [expr {($low + $high) / 2.0}] $balance_step_guess $partition_pad_sizes
 }
+
+# Take delay buffers out in front of registers on port paths that arrive
+# beyond the port-skew ceiling, counted midway between early and late from
+# the registers' mean, as sign-off counts it
+if {[info exists eco_port_skew_limit]} {
+    set port_registers [port_registers $eco_port_skew_ports]
+    set port_ceiling [expr {[mean_clock_arrival clk slow] + $eco_port_skew_limit}]
+    lower_late_sinks [port_sinks $port_registers] $port_ceiling $balance_step_guess "port skew"
+}
 estimate_changes ${eco_output}_before
+
+# Delay the capture leaves of what misses setup
+# This comes before the repairer, since the estimate after these clock edits
+# reads the routed wires again, over the nets that the repairer has changed
+# too. In a dry run of the fourth layout's close stage in the earlier order,
+# the worst slack read -23.1 ps after the repair and -54.3 ps after that
+# estimate.
+if {[info exists eco_setup_leaf_margin]} {
+    set ceiling [expr {[info exists window_high] ? $window_high : 1e30}]
+    set port_args [expr {[info exists port_ceiling] ? [list $port_ceiling $port_registers] : {}}]
+    if {[pad_setup_leaves $eco_setup_leaf_margin $balance_step_guess $ceiling {*}$port_args]} {
+        estimate_changes ${eco_output}_before
+    }
+}
 set slew_margin [expr {[info exists eco_slew_margin] ? $eco_slew_margin : 0}]
 repair_design -slew_margin $slew_margin
 repair_timing -hold -hold_margin $eco_hold_margin
-repair_timing -setup -setup_margin 0
-
-# Delay the capture leaves of what still misses setup, then hold again
-if {[info exists eco_setup_leaf_margin]} {
-    set ceiling [expr {[info exists window_high] ? $window_high : 1e30}]
-    if {[pad_setup_leaves $eco_setup_leaf_margin $balance_step_guess $ceiling]} {
-        estimate_changes ${eco_output}_before
-        repair_timing -hold -hold_margin $eco_hold_margin
-    }
-}
+repair_timing -setup -setup_margin [expr {[info exists eco_setup_margin] ? $eco_setup_margin : 0}]
 foreach inst [$block getInsts] {
     if {![changed $inst]} { $inst setPlacementStatus LOCKED }
 }
