@@ -36,6 +36,19 @@ set core [list $core_margin $core_margin $far $core_margin $far $inner $inner $i
 initialize_floorplan -site asap7sc7p5t -die_area $die -core_area $core
 source $platform/openRoad/make_tracks.tcl
 
+# Keep M2 and M3 off the strips between the core and the notch's edges
+# The strips hold no cells. In the third and fourth layouts the router ran a
+# net through one of them and left two M2 spacing violations within 13 nm
+# of the notch's edge. A quarter of each strip's width stays open, for the
+# wires to cells at the core's edge.
+set strip_start [expr {$inner + $core_margin / 4.0}]
+foreach layer_name {M2 M3} {
+    set layer [[$db getTech] findLayer $layer_name]
+    foreach box [list [list $strip_start $strip_start $quarter $side] [list $strip_start $strip_start $side $quarter]] {
+        odb::dbObstruction_create $block $layer {*}[lmap value $box { expr {int(round($value * $dbu))} }]
+    }
+}
+
 # Place the partitions
 # u_part0 and u_part1 fill the upper-left arm with their pins facing south.
 # u_part2 and u_part3 fill the lower-right arm mirrored top to bottom, so
