@@ -1,0 +1,109 @@
+Fifth layout: both levels from a clean checkout
+===============================================
+
+These runs are ``RECORD=1 make -j2 signoff`` in a fresh clone of commit
+d0e3499 with an empty build folder: both levels from synthesis to GDS, the
+partition's sign-off beside the top's build, then the top's sign-off and
+the project's checks. Make ran at its pinned thread counts (8, and 14 for
+detailed routing and the repair stages). The partition was built again for
+the first time since the second layout, with its clock port now buffered.
+
+Changes to the flow
+-------------------
+
+The changes since the fourth layout (commits efd5f81, 9899f28, d0e3499)
+answer what that layout's sign-off and checks found:
+
+- **Partition clock port** (``flow/cts.tcl``, ``clock_port_buffer`` in
+  ``flow/ssb_part.cfg``). The second layout's partition clock port drove
+  61 um of wire to its first buffer, a repeater that the tree builder had
+  put in. The views carried that wire as 8.9 fF on the clock pin, and the
+  top's session timed the partitions' clock pins 14.5 ps, and their
+  registers 19 ps, later than flat timing did, by an amount that depended on
+  the size of the buffer feeding each partition. The top's centring
+  corrected that with one -19 ps offset (``partition_clock_offset``). The
+  tree stage now puts a ``BUFx12f`` at the pin once the tree is built. A
+  view written from the tree stage this way carries 2.3 fF on the pin, and
+  the registers' mean arrival at that stage moved from 364.1 to 370.4 ps.
+  Placed before the tree, the buffer made the tree builder balance its
+  macro and register trees from the pin, and the mean rose by 86 ps; that
+  try is not kept. The offset is gone from the top's centring.
+- **Port skew in the repair stage** (``flow/balance.tcl``,
+  ``flow/eco.tcl``, ``eco_port_skew_ports`` and ``eco_port_skew_limit`` in
+  ``flow/ssb_top.cfg``). The stage finds the registers on the paths of the
+  ``mem_*`` and ``sts_*`` ports. On the fourth layout's close stage this
+  found the 1,950 that sign-off counts, with ``u_status/out_data[39]``
+  54.8 ps after the registers' mean, the figure sign-off gave. It takes
+  delay buffers out in front of those more than 40 ps after the mean, and
+  caps the setup-leaf pads there.
+- **Order of the repair stage**. The capture leaves of setup misses are
+  padded before the repairer runs, not after it. The estimate that follows
+  clock edits reads the routed wires again, over the nets that the repairer
+  had changed too: in a dry run of the fourth layout's close stage in the
+  old order the worst slack read -23.1 ps after the repair and -54.3 ps
+  after that estimate.
+- **Repair margins** (``eco_slew_margin`` 20%, ``eco_setup_margin`` 20 ps,
+  top only). The fourth layout's close stage repaired to a 10% slew margin
+  and to zero slack on estimated wires, and one pin came out 6.3 ps over
+  the slew limit and 23 outputs 54.8 ps short once routed. A dry run of the
+  close stage in the new order, up to the detailed route, ended at +1.6 ps
+  estimated.
+- **Notch strips** (``flow/floorplan_ssb_top.tcl``). The third and fourth
+  layouts' two M2 spacing violations lay within 13 nm of the notch's edge,
+  on a net that the router had run through the cell-free strip between the
+  core and the notch. M2 and M3 are now blocked over the outer three
+  quarters of both strips along the notch.
+
+The dry runs were made on the fourth layout's close-stage database with the
+new scripts, up to the detailed route, and were not routed.
+
+Partition
+---------
+
+Make started at 23:02 UTC and had the partition's GDS and views an hour
+later. Its own stage reports (``build/ssb_part/*.rpt``, slow corner):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - WNS (ps)
+     - Notes
+   * - cts
+     - +13.6
+     - clock port buffered at (94.236, 1.08) um; registers' mean arrival
+       370.4 ps at the tree stage
+   * - skew
+     - -11.8
+     - before the global route's repair
+   * - grt
+     - +20.0
+     -
+   * - route
+     - +32.9
+     - 0 router violations
+   * - eco
+     - +17.2
+     - 57,333 cells, 53.9% utilization
+
+The views give a mean clock arrival of 324.5 ps at SS (second layout:
+298.0 ps) and late arrivals over the register and SRAM clock pins from
+322.5 to 387.9 ps, a spread of 65.5 ps (second layout: 279.2 to 360.2 ps,
+81 ps). The Liberty's clock pin carries 2.28 fF (second layout: 8.9 fF).
+
+The partition's full sign-off run (``signoff_all.sh part``, beside the
+top's build, 50 minutes) ended **SIGNOFF PASS, 27 checks**, with ``record``
+not applicable since it wrote its figures:
+
+- setup +17.1 ps at SS (``stk_data[11]`` into ``stk_data_q[11]``), +116 ps
+  at TT, +161 ps at FF; hold +18.6 ps at SS, +11.5 ps at TT, +7.0 ps at FF;
+- IR drop 0.144% on VDD and 0.199% on VSS (limit 0.6%) at 45.63 mW; the
+  sustained workload 39.47 mW;
+- 247,803 um of wire, no router or deck violation (the deck on 49 of 242
+  windows, as sign-off draws them).
+
+The project's checks on the partition, run by hand on this build ahead of
+the checks phase (``build/signoff/check_*.log``): utilization 53.59% with
+cells and macros, 53.95% with taps (pass); virus over sustained
+standard-cell power 1.296 (pass); IR maps of both workloads (pass); scan
+flush 8 of 8 chains, with the cut chain 3 of the self-test caught (pass).
