@@ -152,3 +152,21 @@ routing it is sign-off's, with extracted parasitics and propagated clocks.
      - 0 at the deck (router: 2)
      - 186,181 um2 core, 59.7%
      - ``fourth-layout.rst``
+   * - Partition, fifth layout, from a clean checkout (``make -j2 signoff``)
+     - sign-off (PASS)
+     - +17.1
+     - 0
+     - +18.6 SS, +7.0 FF
+     - 0
+     - 0
+     - 22,079 um2 core, 53.9%
+     - ``fifth-layout.rst``
+   * - Top, fifth layout, repair stage, from a clean checkout
+     - repair stage (flow's report; not signed off)
+     - -38.6
+     - -1,669
+     - -22.0 (flow, slow and fast corners)
+     - 0
+     - router: 0
+     - 186,181 um2 core, 59.7%
+     - ``fifth-layout.rst``

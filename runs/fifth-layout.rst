@@ -107,3 +107,87 @@ the checks phase (``build/signoff/check_*.log``): utilization 53.59% with
 cells and macros, 53.95% with taps (pass); virus over sustained
 standard-cell power 1.296 (pass); IR maps of both workloads (pass); scan
 flush 8 of 8 chains, with the cut chain 3 of the self-test caught (pass).
+
+Top
+---
+
+The top's synthesis ran beside the partition's, and its later stages began
+once the partition's views were written (00:01). The stages' own reports
+(slow corner):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - WNS (ps)
+     - TNS (ps)
+     - Cells
+     - Notes
+   * - place
+     - +21.1
+     - 0
+     - 62,601
+     - quarter 250.56 um, as before
+   * - cts
+     - -33.9
+     - -4,540
+     - 72,708
+     - partition pins fed at 160 to 205 ps, their registers then at 485 to
+       530 ps
+   * - skew
+     - -108.4
+     - -20,985
+     - 73,111
+     - 379 leaves of ``clk`` from 591 to 647 ps after three passes
+   * - grt
+     - -58.1
+     - -9,207
+     - 75,504
+     -
+   * - route
+     - +74.5
+     - 0
+     - 75,504
+     - **0 router violations**; the stage's report, read right after the
+       extraction without the constraints read again, differs from the
+       repair stage's reading of the same wires below
+   * - eco (repair)
+     - -38.6
+     - -1,669
+     - 77,061
+     - 0 router violations, hold -22.0 ps; 48 minutes of detailed route
+
+The third and fourth layouts' two M2 spacing violations at the notch did
+not come back in either routed stage, with M2 and M3 blocked over the
+strips along the notch.
+
+Repair stage. On the extracted routes it read WNS -95.7 ps and hold
+-13.0 ps before any change. Then:
+
+- the window of the top's sinks ran from 586.9 to 696.9 ps. Its ceiling
+  was the latest sink, ``u_reduce/in_word[223]``, which has no delay buffer
+  to take out: an ``SDFHx4`` 37 um from the rest of its leaf
+  (``clkbuf_leaf_171_clk_regs``), along the top edge of ``u_part3``. It
+  was also the latest clock pin of the third and fourth layouts. With the
+  floor 90 ps below it at 606.9 ps, 183 leaves and registers were padded up
+  into the window, most by one buffer, and one register on the tree's
+  trunk (``u_ingest/u_turn/bank_word[676]``, 482.4 ps) by five;
+- the partitions were centred on 641.9 ps: ``u_part0`` and ``u_part1``
+  lost one buffer each, all four ended with a ``BUFx4`` nearest the pin;
+- no register on the port paths lay more than 40 ps after the mean, so the
+  port-skew step took nothing out; 45 of 63 capture leaves of setup misses
+  took one pad, the others were held by the ceilings;
+- slew repair buffered 67 nets, hold repair added **1,236 buffers**, and
+  setup repair ended at -23.7 ps (``u_status/queue_data[10]``, behind
+  ``sts_tready``).
+
+1,672 instances were new, resized or moved. The stage's own report after
+the detailed route: WNS -38.6 ps (``u_ingest/u_turn/read_shift[2]`` to
+``prep_addr[34]``), TNS -1,669 ps, hold -22.0 ps, 77,061 cells, 59.7%
+utilization.
+
+The window's floor, set by one late register, is what padded most of the
+tree, and the likely cause of 1,236 hold buffers here against 81 and 103
+in the fourth layout's repair stage. Splitting such a register off its leaf, as
+``clock_split_distance`` does at 100 um, would lower the ceiling; that is
+not done.
