@@ -191,3 +191,23 @@ tree, and the likely cause of 1,236 hold buffers here against 81 and 103
 in the fourth layout's repair stage. Splitting such a register off its leaf, as
 ``clock_split_distance`` does at 100 um, would lower the ceiling; that is
 not done.
+
+Close stage. The same script on the repair stage's routed output:
+
+- the window of the top's sinks ran from 603.9 to 693.2 ps, its ceiling
+  again ``u_reduce/in_word[223]``; the partitions sat at 637 to 640 ps
+  against a centre of 648.6 ps and kept their pads, less than half a
+  buffer away;
+- 5 leaves whose port registers lay more than 40 ps after the mean lost a
+  pad, and 36 of 48 capture leaves of setup misses took one within the
+  ceilings;
+- slew repair buffered 21 nets, hold repair added 34 buffers, and setup
+  repair ended at **-44.2 ps** (``u_status/queue_data[92]``, behind
+  ``sts_tready``), worse than the repair stage's -23.7 ps. The likely cause,
+  not traced path by path, is that the ``u_status`` leaves' pads are now
+  held at the port-skew ceiling, and the input paths behind ``sts_tready``
+  carry the clock's on-chip variation against a budget that counts from a
+  reference register's late arrival.
+
+1,191 instances were new, resized or moved, and the detailed route began
+at about 03:23 UTC.
