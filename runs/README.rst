@@ -170,3 +170,12 @@ routing it is sign-off's, with extracted parasitics and propagated clocks.
      - router: 0
      - 186,181 um2 core, 59.7%
      - ``fifth-layout.rst``
+   * - Top, fifth layout, close stage, from a clean checkout
+     - close stage and GDS (flow's report; sign-off not finished)
+     - -14.5
+     - -345
+     - -8.5 (flow, slow and fast corners)
+     - 0
+     - router: 0
+     - 186,181 um2 core, 59.7%
+     - ``fifth-layout.rst``

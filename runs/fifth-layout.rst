@@ -156,6 +156,11 @@ once the partition's views were written (00:01). The stages' own reports
      - -1,669
      - 77,061
      - 0 router violations, hold -22.0 ps; 48 minutes of detailed route
+   * - close
+     - -14.5
+     - -345
+     - 78,178
+     - 0 router violations, hold -8.5 ps; 46 minutes of detailed route
 
 The third and fourth layouts' two M2 spacing violations at the notch did
 not come back in either routed stage, with M2 and M3 blocked over the
@@ -209,5 +214,13 @@ Close stage. The same script on the repair stage's routed output:
   carry the clock's on-chip variation against a budget that counts from a
   reference register's late arrival.
 
-1,191 instances were new, resized or moved, and the detailed route began
-at about 03:23 UTC.
+1,191 instances were new, resized or moved. The detailed route took
+46 minutes and ended with **0 violations**. The stage's own report: WNS
+-14.5 ps (``u_status/queue_data[47]``, behind ``sts_tready``), TNS
+-345 ps, hold -8.5 ps, 78,178 cells, 59.7% utilization, 1.1% SLVT. The
+final stage and the GDS followed at 03:53 UTC, 4 hours 51 minutes after
+make started.
+
+The top's full sign-off run then began (``signoff_all.sh top``). The stop
+came before it ended, so this build of the top has no sign-off verdict, and
+the checks phase did not run.
