@@ -224,3 +224,19 @@ make started.
 The top's full sign-off run then began (``signoff_all.sh top``). The stop
 came before it ended, so this build of the top has no sign-off verdict, and
 the checks phase did not run.
+
+Clock skew through the hierarchy. While the top's sign-off run went on,
+``scripts/checks/clock_skew.py`` was run by hand on its netlist and
+extracted parasitics (``build/signoff/ssb_top/layout`` and
+``parasitics``, with the partition's from its own sign-off run), over
+33,334 clock pins:
+
+- **106.76 ps at SS (fail, limit 100 ps)**: earliest
+  ``u_ingest/u_turn/low_word[223]`` at 604.4 ps, latest
+  ``u_ingest/u_turn/prep_addr[106]`` at 711.1 ps, both top registers;
+- 82.87 ps at TT (latest ``u_reduce/in_word[223]``), 76.32 ps at FF.
+
+The close stage's own window of the top's sinks was 603.9 to 693.2 ps
+before its detailed route; the route moved the latest sink by about 18 ps.
+The partitions were not at either end. The rest of the checks phase did
+not run on this build.
