@@ -4,7 +4,8 @@ Fifth layout: both levels from a clean checkout
 These runs are ``RECORD=1 make -j2 signoff`` in a fresh clone of commit
 d0e3499 with an empty build folder: both levels from synthesis to GDS, the
 partition's sign-off beside the top's build, then the top's sign-off and
-the project's checks. Make ran at its pinned thread counts (8, and 14 for
+the project's checks. The stop came during the top's sign-off, so that run
+and the checks phase have no result here. Make ran at its pinned thread counts (8, and 14 for
 detailed routing and the repair stages). The partition was built again for
 the first time since the second layout, with its clock port now buffered.
 
