@@ -241,3 +241,33 @@ The close stage's own window of the top's sinks was 603.9 to 693.2 ps
 before its detailed route; the route moved the latest sink by about 18 ps.
 The partitions were not at either end. The rest of the checks phase did
 not run on this build.
+
+Report excerpts
+---------------
+
+The partition's verdict line (``build/signoff/ssb_part.log``)::
+
+    SIGNOFF PASS ssb_part: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The top's close-stage report (``build/ssb_top/close.rpt``, and ``close_hold.rpt``; ``close_drc.rpt`` is empty)::
+
+    stage        close
+    wns_ps       -14.5
+    tns_ps       -344.8
+    cells        78178
+    cell_area    8916.4
+    macro_area   102308.4
+    core_area    186180.8
+    utilization  59.7
+    slvt_pct     1.1
+    lvt_pct      13.2
+    worst slack min -8.5
+
+The clock skew check, run by hand on the top's sign-off parasitics::
+
+    figure earliest_ps_slow 604.36 u_ingest/u_turn/low_word[223]$_DFF_P_/CLK
+    figure latest_ps_slow 711.12 u_ingest/u_turn/prep_addr[106]$_DFF_P_/CLK
+    figure skew_ps_slow 106.76
+    figure skew_ps_typical 82.87
+    figure skew_ps_fast 76.32
+    check clock_skew: FAIL (skew 106.76 ps at slow)
