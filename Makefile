@@ -128,12 +128,17 @@ $(VIEWS): build/ssb_part/final.odb build/ssb_part/stamps/views
 	$(call run_stage,ssb_part,CORNER=fast,views)
 inputs_views = flow/ssb_part.cfg flow/open.tcl flow/views.tcl constraints/ssb_part.sdc
 
-# The top's close stage: the repair stage again, on its own routed output
-inputs_close = $(call inputs_eco,$(1))
+# The top's close stage: the repair stage again, on its own routed output,
+# then a trim of the clock window and of setup on that route
+inputs_close = $(call inputs_eco,$(1)) flow/trim.tcl
 top-close: build/ssb_top/close.odb
 build/ssb_top/close.odb: build/ssb_top/eco.odb build/ssb_top/stamps/close
-	LEVEL=ssb_top CORNERS="slow fast" THREADS=$(ROUTE_THREADS) ECO_INPUT=eco ECO_OUTPUT=close \
+	LEVEL=ssb_top CORNERS="slow fast" THREADS=$(ROUTE_THREADS) ECO_INPUT=eco ECO_OUTPUT=close_repair \
 	    $(OPENROAD) -no_init -exit flow/eco.tcl > build/ssb_top/close.log 2>&1 || (tail -20 build/ssb_top/close.log; false)
+	@cat build/ssb_top/close_repair.rpt
+	LEVEL=ssb_top CORNERS="slow fast" THREADS=$(ROUTE_THREADS) TRIM_INPUT=close_repair TRIM_OUTPUT=close \
+	    $(OPENROAD) -no_init -exit flow/trim.tcl > build/ssb_top/trim.log 2>&1 || (tail -20 build/ssb_top/trim.log; false)
+	@grep -E '^flow: (window through|trim ceiling|[0-9]+ chains|[0-9]+ cells swapped)' build/ssb_top/trim.log
 	@cat build/ssb_top/close.rpt
 build/ssb_top/final.odb: build/ssb_top/close.odb
 
