@@ -170,12 +170,21 @@ routing it is sign-off's, with extracted parasitics and propagated clocks.
      - router: 0
      - 186,181 um2 core, 59.7%
      - ``fifth-layout.rst``
-   * - Top, fifth layout, close stage, from a clean checkout
-     - close stage and GDS (flow's report; sign-off not finished)
+   * - Top, fifth layout, close stage before the trim, from a clean checkout
+     - close stage and GDS (flow's report; sign-off stopped unfinished)
      - -14.5
      - -345
      - -8.5 (flow, slow and fast corners)
      - 0
      - router: 0
+     - 186,181 um2 core, 59.7%
+     - ``fifth-layout.rst``
+   * - Top, fifth layout, close stage with the trim (``make -j2 signoff`` resumed at 101a042)
+     - sign-off (FAIL: slack, clocks open on pending rows; routing, electrical clean)
+     - -14.9
+     - 21 endpoints, -121
+     - -8.5 FF; -13.2 SS in ``shift``
+     - 0
+     - 0 (router: 0)
      - 186,181 um2 core, 59.7%
      - ``fifth-layout.rst``
