@@ -245,8 +245,8 @@ its netlist and extracted parasitics (``build/signoff/ssb_top/layout`` and
 
 The close stage's own window of the top's sinks was 603.9 to 693.2 ps
 before its detailed route; the route moved the latest sink by about 18 ps.
-The partitions were not at either end. A dump of every pin's arrival from
-the same session put all 131 pins above 700 ps on the 11 leaves of
+The partitions were not at either end. A dump of every pin's arrival, from an sta
+session on the same netlist and parasitics, put all 131 pins above 700 ps on the 11 leaves of
 ``u_ingest/u_turn/prep_clk``.
 
 Close stage with the trim (commit 101a042)
@@ -257,7 +257,7 @@ The skew check above found the latest sinks on the 11 leaves of
 ``BUFx4`` pads that the close stage had added on estimated wires. On the
 routed wires one such pad delays its leaf by about 37 ps, where the
 stage's step guess is 25 ps, and taking one out would have moved these
-leaves past the 9.8 to 28.9 ps of hold slack of what their registers
+leaves past the 11.8 to 28.9 ps of hold slack of what their registers
 launch. The close stage now ends with a trim (``flow/trim.tcl``), run on
 the repair's routed output with its last extraction:
 
@@ -292,8 +292,9 @@ partition's sign-off. The trim took 3 minutes:
   were swapped, and the worst slack went from -14.5 to -14.1 ps, with TNS
   from -345 to -105 ps. The output ``mem_wdata[273]`` went from -13.9 to
   +20.9 ps with one swap. The worst endpoints behind ``sts_tready`` kept
-  their slack: their paths were already of the super-low threshold voltage
-  but for the capture register, and its swap failed the hold margin.
+  most of their slack: their paths were already of the super-low threshold
+  voltage but for the capture register, and on ``queue_data[26]`` no swap
+  both gained slack and kept the 2 ps hold margin.
 
 The trim's own hold report reads -14.5 ps (``scan_in[1]`` into
 ``u_ingest/u_turn/octet_word[1215]``), where the repair script's read
@@ -360,8 +361,9 @@ Misses and weaknesses
 
 - Setup behind ``sts_tready`` (-14.9 ps on 21 endpoints at sign-off,
   -11.18 ps flat): the data paths are of the super-low threshold voltage
-  already, the capture registers' swap failed the trim's hold margin, and
-  the capture leaves' pads are held at the port-skew limit. Shortening the
+  already but for the capture registers, no swap on the worst of them both
+  gained slack and kept the trim's hold margin, and the capture leaves'
+  pads are held at the port-skew limit. Shortening the
   logic behind ``sts_tready`` is not done.
 - Hold at FF, -8.5 ps on 5 endpoints into ``u_ingest/u_turn/octet_word``:
   the repair script's own report read the same -8.5 ps, so its hold repair
