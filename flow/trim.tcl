@@ -27,7 +27,6 @@ set trim_input [expr {[info exists ::env(TRIM_INPUT)] ? $::env(TRIM_INPUT) : "cl
 set trim_output [expr {[info exists ::env(TRIM_OUTPUT)] ? $::env(TRIM_OUTPUT) : "close"}]
 read_stage $trim_input
 set_propagated_clock [all_clocks]
-set block [ord::get_db_block]
 
 # Time the routed wires at both corners from the repair stage's last
 # extraction, which holds here too, since no wire changes
@@ -112,17 +111,19 @@ set sinks [top_clock_sinks]
 lassign [hierarchy_window $sinks] low high
 set ceiling [expr {$low + $trim_skew_limit - $trim_ceiling_margin}]
 puts [format "flow: trim ceiling %.1f ps" $ceiling]
+# Each sink's chain is found once; the chains above the ceiling are kept
+# with every sink that hangs on them.
 set chains {}
+set sink_chains {}
 foreach sink $sinks {
     lassign $sink iterm arrival
-    if {$arrival <= $ceiling} continue
     lassign [sink_pads $iterm] padded name count
-    dict set chains $name $padded
+    lappend sink_chains [list $iterm $name]
+    if {$arrival > $ceiling} { dict set chains $name $padded }
 }
 set chain_sinks {}
-foreach sink $sinks {
-    lassign $sink iterm arrival
-    lassign [sink_pads $iterm] padded name count
+foreach entry $sink_chains {
+    lassign $entry iterm name
     if {[dict exists $chains $name]} {
         dict lappend chain_sinks $name [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
     }

@@ -296,6 +296,12 @@ partition's sign-off. The trim took 3 minutes:
   voltage but for the capture register, and on ``queue_data[26]`` no swap
   both gained slack and kept the 2 ps hold margin.
 
+A later commit finds each sink's chain once instead of twice and drops an
+unused variable in ``flow/trim.tcl``. That script, run on a copy of the
+same ``close_repair.odb`` and parasitics, printed the same ``flow:`` lines
+as make's trim, every chain and endpoint alike. Its new content stamp makes
+a build resumed at that commit redo the close stage.
+
 The trim's own hold report reads -14.5 ps (``scan_in[1]`` into
 ``u_ingest/u_turn/octet_word[1215]``), where the repair script's read
 -8.5 ps. A session of the same order (read the database, the repair's
