@@ -32,3 +32,8 @@ macro_mw = { fakeram_256x64 = 3.0 }
 [[goal]]
 figure = "bench_stack_cycles"
 max = 2100
+
+# Outline at RTL freeze: 105.408 x 216 um, sized for 54% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 22769

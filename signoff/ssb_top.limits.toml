@@ -78,3 +78,9 @@ max = 540000
 [[goal]]
 figure = "bench_stack_cycles"
 max = 2100
+
+# Outline at RTL freeze: the L's bounding box, 501.12 x 501.12 um, set by
+# two partitions and the notch band in each arm with channels of at most 12 um
+[[goal]]
+figure = "die_area_um2"
+max = 251122
