@@ -14,48 +14,44 @@ module status_tx (
   output logic        sts_tlast
 );
 
-  // The output register holds the oldest message, so the queue proper has
-  // three entries. Entries keep only the bits that a message can set.
+  // Every message enters the queue, and the output register behind the pins
+  // takes the oldest entry. Entries keep only the bits that a message can set.
   logic [50:0] queue_data [3];
   logic [50:0] out_data;
   logic [1:0]  queue_head;
   logic [1:0]  queue_tail;
   logic [1:0]  queue_count;
   logic        dropped;
-  logic        out_free;
   logic        queue_empty;
-  logic        queue_full;
+  logic        out_free;
   logic        pop;
-  logic        direct;
   logic        accept;
   logic [50:0] message;
 
-  assign out_free    = !sts_tvalid || sts_tready;
   assign queue_empty = queue_count == 2'd0;
-  assign queue_full  = queue_count == 2'd3;
-  assign pop         = out_free && !queue_empty;
-  assign direct      = out_free && queue_empty;
 
-  // A slot freed by this cycle's transfer counts as room
-  assign accept = msg_push && (direct || !queue_full || pop);
+  // Room is judged on the count at the start of the cycle, so sts_tready
+  // reaches only the output register, the head pointer and the count. A slot
+  // that this cycle's transfer frees is not counted as room.
+  assign accept = msg_push && queue_count != 2'd3;
 
   // Mark the first message after a loss
   assign message = {msg_type[1:0], dropped, msg_body[58:48], msg_body[36:0]};
 
   // Output register
+  assign out_free = !sts_tvalid || sts_tready;
+  assign pop      = out_free && !queue_empty;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sts_tvalid <= 1'b0;
       out_data   <= '0;
-    end else if (out_free) begin
+    end else begin
+      if (out_free) begin
+        sts_tvalid <= !queue_empty;
+      end
       if (pop) begin
-        sts_tvalid <= 1'b1;
-        out_data   <= queue_data[queue_head];
-      end else if (accept) begin
-        sts_tvalid <= 1'b1;
-        out_data   <= message;
-      end else begin
-        sts_tvalid <= 1'b0;
+        out_data <= queue_data[queue_head];
       end
     end
   end
@@ -70,16 +66,16 @@ module status_tx (
         queue_data[i] <= '0;
       end
     end else begin
-      if (accept && !direct) begin
+      if (accept) begin
         queue_data[queue_tail] <= message;
         queue_tail             <= (queue_tail == 2'd2) ? 2'd0 : queue_tail + 2'd1;
       end
       if (pop) begin
         queue_head <= (queue_head == 2'd2) ? 2'd0 : queue_head + 2'd1;
       end
-      if ((accept && !direct) && !pop) begin
+      if (accept && !pop) begin
         queue_count <= queue_count + 2'd1;
-      end else if (!(accept && !direct) && pop) begin
+      end else if (!accept && pop) begin
         queue_count <= queue_count - 2'd1;
       end
     end
