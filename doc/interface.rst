@@ -249,10 +249,26 @@ Status stream (``sts_``)
 ------------------------
 
 AXI4-Stream manager on ``clk``, 64-bit, output and input budget 0.470 ns.
-Every message is one beat with ``sts_tlast`` high. Up to 4 messages queue
-while ``sts_tready`` is low. A message that finds the queue full is dropped,
-and bit 59 is set in the first message that enters the queue after the drop,
-so it marks where the gap is. Messages already queued are unchanged.
+Every message is one beat with ``sts_tlast`` high. Each message that is not
+dropped (below) is written into a queue of 3 entries at the clock edge that
+ends the cycle in which it is sent. The output register that drives
+``sts_tdata`` and ``sts_tvalid`` takes the oldest entry at every edge at
+which it is free (``sts_tvalid`` low, or high with ``sts_tready`` high). A
+message that finds the queue and the output register empty therefore raises
+``sts_tvalid`` one edge after it enters the queue, two cycles after it is
+sent. For a tile done message, that is the second edge after the edge that
+takes the last spectrum write response. While ``sts_tready`` stays high,
+messages that have queued up leave in consecutive beats.
+
+Up to 4 messages queue while ``sts_tready`` is low, 3 in the queue and one
+in the output register. A message finds the queue full when the queue holds
+3 messages at the start of the cycle in which it is sent. This holds even if
+the output register is read in that cycle, because an entry that a transfer
+frees counts as room only from the next cycle. A message that finds the
+queue full is dropped, and bit 59 is set in the first message that enters
+the queue after the drop, so it marks where the gap is. Messages already
+queued are unchanged. A consumer that never holds ``sts_tready`` low loses
+no message, since the queue then holds at most one.
 
 .. list-table::
    :header-rows: 1

@@ -59,7 +59,8 @@ and the TAP, and four instances of the partition ``ssb_part`` (``u_part0`` to
      - Tile sequencing, ingest against processing, status events
    * - ``status_tx``
      - top
-     - Status message queue and stream
+     - Status message queue of 3 entries and the output register of the
+       ``sts_`` stream
    * - ``mbist_ctrl``
      - top
      - March C- sequencer with retention pauses, all 32 macros in lockstep
@@ -498,6 +499,16 @@ Top pins
 The memory pins take about 0.2 um of the 250.56 um edge each. They start at the
 inner corner, so the AXI engines reach them from the lower-left quadrant
 across the band.
+
+The input ``sts_tready`` arrives 470 ps into the 937.5 ps period, so after the
+30 ps uncertainty its paths have about 437 ps. It reaches only a small stage
+of ``status_tx`` beside the status pins: the output register (``sts_tvalid``
+and the 51 data bits that a message can set), the queue's head pointer and
+its count, 56 flops in all. Every message enters the queue, whose write
+enables depend on the count at the start of the cycle and not on
+``sts_tready``, and the output register loads the head entry whenever it is
+free. The latency and the full-queue rule that follow from this are in the
+interface description (section *Status stream*).
 
 Partition budgets
 -----------------
