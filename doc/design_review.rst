@@ -119,8 +119,9 @@ the table names the test that now shows it.
        window within the first 100 us.
      - Sign-off ``power`` on ``test=virus`` and the virus-against-sustained
        script (open until routing).
-   * - The ceilings on cell counts (52,000 and 28,000) are twice the planned
-       sizes, so the size check passes a netlist three times the estimate.
+   * - The cell settings (52,000 and 28,000) are twice the planned sizes,
+       and the size check's ceiling is 1.5 times the setting (78,000 and
+       42,000), so it passes a netlist three times the estimate.
      - moderate
      - No change. The ceiling allows for synthesis settings, which alone move
        the count by half. The estimate is held by the first-synthesis count
