@@ -153,6 +153,23 @@ top-ir: build/ssb_top/pdn.odb
 	$(call run_stage,ssb_top,,ir_grid)
 	@grep -E '^(ir|bumps):|Worstcase IR drop|Percentage drop' build/ssb_top/ir_grid.log
 
+# Layout pictures of both levels from the final DEFs of a build folder
+# The reader gets the technology and macro LEFs only, and every macro is
+# drawn at its LEF size.
+PICTURE_BUILD ?= build
+KLAYOUT ?= klayout
+picture_lefs = $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(PICTURE_BUILD)/kit/fakeram_256x64.lef
+picture_lefs_ssb_top = $(PICTURE_BUILD)/kit/fakeram_256x128.lef $(PICTURE_BUILD)/ssb_part/views/ssb_part.lef
+draw_picture = $(KLAYOUT) -zz -r scripts/layout_picture.py -rd def_file=$(PICTURE_BUILD)/$(1)/final.def \
+	-rd png=doc/images/$(1)_route.png -rd lefs="$(picture_lefs) $(picture_lefs_$(1))" > build/picture_$(1).log 2>&1 \
+	|| (tail -20 build/picture_$(1).log; false)
+.PHONY: pictures
+pictures:
+	@mkdir -p build
+	$(call draw_picture,ssb_part)
+	$(call draw_picture,ssb_top)
+	@grep -h '^picture:' build/picture_ssb_part.log build/picture_ssb_top.log
+
 part-early: build/ssb_part/place.odb
 	signoff run signoff/ssb_part.toml --early build/ssb_part/place.odb --out build/signoff/part-early
 top-early: build/ssb_top/place.odb

@@ -362,6 +362,12 @@ passed (``build/signoff/check_*.log``):
   netlist, each with its self-test's cut chain caught; ``self_test`` 28
   cases.
 
+The layout pictures ``doc/images/ssb_part_route.png`` and
+``doc/images/ssb_top_route.png`` are drawn by ``make pictures``, with
+``PICTURE_BUILD`` set to the clone's build folder, from this
+layout's final DEFs: the partition's from the build of commit d0e3499, and
+the top's from the close stage with the trim (commit 101a042).
+
 Misses and weaknesses
 ---------------------
 
