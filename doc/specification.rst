@@ -389,6 +389,197 @@ synthesizes to 49,704 logic cells and the top to 41,262, with the top's
 registers kept as written. Logic cells are the mapped standard cells without
 buffers and tie cells.
 
+The tables below give the logic cells of each unit. The flow's synthesis
+(``flow/synth.tcl``) keeps every module of the RTL as a module of the netlist
+and maps each one on its own, so the counts come from the flow's own run and
+add up exactly to the level's total. You refresh them with
+``python3 scripts/unit_cells.py``, which runs ``make part-synth`` and
+``make top-synth`` (nothing is redone while the netlists are current), checks
+each level's sum against the flow's count in ``synth_cells.txt`` and rewrites
+the tables here. The clock gates and synchronizers are counted in one row, and
+each SRAM wrapper with its collar. The top's table leaves out the four
+partitions, which are blackboxes at that level. The FFT, the weighting and
+the stack FIFO take three quarters of the partition, and the corner turn and
+the ingest FIFO more than half of the top.
+
+.. unit cells begin
+
+Written by ``python3 scripts/unit_cells.py`` from the synthesis of the RTL
+and the flow's synthesis settings as of commit 9899f28, at ``FFT_WIDTH`` 14.
+
+.. list-table:: Partition (``ssb_part``)
+   :header-rows: 1
+
+   * - Unit
+     - Instances
+     - Logic cells
+     - Flops
+     - Share
+   * - ``fft32``
+     - 1
+     - 14,973
+     - 2,075
+     - 30.1%
+   * - ``phase_weight``
+     - 1
+     - 11,721
+     - 652
+     - 23.6%
+   * - ``stack_fifo``
+     - 1
+     - 9,740
+     - 2,003
+     - 19.6%
+   * - ``lune_mask``
+     - 1
+     - 4,324
+     - 168
+     - 8.7%
+   * - ``ssb_part`` itself (port registers, tile configuration, constant engine)
+     - 1
+     - 4,291
+     - 863
+     - 8.6%
+   * - ``spectrum_acc``
+     - 1
+     - 2,205
+     - 370
+     - 4.4%
+   * - ``transpose_buf``
+     - 1
+     - 959
+     - 215
+     - 1.9%
+   * - ``bist_collar``
+     - 6
+     - 948
+     - 18
+     - 1.9%
+   * - ``stack_engine``
+     - 1
+     - 541
+     - 99
+     - 1.1%
+   * - Clock gates and synchronizers
+     - 2
+     - 2
+     - 0
+     - 0.0%
+   * - Total
+     -
+     - 49,704
+     - 6,463
+     - 100%
+   * - First estimate
+     -
+     - 26,000
+     -
+     -
+
+.. list-table:: Top (``ssb_top``, partitions excluded)
+   :header-rows: 1
+
+   * - Unit
+     - Instances
+     - Logic cells
+     - Flops
+     - Share
+   * - ``corner_turn``
+     - 1
+     - 15,606
+     - 4,069
+     - 37.8%
+   * - ``ingest_fifo``
+     - 1
+     - 6,584
+     - 2,348
+     - 16.0%
+   * - ``reduce``
+     - 1
+     - 3,567
+     - 907
+     - 8.6%
+   * - ``axi_wr``
+     - 1
+     - 2,752
+     - 510
+     - 6.7%
+   * - ``bist_collar``
+     - 8
+     - 2,232
+     - 24
+     - 5.4%
+   * - ``deal``
+     - 1
+     - 2,203
+     - 577
+     - 5.3%
+   * - ``tile_ctrl``
+     - 1
+     - 1,949
+     - 419
+     - 4.7%
+   * - ``axi_rd``
+     - 1
+     - 1,822
+     - 342
+     - 4.4%
+   * - ``cfg_parse``
+     - 1
+     - 1,361
+     - 257
+     - 3.3%
+   * - ``status_tx``
+     - 1
+     - 1,030
+     - 212
+     - 2.5%
+   * - ``ingest_rx``
+     - 1
+     - 843
+     - 265
+     - 2.0%
+   * - ``mbist_ctrl``
+     - 1
+     - 568
+     - 102
+     - 1.4%
+   * - ``jtag_tap``
+     - 1
+     - 406
+     - 83
+     - 1.0%
+   * - Clock gates and synchronizers
+     - 28
+     - 326
+     - 104
+     - 0.8%
+   * - ``ssb_top`` itself
+     - 1
+     - 9
+     - 3
+     - 0.0%
+   * - ``ingest_path``
+     - 1
+     - 4
+     - 0
+     - 0.0%
+   * - Total
+     -
+     - 41,262
+     - 10,222
+     - 100%
+   * - First estimate
+     -
+     - 14,000
+     -
+     -
+
+The partition's total is 1.91 times its first estimate, and the top's
+2.95 times.
+
+.. unit cells end
+
 Floorplan
 ---------
 
