@@ -72,7 +72,7 @@ sizes = macro_sizes(lef_paths)
 die, placed = read_def(def_file, sizes)
 print(f"picture: {len(placed)} macros placed in {def_file}")
 
-# Read the wires, vias and supply straps, without cell or macro contents
+# Read the wires and supply straps, without cell or macro contents
 options = pya.LoadLayoutOptions()
 config = options.lefdef_config
 config.lef_files = lef_paths
@@ -88,8 +88,6 @@ config.produce_placement_blockages = False
 config.produce_regions = False
 config.produce_via_geometry = False
 view = pya.LayoutView()
-view.set_config("background-color", "#ffffff")
-view.set_config("drawing-workers", "1")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 view.set_config("bitmap-oversampling", "2")
