@@ -774,8 +774,11 @@ tiles that it makes itself, with its own copy of the arithmetic
 (``tb/ssb_ref_pkg.sv``). For every tile it also checks that no piece write
 reached the tile's stacks between its first stack read and the return of its
 last row, which a later tile that reuses the buffer would do if its ingest
-were not held back. You select a run with ``+test=NAME``, and a run
-passes when its last line is ``BENCH PASS``.
+were not held back. The cycle count of every tile done message must lie
+between the cycles from the tile's first stack read to its last spectrum
+write response and those from the acceptance of its configuration packet,
+with two cycles of margin at each end. You select a run with
+``+test=NAME``, and a run passes when its last line is ``BENCH PASS``.
 
 .. list-table::
    :header-rows: 1

@@ -680,6 +680,8 @@ module ssb_tb;
   // Check a finished tile's spectrum in memory
   function automatic void tile_done(int number, longint field, longint at);
     int t, mismatches, case_disagree, unwritten, stray, unacknowledged;
+    longint last_response;
+    string reported;
     if (number != expected_sequence)
       fail($sformatf("tile done with sequence %0d, expected %0d", number, expected_sequence));
     expected_sequence = (expected_sequence + 1) % 2048;
@@ -698,6 +700,7 @@ module ssb_tb;
     case_disagree = 0;
     unwritten = 0;
     unacknowledged = 0;
+    last_response = -1;
     for (int b = 0; b < 128; b++) begin
       logic [39:0] addr;
       longint key;
@@ -709,11 +712,22 @@ module ssb_tb;
         memory.spectrum_written.delete(key);
       if (!memory.spectrum_acknowledged.exists(key) || memory.spectrum_acknowledged[key] >= at)
         unacknowledged++;
-      if (memory.spectrum_acknowledged.exists(key))
+      if (memory.spectrum_acknowledged.exists(key)) begin
+        if (memory.spectrum_acknowledged[key] > last_response)
+          last_response = memory.spectrum_acknowledged[key];
         memory.spectrum_acknowledged.delete(key);
+      end
     end
     if (unacknowledged > 0)
       fail($sformatf("tile %0d: done message before %0d of its 128 spectrum write responses", t, unacknowledged));
+
+    // Check the reported cycles. Processing starts after the configuration
+    // is accepted and no later than the first stack read, and two cycles
+    // either way cover where the count starts and stops.
+    if (field >= 0 && last_response >= 0 && first_read_cycle[t] >= 0 &&
+        (field < last_response - first_read_cycle[t] - 2 || field > last_response - accept_cycle[t] + 2))
+      fail($sformatf("tile %0d done reports %0d cycles; its configuration was accepted %0d cycles and its first stack read %0d cycles before its last spectrum write response",
+                     t, field, last_response - accept_cycle[t], last_response - first_read_cycle[t]));
     stray = memory.spectrum_written.size();
     memory.spectrum_written.delete();
     if (unwritten > 0)
@@ -739,7 +753,11 @@ module ssb_tb;
                          $signed(case_re[t][i]), $signed(case_im[t][i]), $signed(model_re[t][i]), $signed(model_im[t][i])));
       end
     end
-    note($sformatf("tile %0d done, sequence %0d, %0d cycles reported, %0s", t, number, field,
+    reported = (field < 0) ? "no done message" : $sformatf("%0d cycles reported", field);
+    if (field >= 0 && last_response >= 0 && first_read_cycle[t] >= 0)
+      reported = $sformatf("%0s (%0d to %0d allowed)", reported, last_response - first_read_cycle[t] - 2,
+                           last_response - accept_cycle[t] + 2);
+    note($sformatf("tile %0d done, sequence %0d, %0s, %0s", t, number, reported,
                    mismatches == 0 ? "spectrum matches" : $sformatf("%0d words differ", mismatches)));
   endfunction
 
