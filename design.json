@@ -95,6 +95,7 @@
       "+test=reset_ingest",
       "+test=reset_minimum",
       "+test=axi",
+      "+test=status",
       "+test=config",
       "+test=virus",
       "+test=sustained"

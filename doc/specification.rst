@@ -835,6 +835,23 @@ with two cycles of margin at each end. You select a run with
      - Error bits 2 and 3, every spectrum, the stack interval at each
        latency, the second tile ready during the first one's stall and its
        first stack read after the stall
+   * - ``status``
+     - ``sts_tready`` low while four different errors queue (frames before
+       any configuration, a packet inside a tile, a write and a read error
+       response) and two more messages arrive, one of them a tile done
+       message. Then ``sts_tready`` toggles every cycle. One more error
+       queues with ``sts_tready`` low, and two floods of write error
+       responses follow, one a cycle: 48 with ``sts_tready`` low for their
+       first 16 cycles, then 40 with it toggling throughout.
+     - The four queued messages unchanged and in order, the other two
+       dropped, bit 59 on the next message, the spectrum of the tile whose
+       done message was dropped. The floods must give exactly the messages
+       of a queue of 4 that each error response enters a fixed number of
+       cycles (1 to 64) after its handshake, where a message that meets a
+       full queue in the cycle of a transfer may be queued or dropped. So
+       every loss is marked by bit 59 on the next message queued, and no
+       message is added, changed or held beyond 4. At least 8 flood
+       messages carry bit 59.
    * - ``mbist``
      - A start without enable, two runs with pauses of 64 and 2,064 cycles,
        a TAP reset and a core reset alone after a run, and a return to

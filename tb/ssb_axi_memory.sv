@@ -42,6 +42,8 @@ module ssb_axi_memory (
   int read_error_countdown = 0;
   int spectrum_stall = 0;
   bit hold_w = 0;
+  bit hold_b = 0;
+  int write_error_burst = 0;
   bit checking = 0;
   int groups = 64;
   int strobes = 64;
@@ -62,6 +64,8 @@ module ssb_axi_memory (
   longint piece_write_time [$];
   logic [39:0] piece_write_addr [$];
   longint stall_ends [$];
+  longint write_error_times [$];
+  longint read_error_times [$];
   int abandoned_addresses = 0;
   int abandoned_data = 0;
   int abandoned_reads = 0;
@@ -401,6 +405,8 @@ module ssb_axi_memory (
       if (bvalid && bready) begin
         burst_t done;
         done = write_responses.pop_front();
+        if (bresp != 2'b00)
+          write_error_times.push_back(cycle);
         if (done.id == 4'd1)
           spectrum_acknowledged[longint'(done.addr >> 6)] = cycle;
       end
@@ -409,10 +415,16 @@ module ssb_axi_memory (
       if (!bready && checking && cycles_out_of_reset > 8)
         fail("BREADY low outside reset");
       if (!(bvalid && !bready)) begin
-        if (write_responses.size() > 0 && write_responses[0].due <= cycle && !random_gap()) begin
+        if (write_responses.size() > 0 && write_responses[0].due <= cycle && !hold_b && !random_gap()) begin
           bvalid <= 1;
           bid <= write_responses[0].id;
           bresp <= write_responses[0].resp;
+
+          // Turn the next responses into errors
+          if (write_error_burst > 0) begin
+            bresp <= 2'b10;
+            write_error_burst--;
+          end
         end else begin
           bvalid <= 0;
         end
@@ -448,6 +460,8 @@ module ssb_axi_memory (
       end
 
       // Return read data in order; RREADY may stall a beat for up to three cycles
+      if (rvalid && rready && rresp != 2'b00)
+        read_error_times.push_back(cycle);
       if (rvalid && !rready) begin
         rready_stall <= rready_stall + 1;
         if (rready_stall + 1 > longest_rready_stall)

@@ -561,8 +561,11 @@ module ssb_tb;
   longint      bist_last_cycle = 0;
   bit          drop_allowed = 0;
   bit          sts_hold = 0;
+  bit          sts_toggle = 0;
   int          drop_flags = 0;
   bit          drop_expected = 0;
+  logic [63:0] sts_log [$];
+  longint      sts_log_times [$];
 
   always @(posedge clk) begin
     if (checks_on && rst_n && sts_stalled && (!sts_tvalid || sts_tdata != sts_held))
@@ -575,7 +578,10 @@ module ssb_tb;
     end
     sts_stalled <= rst_n && sts_tvalid && !sts_tready;
     sts_held <= sts_tdata;
-    sts_tready <= !sts_hold && !(sts_gap_percent > 0 && $urandom_range(99) < sts_gap_percent);
+    if (sts_toggle)
+      sts_tready <= !sts_tready;
+    else
+      sts_tready <= !sts_hold && !(sts_gap_percent > 0 && $urandom_range(99) < sts_gap_percent);
   end
 
   always @(posedge clk) begin
@@ -589,6 +595,8 @@ module ssb_tb;
   end
 
   function automatic void handle_status(logic [63:0] message, longint at);
+    sts_log.push_back(message);
+    sts_log_times.push_back(at);
     if (message[59] && !drop_allowed)
       fail($sformatf("status %h reports dropped messages", message));
     if (message[59]) begin
@@ -1534,6 +1542,268 @@ module ssb_tb;
       fail($sformatf("tile %0d read its stacks at cycle %0d, before tile %0d's stalled reduction ended", later, first_read, earlier));
   endfunction
 
+  // Status queue
+
+  function automatic logic [63:0] error_message(int bits, bit marked);
+    return {4'd3, marked, 11'd0, 11'd0, 5'(bits), 32'd0};
+  endfunction
+
+  // Compare delivered messages with a list
+  function automatic void expect_messages(int first, logic [63:0] expected [$], string what);
+    if (sts_log.size() - first != expected.size())
+      fail($sformatf("%s: %0d status messages delivered, expected %0d", what, sts_log.size() - first, expected.size()));
+    for (int i = 0; i < expected.size() && first + i < sts_log.size(); i++)
+      if (sts_log[first + i] != expected[i])
+        fail($sformatf("%s: status message %0d is %h, expected %h", what, i, sts_log[first + i], expected[i]));
+    note($sformatf("%s: %0d status messages checked", what, expected.size()));
+  endfunction
+
+  longint flood_arrivals [$];
+  longint flood_transfers [$];
+  bit     replay_flags [$];
+  bit     replay_pending = 0;
+  int     replay_meets = 0;
+
+  // Replay the floods on a queue of 4 messages that each error response enters
+  // a fixed number of cycles after its handshake, against the transfers seen
+  // on the port. Whether a slot freed by a transfer is room in that same cycle
+  // is not specified, so both readings are tried. Returns 0 when the transfers
+  // cannot come from such a queue.
+  function automatic bit replay_queue(int queued, int latency, bit same_cycle_room);
+    int count, arrival, transfer;
+    longint first, last;
+    count = queued;
+    arrival = 0;
+    transfer = 0;
+    replay_flags.delete();
+    replay_pending = 0;
+    replay_meets = 0;
+    first = flood_arrivals[0];
+    if (flood_transfers[0] < first)
+      first = flood_transfers[0];
+    last = flood_arrivals[flood_arrivals.size() - 1] + latency;
+    if (flood_transfers[flood_transfers.size() - 1] > last)
+      last = flood_transfers[flood_transfers.size() - 1];
+    for (longint c = first; c <= last; c++) begin
+      bit arrives, leaves;
+      arrives = arrival < flood_arrivals.size() && flood_arrivals[arrival] + latency == c;
+      leaves = transfer < flood_transfers.size() && flood_transfers[transfer] == c;
+      if (leaves && count == 0)
+        return 0;
+      if (arrives) begin
+        if (count == 4 && leaves)
+          replay_meets++;
+        if (count < 4 || (same_cycle_room && leaves)) begin
+          replay_flags.push_back(replay_pending);
+          replay_pending = 0;
+          count++;
+        end else begin
+          replay_pending = 1;
+        end
+        arrival++;
+      end
+      if (leaves) begin
+        count--;
+        transfer++;
+      end
+    end
+    return count == 0 && transfer == flood_transfers.size();
+  endfunction
+
+  // Check the flood messages and the marker after them
+  function automatic void check_floods(int queued_index, int marker_index, int first_error);
+    bit observed [$];
+    int marked, fits, meets;
+    int latency_low [2];
+    int latency_high [2];
+    flood_arrivals.delete();
+    for (int i = first_error; i < memory.write_error_times.size(); i++)
+      flood_arrivals.push_back(memory.write_error_times[i]);
+    flood_transfers.delete();
+    for (int i = queued_index; i < marker_index; i++)
+      flood_transfers.push_back(sts_log_times[i]);
+    marked = 0;
+    for (int i = queued_index + 1; i < marker_index; i++) begin
+      if ({sts_log[i][63:60], sts_log[i][58:0]} != {4'd3, 59'(error_message(4, 0))})
+        fail($sformatf("flood message %0d is %h, expected an error with bit 2 alone", i - queued_index, sts_log[i]));
+      observed.push_back(sts_log[i][59]);
+      marked += int'(sts_log[i][59]);
+    end
+    note($sformatf("floods: %0d error responses, %0d messages delivered, %0d of them with bit 59, the marker after them %0s",
+                   flood_arrivals.size(), observed.size(), marked, sts_log[marker_index][59] ? "with bit 59" : "without"));
+
+    // Try each latency and reading
+    fits = 0;
+    meets = 0;
+    for (int rule = 0; rule < 2; rule++) begin
+      latency_low[rule] = -1;
+      latency_high[rule] = -1;
+      for (int latency = 1; latency <= 64; latency++) begin
+        bit same;
+        if (!replay_queue(1, latency, rule == 1))
+          continue;
+        same = replay_flags.size() == observed.size() && replay_pending == sts_log[marker_index][59];
+        for (int i = 0; i < observed.size() && same; i++)
+          same = replay_flags[i] == observed[i];
+        if (!same)
+          continue;
+        if (latency_low[rule] < 0)
+          latency_low[rule] = latency;
+        latency_high[rule] = latency;
+        meets += replay_meets;
+        fits++;
+      end
+    end
+    if (fits == 0) begin
+      fail($sformatf("no queue of 4 gives these %0d flood messages and their bit 59: a message was lost without a report, marked wrongly, added or held beyond 4",
+                     observed.size()));
+      return;
+    end
+    for (int rule = 0; rule < 2; rule++)
+      if (latency_low[rule] >= 0)
+        note($sformatf("floods match a queue of 4 entered %0d to %0d cycles after the error response, a slot freed by a transfer %0s",
+                       latency_low[rule], latency_high[rule], rule == 1 ? "being room in the same cycle" : "being room from the next cycle"));
+    note($sformatf("%0d arrivals met a full queue in a cycle with a transfer", meets / fits));
+    if (marked < 8)
+      fail($sformatf("only %0d flood messages carry bit 59; the floods did not keep the queue full", marked));
+  endfunction
+
+  // Release held write responses as errors, then toggle sts_tready
+  task automatic error_flood(input int count, input int hold_cycles, input int held_after);
+    int errors_before;
+    memory.hold_b = 1;
+    wait_cycles(hold_cycles);
+    note($sformatf("%0d write responses held, the next %0d of them errors", memory.write_responses.size(), count));
+    errors_before = memory.write_error_times.size();
+    memory.write_error_burst = count;
+    memory.hold_b = 0;
+    while (memory.write_error_times.size() == errors_before)
+      @(posedge clk);
+    wait_cycles(held_after);
+    sts_hold = 0;
+    sts_toggle = 1;
+    while (memory.write_error_burst > 0)
+      @(posedge clk);
+    wait_cycles(60);
+    note($sformatf("flood of %0d error responses over %0d cycles", memory.write_error_times.size() - errors_before,
+                   memory.write_error_times[memory.write_error_times.size() - 1] - memory.write_error_times[errors_before] + 1));
+  endtask
+
+  task automatic give_up_after(input longint limit, input string what);
+    if (cycle > limit) begin
+      fail($sformatf("no %s by cycle %0d", what, limit));
+      finish_run();
+    end
+  endtask
+
+  task automatic test_status();
+    int t0, t1, start, queued_index, marker_index, first_error;
+    longint limit;
+    logic [63:0] expected [$];
+    error_allowed = 5'b01111;
+    drop_allowed = 1;
+    sts_hold = 1;
+    memory.read_error_countdown = 1;
+
+    // Queue four different errors with sts_tready low
+    note("sts_tready held low");
+    send_dropped_frames(2, 1);
+    wait_cycles(300);
+    t0 = make_tile(2, 2, 0, 0, 0);
+    mid_config_frame = 100;
+    mid_config_count = 1;
+    mark_frame = 400;
+    mark_beat = 0;
+    fork
+      send_tile(t0, 1024);
+    join_none
+    @(frame_mark);
+    mid_config_frame = -1;
+    mark_frame = -1;
+    memory.write_error_burst = 1;
+    wait_ingest_idle();
+    limit = cycle + 5000;
+    while (memory.read_error_times.size() == 0) begin
+      @(posedge clk);
+      give_up_after(limit, "read error response");
+    end
+    wait_cycles(300);
+
+    // Drop the next two messages
+    send_dropped_frames(2, 1);
+    limit = cycle + 10000;
+    while (memory.spectrum_acknowledged.size() < 128) begin
+      @(posedge clk);
+      give_up_after(limit, "spectrum of the first tile");
+    end
+    wait_cycles(300);
+    if (sts_log.size() != 0)
+      fail($sformatf("%0d status messages delivered while sts_tready was low", sts_log.size()));
+    note($sformatf("tile %0d finished with the queue full, so its done message was dropped; its spectrum is checked here", t0));
+    tile_done(expected_sequence, -1, cycle);
+
+    // Release, toggling sts_tready
+    sts_hold = 0;
+    sts_toggle = 1;
+    wait_cycles(100);
+    expected.push_back(error_message(5'b00010, 0));
+    expected.push_back(error_message(5'b00001, 0));
+    expected.push_back(error_message(5'b00100, 0));
+    expected.push_back(error_message(5'b01000, 0));
+    expect_messages(0, expected, "queue released");
+
+    // Mark the first message after the drops
+    t1 = make_tile(2, 2, 1, 0, 0);
+    start = sts_log.size();
+    mid_config_frame = 50;
+    fork
+      send_tile(t1, 1024);
+    join_none
+    @(mid_config_sent);
+    wait_cycles(100);
+    expected.delete();
+    expected.push_back(error_message(5'b00001, 1));
+    expect_messages(start, expected, "first message after the drops");
+
+    // Flood a held queue, then a toggling one
+    sts_toggle = 0;
+    sts_hold = 1;
+    mid_config_frame = 150;
+    @(mid_config_sent);
+    mid_config_frame = -1;
+    wait_cycles(50);
+    queued_index = sts_log.size();
+    first_error = memory.write_error_times.size();
+    error_flood(48, 500, 16);
+    error_flood(40, 400, 0);
+
+    // End the floods with a read error
+    memory.read_error_countdown = 1;
+    wait_tiles(2, 20_000);
+    wait_cycles(100);
+    sts_toggle = 0;
+    sts_hold = 0;
+
+    // Check the order around the floods
+    marker_index = -1;
+    for (int i = queued_index; i < sts_log.size() && marker_index < 0; i++)
+      if (sts_log[i][63:60] == 4'd3 && sts_log[i][35])
+        marker_index = i;
+    if (sts_log.size() <= queued_index || sts_log[queued_index] != error_message(5'b00001, 0))
+      fail($sformatf("the packet error queued before the floods is missing or changed (%h)",
+                     sts_log.size() > queued_index ? sts_log[queued_index] : 64'd0));
+    if (marker_index < 0) begin
+      fail("no read error message after the floods");
+      return;
+    end
+    if ({sts_log[marker_index][63:60], sts_log[marker_index][58:0]} != {4'd3, 59'(error_message(5'b01000, 0))})
+      fail($sformatf("read error message after the floods is %h", sts_log[marker_index]));
+    if (sts_log.size() != marker_index + 2 || sts_log[sts_log.size() - 1][63:32] != 32'h1001_0000)
+      fail($sformatf("%0d messages after the read error, expected the done message of tile sequence 1 alone",
+                     sts_log.size() - marker_index - 1));
+    check_floods(queued_index, marker_index, first_error);
+  endtask
+
   task automatic test_mbist(bit faulty);
     logic [34:0] status;
     logic [33:0] previous;
@@ -1809,6 +2079,7 @@ module ssb_tb;
       "reset_minimum": test_reset_minimum();
       "config": test_config();
       "axi": test_axi();
+      "status": test_status();
       "mbist": test_mbist($test$plusargs("sram_fault="));
       "tap": test_tap();
       default: fail($sformatf("unknown test %s", test_name));
