@@ -988,8 +988,11 @@ tiles that it makes itself, with its own copy of the arithmetic
 (``tb/ssb_ref_pkg.sv``). For every tile it also checks that no piece write
 reached the tile's stacks between its first stack read and the return of its
 last row, which a later tile that reuses the buffer would do if its ingest
-were not held back. You select a run with ``+test=NAME``, and a run
-passes when its last line is ``BENCH PASS``.
+were not held back. The cycle count of every tile done message must lie
+between the cycles from the tile's first stack read to its last spectrum
+write response and those from the acceptance of its configuration packet,
+with two cycles of margin at each end. You select a run with
+``+test=NAME``, and a run passes when its last line is ``BENCH PASS``.
 
 .. list-table::
    :header-rows: 1
@@ -1046,6 +1049,23 @@ passes when its last line is ``BENCH PASS``.
      - Error bits 2 and 3, every spectrum, the stack interval at each
        latency, the second tile ready during the first one's stall and its
        first stack read after the stall
+   * - ``status``
+     - ``sts_tready`` low while four different errors queue (frames before
+       any configuration, a packet inside a tile, a write and a read error
+       response) and two more messages arrive, one of them a tile done
+       message. Then ``sts_tready`` toggles every cycle. One more error
+       queues with ``sts_tready`` low, and two floods of write error
+       responses follow, one a cycle: 48 with ``sts_tready`` low for their
+       first 16 cycles, then 40 with it toggling throughout.
+     - The four queued messages unchanged and in order, the other two
+       dropped, bit 59 on the next message, the spectrum of the tile whose
+       done message was dropped. The floods must give exactly the messages
+       of a queue of 4 that each error response enters a fixed number of
+       cycles (1 to 64) after its handshake, where a message that meets a
+       full queue in the cycle of a transfer may be queued or dropped. So
+       every loss is marked by bit 59 on the next message queued, and no
+       message is added, changed or held beyond 4. At least 8 flood
+       messages carry bit 59.
    * - ``mbist``
      - A start without enable, two runs with pauses of 64 and 2,064 cycles,
        a TAP reset and a core reset alone after a run, and a return to
