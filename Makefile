@@ -5,6 +5,8 @@
 # the whole machine.
 THREADS ?= 8
 ROUTE_THREADS ?= 14
+CORNERS := slow typical fast
+MODES := func capture bist shift
 OPENROAD ?= openroad
 YOSYS ?= yosys
 PYTHON_EXE ?= python3
@@ -15,7 +17,7 @@ export FFT_WIDTH
 endif
 
 .PHONY: kit part top part-views signoff checks clean-part clean-top FORCE
-.PHONY: $(foreach level,part top,$(foreach stage,synth floorplan pdn place cts skew grt route eco final gds early,$(level)-$(stage))) top-close
+.PHONY: $(foreach level,part top,$(foreach stage,synth floorplan pdn place cts skew grt route eco final gds early,$(level)-$(stage)))
 
 part: part-gds part-views
 top: top-gds
@@ -23,20 +25,24 @@ top: top-gds
 # Stage inputs
 # Every stage depends on a content stamp of its scripts and settings, so a
 # fresh checkout with new file dates rebuilds only what changed.
-KIT := build/kit/fakeram_256x64.lib build/kit/fakeram_256x128.lib
+KIT := build/kit/fakeram_256x64.lib build/kit/fakeram_256x128.lib \
+	$(foreach vt,R L SL,$(foreach corner,SS TT FF,build/kit/asap7sc7p5t_SEQ_$(vt)VT_$(corner)_nldm_220123.lib))
 RTL := $(sort $(wildcard rtl/*.sv rtl/*.svh))
 STAMP := scripts/stamp.sh
 
-inputs_synth = $(RTL) flow/synth.tcl flow/$(1).cfg FFT_WIDTH=$(FFT_WIDTH)
-inputs_floorplan = flow/$(1).cfg flow/open.tcl flow/floorplan.tcl flow/floorplan_$(1).tcl constraints/$(1).sdc
-inputs_pdn = flow/$(1).cfg flow/open.tcl flow/pdn.tcl $(if $(filter ssb_top,$(1)),flow/pdn_ssb_top.tcl)
-inputs_place = flow/$(1).cfg flow/open.tcl flow/place.tcl flow/scan_swap.tcl $(wildcard flow/scan_stitch.tcl) constraints/$(1).sdc
-inputs_cts = flow/$(1).cfg flow/open.tcl flow/cts.tcl constraints/$(1).sdc
-inputs_skew = flow/$(1).cfg flow/open.tcl flow/balance.tcl flow/skew.tcl constraints/$(1).sdc
-inputs_grt = flow/$(1).cfg flow/open.tcl flow/balance.tcl flow/grt.tcl constraints/$(1).sdc
-inputs_route = flow/$(1).cfg flow/open.tcl flow/route.tcl constraints/$(1).sdc
-inputs_eco = flow/$(1).cfg flow/open.tcl flow/balance.tcl flow/eco.tcl constraints/$(1).sdc
-inputs_final = flow/$(1).cfg flow/open.tcl flow/finish.tcl
+# A stage stamps only its own sections of the level's settings, so that a
+# changed setting reruns its stage and those after it.
+settings = $(foreach section,$(2),flow/$(1).cfg@$(section))
+inputs_synth = $(RTL) flow/synth.tcl $(call settings,$(1),Synthesis) FFT_WIDTH=$(FFT_WIDTH)
+inputs_floorplan = $(call settings,$(1),Floorplan) flow/open.tcl flow/floorplan.tcl flow/floorplan_$(1).tcl constraints/$(1).sdc
+inputs_pdn = $(call settings,$(1),Power_grid) flow/open.tcl flow/pdn.tcl $(if $(filter ssb_top,$(1)),flow/pdn_ssb_top.tcl)
+inputs_place = $(call settings,$(1),Placement) flow/open.tcl flow/place.tcl flow/scan_swap.tcl $(wildcard flow/scan_stitch.tcl) constraints/$(1).sdc
+inputs_cts = $(call settings,$(1),Clock_tree) flow/open.tcl flow/cts.tcl constraints/$(1).sdc
+inputs_skew = $(call settings,$(1),Clock_tree Routing) flow/open.tcl flow/balance.tcl flow/skew.tcl constraints/$(1).sdc
+inputs_grt = $(call settings,$(1),Routing) flow/open.tcl flow/balance.tcl flow/grt.tcl constraints/$(1).sdc
+inputs_route = $(call settings,$(1),Routing) flow/open.tcl flow/route.tcl constraints/$(1).sdc
+inputs_eco = $(call settings,$(1),Repair_on_the_routed_database) flow/open.tcl flow/balance.tcl flow/eco.tcl flow/check.tcl constraints/$(1).sdc
+inputs_final = $(call settings,$(1),Finish) flow/open.tcl flow/finish.tcl
 inputs_gds = scripts/stream_gds.py
 
 # Run-time macro views
@@ -50,6 +56,16 @@ build/kit/stamps/kit: FORCE
 # run_stage names the level, extra environment and the stage's script.
 run_stage = LEVEL=$(1) $(2) $(OPENROAD) -no_init -exit flow/$(3).tcl > build/$(1)/$(3).log 2>&1 \
 	|| (tail -20 build/$(1)/$(3).log; false)
+
+# Check every mode of a routed stage at every corner, side by side
+check_modes = failed=0; pids=; \
+	for mode in $(MODES); do \
+	    LEVEL=$(1) CORNERS="$(CORNERS)" THREADS=2 CHECK_MODE=$$mode CHECK_INPUT=$(2) \
+	        $(OPENROAD) -no_init -exit flow/check.tcl > build/$(1)/check_$(2)_$$mode.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || failed=1; done; \
+	cat $(foreach mode,$(MODES),build/$(1)/$(2)_check_$(mode).rpt); \
+	[ $$failed = 0 ]
 
 define level_rules
 build/$(1)/stamps/%: FORCE
@@ -72,24 +88,25 @@ build/$(1)/place.odb: build/$(1)/pdn.odb build/$(1)/stamps/place
 	@cat build/$(1)/place.rpt
 
 build/$(1)/cts.odb: build/$(1)/place.odb build/$(1)/stamps/cts
-	$$(call run_stage,$(1),CORNERS="slow fast",cts)
+	$$(call run_stage,$(1),CORNERS="$(CORNERS)",cts)
 	@cat build/$(1)/cts.rpt
 
 build/$(1)/skew.odb: build/$(1)/cts.odb build/$(1)/stamps/skew
-	$$(call run_stage,$(1),CORNERS="slow fast",skew)
+	$$(call run_stage,$(1),CORNERS="$(CORNERS)",skew)
 	@cat build/$(1)/skew.rpt
 
 build/$(1)/grt.odb: build/$(1)/skew.odb build/$(1)/stamps/grt
-	$$(call run_stage,$(1),CORNERS="slow fast",grt)
+	$$(call run_stage,$(1),CORNERS="$(CORNERS)",grt)
 	@cat build/$(1)/grt.rpt
 
 build/$(1)/route.odb: build/$(1)/grt.odb build/$(1)/stamps/route
-	$$(call run_stage,$(1),CORNERS="slow fast" THREADS=$(ROUTE_THREADS),route)
+	$$(call run_stage,$(1),CORNERS="$(CORNERS)" THREADS=$(ROUTE_THREADS),route)
 	@cat build/$(1)/route.rpt
 
 build/$(1)/eco.odb: build/$(1)/route.odb build/$(1)/stamps/eco
-	$$(call run_stage,$(1),CORNERS="slow fast" THREADS=$(ROUTE_THREADS),eco)
+	$$(call run_stage,$(1),CORNERS="$(CORNERS)" THREADS=$(ROUTE_THREADS),eco)
 	@cat build/$(1)/eco.rpt
+	$$(call check_modes,$(1),eco)
 
 build/$(1)/final.odb: build/$(1)/eco.odb build/$(1)/stamps/final
 	$$(call run_stage,$(1),,finish)
@@ -128,19 +145,32 @@ $(VIEWS): build/ssb_part/final.odb build/ssb_part/stamps/views
 	$(call run_stage,ssb_part,CORNER=fast,views)
 inputs_views = flow/ssb_part.cfg flow/open.tcl flow/views.tcl constraints/ssb_part.sdc
 
-# The top's close stage: the repair stage again, on its own routed output,
-# then a trim of the clock window and of setup on that route
-inputs_close = $(call inputs_eco,$(1)) flow/trim.tcl
-top-close: build/ssb_top/close.odb
-build/ssb_top/close.odb: build/ssb_top/eco.odb build/ssb_top/stamps/close
-	LEVEL=ssb_top CORNERS="slow fast" THREADS=$(ROUTE_THREADS) ECO_INPUT=eco ECO_OUTPUT=close_repair \
-	    $(OPENROAD) -no_init -exit flow/eco.tcl > build/ssb_top/close.log 2>&1 || (tail -20 build/ssb_top/close.log; false)
-	@cat build/ssb_top/close_repair.rpt
-	LEVEL=ssb_top CORNERS="slow fast" THREADS=$(ROUTE_THREADS) TRIM_INPUT=close_repair TRIM_OUTPUT=close \
-	    $(OPENROAD) -no_init -exit flow/trim.tcl > build/ssb_top/trim.log 2>&1 || (tail -20 build/ssb_top/trim.log; false)
+# The top's last stages: a trim of the clock window on the repair stage's
+# route, then a repair of each mode in turn with no clock edit after it, a
+# detailed route of the new cells and a check of every mode
+inputs_trim = $(call settings,$(1),Clock_trim) flow/open.tcl flow/balance.tcl flow/trim.tcl constraints/$(1).sdc
+inputs_repair = $(call settings,$(1),Repair_by_mode) flow/open.tcl flow/balance.tcl flow/repair.tcl flow/reroute.tcl \
+	flow/check.tcl constraints/$(1).sdc
+.PHONY: top-trim top-repair
+top-trim: build/ssb_top/trim.odb
+top-repair: build/ssb_top/repair.odb
+build/ssb_top/trim.odb: build/ssb_top/eco.odb build/ssb_top/stamps/trim
+	$(call run_stage,ssb_top,CORNERS="$(CORNERS)" TRIM_INPUT=eco TRIM_OUTPUT=trim,trim)
 	@grep -E '^flow: (window through|trim ceiling|[0-9]+ chains|[0-9]+ cells swapped)' build/ssb_top/trim.log
-	@cat build/ssb_top/close.rpt
-build/ssb_top/final.odb: build/ssb_top/close.odb
+	@cat build/ssb_top/trim.rpt
+build/ssb_top/repair.odb: build/ssb_top/trim.odb build/ssb_top/stamps/repair
+	@input=trim; extract=REPAIR_EXTRACT=1; \
+	for mode in $(MODES); do \
+	    env $$extract LEVEL=ssb_top CORNERS="$(CORNERS)" REPAIR_MODE=$$mode REPAIR_INPUT=$$input REPAIR_OUTPUT=repair_$$mode \
+	        $(OPENROAD) -no_init -exit flow/repair.tcl > build/ssb_top/repair_$$mode.log 2>&1 \
+	        || { tail -20 build/ssb_top/repair_$$mode.log; exit 1; }; \
+	    grep -E '^flow: repair_' build/ssb_top/repair_$$mode.log; \
+	    input=repair_$$mode; extract=; \
+	done
+	LEVEL=ssb_top THREADS=$(ROUTE_THREADS) REROUTE_INPUT=repair_shift REROUTE_OUTPUT=repair \
+	    $(OPENROAD) -no_init -exit flow/reroute.tcl > build/ssb_top/reroute.log 2>&1 || (tail -20 build/ssb_top/reroute.log; false)
+	$(call check_modes,ssb_top,repair)
+build/ssb_top/final.odb: build/ssb_top/repair.odb
 
 # The top is floorplanned on the partition's routed views, and its stream
 # takes in the partition's

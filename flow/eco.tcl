@@ -2,21 +2,12 @@
 source flow/open.tcl
 source flow/balance.tcl
 set ::clock_tree_built 1
-# The top runs this stage a second time, on its own output, as its close stage.
-set eco_input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "route"}]
-set eco_output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "eco"}]
-read_stage $eco_input
-set_propagated_clock [all_clocks]
+set eco_input route
+set eco_output eco
+read_routed $eco_input ${eco_output}_before flow 1
 set block [ord::get_db_block]
-
-# Time the routed wires at both corners
-# The kit has one set of extraction rules, so both corners read the same file.
-proc read_routed_parasitics {name} {
-    extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
-    write_spef $::build/$name.spef
-    foreach lib_corner $::corners { read_spef -corner $lib_corner $::build/$name.spef }
-    source constraints/$::design.sdc
-}
+report_stage ${eco_output}_before
+report_worst_slack -min -digits 1 > $build/${eco_output}_before_hold.rpt
 
 # Time new and changed nets from placement, the others from their routes
 # Without any estimate the repairer times the nets it changes by wire load,
@@ -24,14 +15,8 @@ proc read_routed_parasitics {name} {
 # last estimate. The estimate is made after the clock edits, which change
 # nets outside the repairer and leave its record of them stale (EST-0104).
 proc estimate_changes {name} {
-    if {![info exists ::eco_estimate_changes] || !$::eco_estimate_changes} return
-    estimate_parasitics -placement
-    foreach lib_corner $::corners { read_spef -corner $lib_corner $::build/$name.spef }
-    source constraints/$::design.sdc
+    if {[info exists ::eco_estimate_changes] && $::eco_estimate_changes} { time_routed $name flow }
 }
-read_routed_parasitics ${eco_output}_before
-report_stage ${eco_output}_before
-report_worst_slack -min -digits 1 > $build/${eco_output}_before_hold.rpt
 
 # Note every instance's place before the repair
 set before {}
@@ -82,6 +67,46 @@ if {[info exists eco_port_skew_limit]} {
 }
 estimate_changes ${eco_output}_before
 
+# Upsize the drivers of clock nets whose pins see too much slew at TT
+# The specification holds clock slew to 60 ps at TT, and in the fifth layout
+# a leaf of u_ingest/u_turn/count_clk whose registers lie far apart reached
+# 61.9 ps there. A driver takes the next size of the tree's buffers, or of
+# its clock gate, until its net is under the limit less a margin.
+if {[info exists eco_clock_slew_limit]} {
+    set upsized 0
+    foreach round {1 2 3} {
+        set changed_drivers 0
+        dict for {net entry} [clock_net_slews typical] {
+            lassign $entry slew pin
+            if {$slew <= $eco_clock_slew_limit} continue
+            set driver [net_driver $net]
+            if {$driver eq ""} continue
+            set master [[$driver getMaster] getName]
+            if {![regexp {^(BUF|ICG)x(\d+)\w*_ASAP7_75t_(\w+)$} $master -> kind drive vt]} {
+                puts [format "flow: clock net %s at %.1f ps at TT (%s), driven by %s" [$net getName] $slew $pin $master]
+                continue
+            }
+            set sizes [expr {$kind eq "ICG" ? {ICGx2 ICGx3 ICGx4 ICGx5 ICGx6p67DC ICGx8DC} : {BUFx4 BUFx6f BUFx8 BUFx12f BUFx16f}}]
+            set next ""
+            foreach size $sizes {
+                regexp {x(\d+)} $size -> size_drive
+                if {$size_drive > $drive} { set next ${size}_ASAP7_75t_$vt; break }
+            }
+            if {$next eq "" || [[ord::get_db] findMaster $next] eq "NULL"} {
+                puts [format "flow: clock net %s at %.1f ps at TT (%s), %s has no larger size" [$net getName] $slew $pin $master]
+                continue
+            }
+            $driver swapMaster [[ord::get_db] findMaster $next]
+            puts [format "flow: clock net %s at %.1f ps at TT (%s), %s to %s" [$net getName] $slew $pin $master $next]
+            incr changed_drivers
+        }
+        incr upsized $changed_drivers
+        if {!$changed_drivers} break
+        estimate_changes ${eco_output}_before
+    }
+    puts "flow: $upsized clock drivers upsized for slew"
+}
+
 # Delay the capture leaves of what misses setup
 # This comes before the repairer, since the estimate after these clock edits
 # reads the routed wires again, over the nets that the repairer has changed
@@ -100,7 +125,7 @@ repair_design -slew_margin $slew_margin
 repair_timing -hold -hold_margin $eco_hold_margin
 repair_timing -setup -setup_margin [expr {[info exists eco_setup_margin] ? $eco_setup_margin : 0}]
 foreach inst [$block getInsts] {
-    if {![changed $inst]} { $inst setPlacementStatus LOCKED }
+    if {![changed $inst] && [$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
 }
 detailed_placement
 foreach inst [$block getInsts] {
@@ -134,8 +159,9 @@ if {$touched} {
 }
 write_stage $eco_output
 
-# Report at both corners
-read_routed_parasitics $eco_output
+# Report on the new route
+extract_routed $eco_output
+time_routed $eco_output flow
 report_stage $eco_output
 report_worst_slack -min -digits 1 > $build/${eco_output}_hold.rpt
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $build/${eco_output}_paths.rpt

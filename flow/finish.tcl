@@ -1,7 +1,7 @@
 # Final database and netlist
 source flow/open.tcl
 set ::clock_tree_built 1
-read_stage [expr {[info exists final_input] ? $final_input : "eco"}]
+read_stage $final_input
 
 # Fill every gap in the rows
 # Each row takes the filler of its own threshold voltage.

@@ -48,3 +48,23 @@ foreach macro {fakeram_256x64 fakeram_256x128} {
     close $channel
     puts "kit: $macro.lib [regexp -all {internal_power} $text] groups removed"
 }
+
+# Write the sequential cells with the clock gates' open arc unconditioned
+# With its enable or test enable held at 1 by case analysis, a clock gate's
+# falling arc keeps a condition that disables its default arc in the timer,
+# so it passes no rising edge and the registers behind it go untimed in the
+# scan modes.
+foreach vt {R L SL} {
+    foreach corner {SS TT FF} {
+        set name asap7sc7p5t_SEQ_${vt}VT_${corner}_nldm_220123.lib
+        set channel [open $platform/lib/NLDM/$name]
+        set text [read $channel]
+        close $channel
+        set count [regsub -all {(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text]
+        if {$count == 0} { error "$name: no clock gate arc found" }
+        set channel [open $out/$name w]
+        puts -nonewline $channel $text
+        close $channel
+        puts "kit: $name $count clock gate arcs unconditioned"
+    }
+}

@@ -8,7 +8,8 @@ set lib_dir $platform/lib/NLDM
 set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 
 # Read every Vt at each corner, the slow one unless named
-# Stages that repair hold load the slow and fast corners together.
+# Stages that time the tree load the three corners together. The sequential
+# cells come from the run-time copy (flow/kit.tcl).
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
 set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : $corner}]
 set corner [lindex $corners 0]
@@ -20,10 +21,10 @@ foreach lib_corner $corners {
     set lib_tag [dict get {slow SS fast FF typical TT} $lib_corner]
     foreach vt {R L SL} {
         foreach group [list AO_${vt}VT_${lib_tag}_nldm_211120.lib.gz INVBUF_${vt}VT_${lib_tag}_nldm_220122.lib.gz \
-                           OA_${vt}VT_${lib_tag}_nldm_211120.lib.gz SIMPLE_${vt}VT_${lib_tag}_nldm_211120.lib.gz \
-                           SEQ_${vt}VT_${lib_tag}_nldm_220123.lib] {
+                           OA_${vt}VT_${lib_tag}_nldm_211120.lib.gz SIMPLE_${vt}VT_${lib_tag}_nldm_211120.lib.gz] {
             read_liberty {*}$corner_flag $lib_dir/asap7sc7p5t_$group
         }
+        read_liberty {*}$corner_flag build/kit/asap7sc7p5t_SEQ_${vt}VT_${lib_tag}_nldm_220123.lib
     }
     foreach macro $macro_names { read_liberty {*}$corner_flag build/kit/$macro.lib }
     foreach block $blackboxes { read_liberty {*}$corner_flag build/$block/views/${block}_$lib_corner.lib }
@@ -78,6 +79,102 @@ proc plan_partition_clocks {} {
         set_clock_latency [expr {-$::partition_clock_latency($::corner)}] $pins
         puts "flow: [llength $pins] clock pins of $block_name planned $::partition_clock_latency($::corner) ps early"
     }
+}
+
+# Extract the routed wires for every corner
+# The kit has one set of extraction rules, which hold no via resistance, so
+# each cut layer first takes the platform's figure for it (setRC.tcl, in ohms).
+proc extract_routed {name} {
+    foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3} {
+        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+    }
+    extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+    write_spef $::build/$name.spef
+}
+
+# Constrain one mode as sign-off does
+# The parasitics must be read first, since the port budgets count from the
+# registers' mean clock arrival on them.
+proc constrain_mode {mode} {
+    set ::sdc_mode $mode
+    sta::redirect_string_begin
+    set failed [catch {uplevel #0 [list source constraints/$::design.sdc]} message]
+    set sdc_report [sta::redirect_string_end]
+    puts -nonewline $sdc_report
+    if {$failed} { error "flow: constraints/$::design.sdc: $message" }
+    if {[regexp {not found} $sdc_report]} { error "flow: a constraint matches nothing" }
+    set_propagated_clock [all_clocks]
+    sta::set_analysis_type_cmd on_chip_variation
+    sta::set_recovery_removal_checks_enabled 1
+    sta::set_gated_clk_checks_enabled 1
+}
+
+# Time the routed wires from their extraction at every corner, in one mode
+# Nets without wires, which a repair added, are timed from placement.
+proc time_routed {spef mode} {
+    estimate_parasitics -placement
+    foreach lib_corner $::corners { read_spef -corner $lib_corner $::build/$spef.spef }
+    constrain_mode $mode
+}
+
+# Read a routed stage and time it, extracting its wires first where asked
+proc read_routed {stage spef mode {extract 0}} {
+    read_db $::build/$stage.odb
+    if {$extract} { extract_routed $spef }
+    source $::platform/setRC.tcl
+    set_dont_use $::dont_use_cells
+    time_routed $spef $mode
+}
+
+# Largest slew at the clock pins of the registers, SRAMs and partitions on
+# each clock net, at one corner, as a dictionary of nets to slew and pin
+proc clock_net_slews {lib_corner} {
+    set scene [list [sta::find_scene $lib_corner]]
+    set slews {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set worst 0.0
+        set worst_pin ""
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal] || [regexp {^(BUF|INV|ICG)} [[[$iterm getInst] getMaster] getName]]} continue
+            set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+            set pin [get_pins -quiet $name]
+            if {[llength $pin] != 1} { error "flow: clock pin $name not found" }
+            set vertex [lindex [$pin vertices] 0]
+            foreach edge {rise fall} {
+                set slew [$vertex slew_scenes_string $edge $scene max 0 2]
+                if {![string is double -strict $slew]} { error "flow: no slew at $name" }
+                if {$slew > $worst} {
+                    set worst $slew
+                    set worst_pin $name
+                }
+            }
+        }
+        if {$worst_pin ne ""} { dict set slews $net [list $worst $worst_pin] }
+    }
+    return $slews
+}
+
+# Report setup, hold and clock slew at every corner
+proc report_corners {label} {
+    sta::worst_slack_cmd max
+    set channel [open $::build/$label.rpt w]
+    puts $channel [format "%-8s %-8s %10s %12s %10s %10s  %s" mode corner setup_ps setup_tns_ps hold_ps clk_slew_ps clk_slew_pin]
+    foreach lib_corner $::corners {
+        set scene [sta::find_scene $lib_corner]
+        set slew 0.0
+        set pin ""
+        dict for {net entry} [clock_net_slews $lib_corner] {
+            if {[lindex $entry 0] > $slew} { lassign $entry slew pin }
+        }
+        set line [format "%-8s %-8s %10.1f %12.1f %10.1f %10.1f  %s" $::sdc_mode $lib_corner \
+                      [expr {[sta::worst_slack_scene $scene max] * 1e12}] \
+                      [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e12}] \
+                      [expr {[sta::worst_slack_scene $scene min] * 1e12}] $slew $pin]
+        puts $channel $line
+        puts "flow: $label $line"
+    }
+    close $channel
 }
 
 proc write_stage {stage} {

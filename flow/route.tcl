@@ -12,8 +12,11 @@ check_antennas -report_file $build/route_antennas.rpt
 
 write_stage route
 
-# Extract and report at both corners
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+# Report on the routed wires
+# The constraints are read again after the extraction, since the port budgets
+# count from the registers' mean clock arrival on these wires.
+extract_routed route
+time_routed route flow
 report_stage route
 report_worst_slack -min -digits 1 > $build/route_hold.rpt
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $build/route_paths.rpt

@@ -1,5 +1,5 @@
 # Trim of the clock window and of setup on the routed database
-# The close stage pads early leaves up into the window on estimated wires,
+# The repair stage pads early leaves up into the window on estimated wires,
 # and its detailed route then moves each padded leaf later: in the fifth
 # layout the leaves of u_ingest/u_turn/prep_clk, with three pads each, came
 # out up to 18 ps later than estimated, and the window reached 106.8 ps at
@@ -12,26 +12,11 @@ source flow/open.tcl
 source flow/balance.tcl
 set ::clock_tree_built 1
 
-# The ceiling stands this far inside the skew limit of the specification
-# (100 ps through the hierarchy at SS), and the trim leaves this much hold
-# and setup slack on the paths that it moves.
-set trim_skew_limit 100.0
-set trim_ceiling_margin 5.0
-set trim_slack_margin 2.0
-# Setup endpoints under this slack have their paths sped up.
-set trim_setup_margin 5.0
-
-# The top's close stage runs the repair stage on its own route and then this
-# trim on the result.
-set trim_input [expr {[info exists ::env(TRIM_INPUT)] ? $::env(TRIM_INPUT) : "close_repair"}]
-set trim_output [expr {[info exists ::env(TRIM_OUTPUT)] ? $::env(TRIM_OUTPUT) : "close"}]
-read_stage $trim_input
-set_propagated_clock [all_clocks]
-
-# Time the routed wires at both corners from the repair stage's last
-# extraction, which holds here too, since no wire changes
-foreach lib_corner $corners { read_spef -corner $lib_corner $build/$trim_input.spef }
-source constraints/$design.sdc
+# Time the routed wires from the repair stage's extraction, which holds here
+# too, since no wire changes
+set trim_input $::env(TRIM_INPUT)
+set trim_output $::env(TRIM_OUTPUT)
+read_routed $trim_input $trim_input flow
 report_stage ${trim_output}_before
 
 # Late arrival window over the top's sinks and the partitions' own, the

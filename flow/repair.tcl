@@ -1,0 +1,71 @@
+# Repair of one mode on the routed database
+# The modes are repaired one after the other, each in a session of its own
+# with its own constraints, and no clock edit follows. The data nets are
+# routed in detail again once every mode is done.
+source flow/open.tcl
+source flow/balance.tcl
+set ::clock_tree_built 1
+set mode $::env(REPAIR_MODE)
+set repair_input $::env(REPAIR_INPUT)
+set repair_output $::env(REPAIR_OUTPUT)
+
+# Read the database, route it globally, and time it at every corner
+# The repairer times the nets it changes from global routes. On a routed
+# database it stopped (RSZ-0074) or crashed in the global router, which took
+# the detailed wires for routes that missed pins. So the first mode extracts
+# the routed wires for every mode, the data nets' wires are taken off, and
+# the block is routed globally. The clock nets keep their wires, on which the
+# clock was balanced.
+read_db $build/$repair_input.odb
+if {[info exists ::env(REPAIR_EXTRACT)]} { extract_routed repair_routed }
+source $platform/setRC.tcl
+set_dont_use $dont_use_cells
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+route_globally ${repair_output}_congestion
+foreach lib_corner $corners { read_spef -corner $lib_corner $build/repair_routed.spef }
+constrain_mode $mode
+report_corners ${repair_output}_before
+set setup_before [sta::worst_slack_cmd max]
+set hold_before [sta::worst_slack_cmd min]
+
+# Repair slew, setup and hold, and legalize the new and resized cells around
+# the others
+# Hold repair comes after setup and keeps the setup slack that it finds.
+set before {}
+foreach inst [$block getInsts] { dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]] }
+global_route -start_incremental
+repair_design -slew_margin $repair_slew_margin
+repair_timing -setup -setup_margin $repair_setup_margin
+repair_timing -hold -hold_margin $repair_hold_margin
+set moved 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
+        incr moved
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+}
+check_placement -verbose
+global_connect
+global_route -end_incremental
+puts "flow: $mode repair added or resized $moved instances"
+
+# Stop a repair that ends worse than it began
+report_corners $repair_output
+set setup_after [sta::worst_slack_cmd max]
+set hold_after [sta::worst_slack_cmd min]
+if {($setup_after < 0 && $setup_after < $setup_before - 1e-12) || ($hold_after < 0 && $hold_after < $hold_before - 1e-12)} {
+    error [format "flow: %s repair ended worse than it began: setup %.1f to %.1f ps, hold %.1f to %.1f ps" $mode \
+               [expr {$setup_before * 1e12}] [expr {$setup_after * 1e12}] [expr {$hold_before * 1e12}] [expr {$hold_after * 1e12}]]
+}
+write_stage $repair_output
