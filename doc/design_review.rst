@@ -100,7 +100,9 @@ the table names the test that now shows it.
      - moderate
      - The first pause follows (r0,w1), the second comes before the final
        (r0).
-     - Bench run ``test=mbist``, with the pause length checked.
+     - Bench run ``test=mbist``, with the pause length checked, and its
+       ``+sram_leak`` variant, in which a cell that loses a 1 fails only
+       after the longer pause.
    * - The 4-row stack FIFO hides about 96 cycles of read latency, and an
        all-bank refresh of 224 to 299 cycles every 3.9 us would cost about
        8,000 cycles a tile.

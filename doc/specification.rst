@@ -1055,6 +1055,10 @@ passes when its last line is ``BENCH PASS``.
    * - ``mbist`` with ``+sram_fault=u_partK.``
      - The same with a stuck bit in every macro of partition ``K``
      - Fail map bits ``11 + 6 K`` to ``16 + 6 K`` of MBIST_STATUS
+   * - ``mbist`` with ``+sram_leak=u_partK.`` as well
+     - A cell that loses a stored 1 in every macro of partition ``K``
+     - Partition ``K``'s fail map bits set after the run with the pause of
+       2,064 cycles, and clear after the runs with pauses of 64 and 0
    * - ``tap``
      - IDCODE, Capture-IR, BYPASS for its own and unused codes, MBIST_CTRL
        read-back, resets by TMS and by ``jtag_trst_n``, shifts through
@@ -1068,7 +1072,11 @@ macros, ``sim/fakeram_256x64.v`` and ``sim/fakeram_256x128.v`` (see
 *Memories*). Both are thin wrappers of one model, ``sim/fakeram_model.v``,
 which must be read with them. With ``+sram_fault=TEXT`` they make bit 5 of
 word 17 stuck at 0 in every instance whose hierarchical path contains
-``TEXT``.
+``TEXT``. With ``+sram_leak=TEXT`` that bit instead loses a stored 1 once its
+word has gone 1,024 clock edges without a write. March C- reads every 1 about
+512 cycles after writing it, so only the first retention pause, when it is
+long enough, shows this fault, and a read that wrongly writes the expected
+background hides it.
 
 Sign-off is the installed ``signoff`` command, configured in ``signoff/`` for
 ``ssb_part`` and for ``ssb_top``. Setup is timed at the SS corner (0.63 V,

@@ -15,6 +15,7 @@ module fakeram_model (
 
   localparam FAULT_WORD = 17;
   localparam FAULT_BIT = 5;
+  localparam LEAK_EDGES = 1024;
 
   output reg [BITS-1:0]   rd_out;
   input  [ADDR_WIDTH-1:0] addr_in;
@@ -25,27 +26,43 @@ module fakeram_model (
 
   reg [BITS-1:0] mem [0:WORD_DEPTH-1];
   reg            faulty;
+  reg            leaky;
+  integer        idle_edges;
   reg [BITS-1:0] stored;
   string         pattern;
   string         path;
-  integer        i;
   integer        word;
   integer        fill_bit;
 
-  // Match the fault pattern against this instance
-  // The plusarg +sram_fault=TEXT makes bit 5 of word 17 stuck at 0 in every
-  // instance whose hierarchical path contains TEXT. It serves the BIST bench.
+  // Tell whether the hierarchical path of this instance contains a text
+  function automatic bit path_has(input string text);
+    path_has = 1'b0;
+    for (int start = 0; start + text.len() <= path.len(); start++) begin
+      if (path.substr(start, start + text.len() - 1) == text)
+        path_has = 1'b1;
+    end
+  endfunction
+
+  // Match the fault patterns against this instance
+  // They serve the BIST bench. The plusarg +sram_fault=TEXT makes bit 5 of
+  // word 17 stuck at 0 in every instance whose hierarchical path contains
+  // TEXT. With +sram_leak=TEXT that bit instead loses a stored 1 once its word
+  // has gone LEAK_EDGES clock edges without a write, a retention fault that
+  // only a long enough pause of the March test shows.
   initial begin
     faulty = 1'b0;
+    leaky = 1'b0;
+    idle_edges = 0;
     path = $sformatf("%m");
-    if ($value$plusargs("sram_fault=%s", pattern)) begin
-      for (i = 0; i + pattern.len() <= path.len(); i = i + 1) begin
-        if (path.substr(i, i + pattern.len() - 1) == pattern)
-          faulty = 1'b1;
-      end
-    end
+    if ($value$plusargs("sram_fault=%s", pattern))
+      faulty = path_has(pattern);
+    if ($value$plusargs("sram_leak=%s", pattern))
+      leaky = path_has(pattern);
     if (faulty)
       $display("%m: bit %0d of word %0d stuck at 0", FAULT_BIT, FAULT_WORD);
+    if (leaky)
+      $display("%m: bit %0d of word %0d loses a 1 after %0d edges without a write", FAULT_BIT, FAULT_WORD,
+               LEAK_EDGES);
   end
 
   // Start from random contents and output, as a macro does after power-up
@@ -68,6 +85,9 @@ module fakeram_model (
   // The kit's model ORs a write into the old word and returns unknown data
   // while ce_in is low, so the project simulates with this one.
   always @(posedge clk) begin
+    // A write of the word in the same edge overrides the loss
+    if (leaky && idle_edges >= LEAK_EDGES)
+      mem[FAULT_WORD][FAULT_BIT] <= 1'b0;
     if (ce_in === 1'b1 && we_in === 1'b1 && !$isunknown(addr_in)) begin
       mem[addr_in] <= stored;
       rd_out <= stored;
@@ -85,6 +105,16 @@ module fakeram_model (
         end
       end
     end
+  end
+
+  // Count the edges since the last write of the weak cell's word
+  always @(posedge clk) begin
+    if (!leaky)
+      idle_edges <= 0;
+    else if (ce_in === 1'b1 && we_in === 1'b1 && addr_in == FAULT_WORD)
+      idle_edges <= 0;
+    else if (idle_edges < LEAK_EDGES)
+      idle_edges <= idle_edges + 1;
   end
 
 endmodule

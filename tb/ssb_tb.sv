@@ -1516,28 +1516,49 @@ module ssb_tb;
       fail($sformatf("tile %0d read its stacks at cycle %0d, before tile %0d's stalled reduction ended", later, first_read, earlier));
   endfunction
 
+  // Fail map of the macros whose path contains a fault pattern
+  function automatic logic [31:0] fault_map(string pattern);
+    fault_map = 0;
+    for (int k = 0; k < 4; k++)
+      if (pattern == $sformatf("u_part%0d.", k))
+        fault_map = 32'h3F << (8 + 6 * k);
+    // Every wrapper names its macro u_mem, so this pattern reaches all 32 collars
+    if (pattern == "u_mem")
+      fault_map = 32'hFFFF_FFFF;
+  endfunction
+
+  // A leaky cell loses its 1 after 1,024 cycles without a write. March C-
+  // reads each 1 about 512 cycles after writing it, plus the first pause, so
+  // a pause of 1,024 cycles shows the loss and one of 64 cycles does not.
+  localparam int LEAK_PAUSE = 1024;
+
   task automatic test_mbist(bit faulty);
     logic [34:0] status;
     logic [33:0] previous;
     logic [31:0] expected_map;
+    logic [31:0] leak_map;
+    logic [31:0] run_map;
     longint duration [2];
     int pauses [2];
     int busy_reads;
     string fault;
     int messages;
     expected_map = 0;
+    leak_map = 0;
     if ($value$plusargs("sram_fault=%s", fault)) begin
-      if (!$value$plusargs("fail_map=%h", expected_map)) begin
-        for (int k = 0; k < 4; k++)
-          if (fault == $sformatf("u_part%0d.", k))
-            expected_map = 32'h3F << (8 + 6 * k);
-        // Every wrapper names its macro u_mem, so this fault reaches all 32 collars
-        if (fault == "u_mem")
-          expected_map = 32'hFFFF_FFFF;
-      end
+      if (!$value$plusargs("fail_map=%h", expected_map))
+        expected_map = fault_map(fault);
       note($sformatf("SRAM fault at %s, expected fail map %h", fault, expected_map));
       if (expected_map == 0)
         fail("no fail map known for this fault; give +fail_map=HEX");
+    end
+    if ($value$plusargs("sram_leak=%s", fault)) begin
+      if (!$value$plusargs("leak_map=%h", leak_map))
+        leak_map = fault_map(fault);
+      note($sformatf("SRAM retention fault at %s, expected fail map %h after a pause of %0d cycles or more",
+                     fault, leak_map, LEAK_PAUSE));
+      if (leak_map == 0)
+        fail("no fail map known for this retention fault; give +leak_map=HEX");
     end
     tap_reset_by_tms();
 
@@ -1577,10 +1598,11 @@ module ssb_tb;
       note($sformatf("BIST run with pause %0d took %0d cycles", pauses[i], duration[i]));
       if (duration[i] < 2560 + 2 * pauses[i] || duration[i] > 2560 + 2 * pauses[i] + 200)
         fail($sformatf("BIST run with pause %0d took %0d cycles", pauses[i], duration[i]));
-      if (bist_last_map != expected_map)
-        fail($sformatf("BIST done message fail map %h, expected %h", bist_last_map, expected_map));
+      run_map = expected_map | (pauses[i] >= LEAK_PAUSE ? leak_map : 32'd0);
+      if (bist_last_map != run_map)
+        fail($sformatf("BIST done message fail map %h, expected %h", bist_last_map, run_map));
       mbist_status(status);
-      if (status[0] != 1 || status[2] != 0 || status[1] != (expected_map != 0) || status[34:3] != expected_map)
+      if (status[0] != 1 || status[2] != 0 || status[1] != (run_map != 0) || status[34:3] != run_map)
         fail($sformatf("MBIST_STATUS after the run is %h", status));
 
       // Check that the start ran exactly once
@@ -1791,7 +1813,7 @@ module ssb_tb;
       "reset_minimum": test_reset_minimum();
       "config": test_config();
       "axi": test_axi();
-      "mbist": test_mbist($test$plusargs("sram_fault="));
+      "mbist": test_mbist($test$plusargs("sram_fault=") || $test$plusargs("sram_leak="));
       "tap": test_tap();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
