@@ -110,6 +110,96 @@ Five mutants survived:
      - ``delay_im[k] <= '0`` stuck at 0, in the logic of
        ``u_engine.u_fft.g_stage[0].delay_im``
 
-The RTL was not changed. Each survivor stands as a weakness of the bench
-until a run is written that catches it. The bench's runs take 58 s together,
-over the 40 s that keeps mutants and gate-level runs short.
+The RTL was not changed.
+
+Answers to the partition's survivors
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Mutant 108 inverts the BIST write enable at the partition's input flop, so
+that every BIST read of a partition macro becomes a write of the expected
+background, which the macro model returns at once. A fault-free macro and a
+stuck bit give the same fail map either way, but a cell that loses its data
+during the retention pause is hidden. The SRAM model therefore got a
+retention fault (``+sram_leak=TEXT``: bit 5 of word 17 loses a stored 1 after
+1,024 clock edges without a write of its word), and the faulted BIST run
+became ``test=mbist +sram_fault=u_part2. +sram_leak=u_part1.``. It expects
+``u_part1``'s six fail bits after the run with the pause of 2,064 cycles and
+not after the runs with pauses of 64 and 0. No run was added.
+
+The other four were worked through against the partition ports and found to
+change no port under any input that the specification allows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Outcome
+   * - 20
+     - Equivalent. The stuck term adds a bank read in cycles where the
+       accumulator neither fetches a word nor serves an honoured reduction
+       read. A write to that bank still gets the port, because the bank
+       address takes the write first, and ``red_data`` and the accumulation
+       use read data only in the cycle after a read that they asked for. The
+       extra reads change only macro outputs that no output uses, the kind
+       of mutant that sign-off sets aside when its analysis finishes.
+   * - 24
+     - Equivalent. When slot 1's constants are done, ``slot_ready[0]`` is set
+       too. That flag decides the slot only for a sample whose stack is not
+       the ready stack in slot 1, which is a sample of the stack in slot 0.
+       A stack's constants are done at most about 165 cycles after its first
+       beat (77 cycles for the tile's products and 44 for each slot), while
+       its first column sample leaves more than 1,000 cycles after that
+       beat, so the early flag never meets a sample that counts.
+   * - 98
+     - Equivalent under the specified inputs. ``free_beat`` only refuses a
+       beat that finds the stack FIFO full. A sender that keeps the row
+       credits writes into a FIFO row only after the row that it held has
+       been read in full, so the write position never meets the read row
+       one lap ahead, and the full test is false in both designs. The
+       partition ports leave open what happens to a beat sent without a
+       credit ("may be lost").
+   * - 108
+     - Caught by ``test=mbist +sram_fault=u_part2. +sram_leak=u_part1.``,
+       whose first run with the long pause reports fail map ``03f00000``
+       instead of ``03ffc000``.
+   * - 109
+     - Equivalent. Only ``delay_im[15]`` of the first FFT stage keeps its
+       value through a reset. It leaves the stage in the first 16 transform
+       cycles after the reset as an output of the frame ahead of the first
+       one presented, and that frame is always empty after a reset, so
+       neither the transpose buffer nor the weighting takes it. A presented
+       frame combines only delay words that it wrote itself, because the
+       transform clock runs without a stop from its first sample to its last
+       output.
+
+The same draw (default seed) was repeated on the new bench at commit
+4e8c977, with the partition's RTL unchanged:
+
+.. code-block:: text
+
+   signoff run signoff/ssb_part.toml --only lock,design,bench,coverage,mutants -j 3 --out build/signoff/h5-part
+
+It ended SIGNOFF PARTIAL with design, bench, coverage and mutants passed
+(lock again had nothing to compare). It caught 28 of 30 over all modules and
+18 of 20 in control logic, with 108 now caught and 20, 24, 98 and 109
+surviving as above. On 3 cores, with other jobs loading the machine, the
+mutants took 1,026 s, the bench 356 s and coverage 334 s:
+
+.. code-block:: text
+
+   PASS  coverage     7 of 7 items passed, 334 s
+   PASS  bench        14 of 14 items passed, 356 s
+           note: the runs took 80 s in all; over 40 s makes gatesim and mutants slow
+   PASS  mutants      2 of 2 items passed, 1026 s
+
+The changed run takes under a second, as before. The 80 s of bench runs,
+against 58 s in the earlier call, come from the load on the machine
+(``sustained`` alone took 41 s against 31 s). They stay over the 40 s that
+keeps mutants and gate-level runs short.
+
+The top's bench, which shares the changed run, was run at the same commit
+with ``signoff run signoff/ssb_top.toml --only lock,design,bench -j 3 --out
+build/signoff/h5-top-bench``. It ended SIGNOFF PARTIAL with design and bench
+passed (16 of 16 items, runs 88 s in all). The four-state run
+(``python3 scripts/fourstate_run.py``), which reads the same SRAM model,
+ended FOURSTATE PASS. The top's mutants were not drawn again.
