@@ -18,6 +18,19 @@ proc estimate_changes {name} {
     if {[info exists ::eco_estimate_changes] && $::eco_estimate_changes} { time_routed $name flow }
 }
 
+# Take every signal wire off where the block is routed again in full
+# On a routed block the repairer builds each changed net's tree from global
+# routes, and the mode repairs stopped on that (RSZ-0074) or crashed without
+# a global route in the session. Unrouted, the changed nets are estimated
+# from placement, and the others keep their extracted wires.
+if {[info exists eco_estimate_changes] && $eco_estimate_changes} {
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+}
+
 # Note every instance's place before the repair
 set before {}
 foreach inst [$block getInsts] { dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]] }

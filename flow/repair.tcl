@@ -3,32 +3,30 @@
 # with its own constraints, and no clock edit follows. The data nets are
 # routed in detail again once every mode is done.
 source flow/open.tcl
-source flow/balance.tcl
 set ::clock_tree_built 1
 set mode $::env(REPAIR_MODE)
 set repair_input $::env(REPAIR_INPUT)
 set repair_output $::env(REPAIR_OUTPUT)
 
-# Read the database, route it globally, and time it at every corner
-# The repairer times the nets it changes from global routes. On a routed
-# database it stopped (RSZ-0074) or crashed in the global router, which took
-# the detailed wires for routes that missed pins. So the first mode extracts
-# the routed wires for every mode, the data nets' wires are taken off, and
-# the block is routed globally. The clock nets keep their wires, on which the
-# clock was balanced.
+# Read the database and time it at every corner
+# The first mode extracts the routed wires that every mode then reads. The
+# data nets' wires are then taken off, to be routed again once every mode is
+# done: on a routed block the repairer builds each changed net's tree from
+# global routes, which it stopped on (RSZ-0074) or crashed in without a
+# global route in the session. Unrouted, the changed nets are estimated from
+# placement. The clock nets keep their wires, on which the clock was
+# balanced.
 read_db $build/$repair_input.odb
 if {[info exists ::env(REPAIR_EXTRACT)]} { extract_routed repair_routed }
-source $platform/setRC.tcl
-set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
-route_globally ${repair_output}_congestion
-foreach lib_corner $corners { read_spef -corner $lib_corner $build/repair_routed.spef }
-constrain_mode $mode
+source $platform/setRC.tcl
+set_dont_use $dont_use_cells
+time_routed repair_routed $mode
 report_corners ${repair_output}_before
 set setup_before [sta::worst_slack_cmd max]
 set hold_before [sta::worst_slack_cmd min]
@@ -38,7 +36,6 @@ set hold_before [sta::worst_slack_cmd min]
 # Hold repair comes after setup and keeps the setup slack that it finds.
 set before {}
 foreach inst [$block getInsts] { dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]] }
-global_route -start_incremental
 repair_design -slew_margin $repair_slew_margin
 repair_timing -setup -setup_margin $repair_setup_margin
 repair_timing -hold -hold_margin $repair_hold_margin
@@ -57,7 +54,6 @@ foreach inst [$block getInsts] {
 }
 check_placement -verbose
 global_connect
-global_route -end_incremental
 puts "flow: $mode repair added or resized $moved instances"
 
 # Stop a repair that ends worse than it began
