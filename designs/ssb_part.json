@@ -68,7 +68,7 @@
     "plusargs": [
       "+test=tap",
       "+test=mbist",
-      "+test=mbist +sram_fault=u_part2. +sram_leak=u_part1.",
+      "+test=mbist +sram_fault=u_part2. +sram_leak=u_mem",
       "+test=mbist +sram_fault=u_mem",
       "+test=reset_core",
       "+test=reset_ingest",

@@ -113,7 +113,8 @@ the table names the test that now shows it.
        row-credit loop's own delay of about 25 cycles left 4 rows short of
        96 cycles (2,272 cycles a stack in the bench's axi run).
      - Bench run ``test=axi``: read latency at 96 cycles holds 2,048 cycles a
-       stack, and a longer one is reported (2,624 at 200).
+       stack, and a longer one is reported (3,083 with each read's latency
+       drawn from 200 to 300 cycles).
    * - A virus that spans a whole tile has full ingest for only 21% of it, so
        its average power understates the peak.
      - moderate

@@ -1043,9 +1043,11 @@ with two cycles of margin at each end. You select a run with
      - Error bits 0 and 1, every spectrum
    * - ``axi``
      - Random gaps on 30% of the cycles of every channel and of
-       ``sts_tready``, one write and one read error response, read latencies
-       of 96 and 200 cycles, then two tiles back to back with the write data
-       held for 200 cycles in the middle of each reduction
+       ``sts_tready``, one write and one read error response, a read latency
+       of 96 cycles, then one drawn from 200 to 300 cycles for each read, so
+       that rows reach a starved partition one at a time, then two tiles
+       back to back with the write data held for 200 cycles in the middle of
+       each reduction
      - Error bits 2 and 3, every spectrum, the stack interval at each
        latency, the second tile ready during the first one's stall and its
        first stack read after the stall
@@ -1075,10 +1077,10 @@ with two cycles of margin at each end. You select a run with
    * - ``mbist`` with ``+sram_fault=u_partK.``
      - The same with a stuck bit in every macro of partition ``K``
      - Fail map bits ``11 + 6 K`` to ``16 + 6 K`` of MBIST_STATUS
-   * - ``mbist`` with ``+sram_leak=u_partK.`` as well
-     - A cell that loses a stored 1 in every macro of partition ``K``
-     - Partition ``K``'s fail map bits set after the run with the pause of
-       2,064 cycles, and clear after the runs with pauses of 64 and 0
+   * - ``mbist`` with ``+sram_leak=u_mem`` as well
+     - A cell that loses a stored 1 in every macro
+     - Every fail map bit set after the run with the pause of 2,064 cycles,
+       and only partition ``K``'s after the runs with pauses of 64 and 0
    * - ``tap``
      - IDCODE, Capture-IR, BYPASS for its own and unused codes, MBIST_CTRL
        read-back, resets by TMS and by ``jtag_trst_n``, shifts through

@@ -36,6 +36,7 @@ module ssb_axi_memory (
 
   // Settings, changed by the bench between phases
   int read_latency = 40;
+  int read_latency_spread = 0;
   int write_latency = 12;
   int gap_percent = 0;
   int write_error_countdown = 0;
@@ -438,6 +439,8 @@ module ssb_axi_memory (
         burst.len = int'(arlen);
         burst.beat = 0;
         burst.due = cycle + read_latency;
+        if (read_latency_spread > 0)
+          burst.due += $urandom_range(read_latency_spread);
         burst.resp = 2'b00;
         if (arid != 4'd0)
           fail($sformatf("read with ID %0d", arid));

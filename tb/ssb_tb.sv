@@ -1485,7 +1485,9 @@ module ssb_tb;
     require_errors(5'b01100);
     note($sformatf("backpressure: det_tready low on %0d frame beats", frame_stall_edges));
 
-    // Long read latency; the same tile again, each after the last is done
+    // Long read latency; the same tile again, each after the last is done.
+    // The second pass draws each read's latency from 200 to 300 cycles, so that
+    // rows reach a starved partition one at a time, each between empty frames.
     memory.gap_percent = 0;
     sts_gap_percent = 0;
     latency = 96;
@@ -1493,6 +1495,7 @@ module ssb_tb;
     for (int i = 0; i < 2; i++) begin
       int first_read;
       memory.read_latency = (i == 0) ? latency : 200;
+      memory.read_latency_spread = (i == 0) ? 0 : 100;
       first_read = memory.stack_reads;
       t = add_tile(tile_beat0[first_latency], tile_beat1[first_latency], tile_seed[first_latency]);
       case_re[t] = case_re[first_latency];
@@ -1503,8 +1506,8 @@ module ssb_tb;
       per_stack = 0;
       for (int partition = 0; partition < 4; partition++)
         per_stack += stack_interval(first_read, partition, tile_cfg[t].stack_base, tile_cfg[t].rx * tile_cfg[t].ry) / 4.0;
-      note($sformatf("read latency %0d: %.0f cycles a stack, tile %0d cycles from processing start to done",
-                     memory.read_latency, per_stack, done_field[t]));
+      note($sformatf("read latency %0d to %0d: %.0f cycles a stack, tile %0d cycles from processing start to done",
+                     memory.read_latency, memory.read_latency + memory.read_latency_spread, per_stack, done_field[t]));
       if (memory.read_latency <= 96 && per_stack > 2100.0)
         fail($sformatf("%.0f cycles a stack at a read latency of %0d", per_stack, memory.read_latency));
     end
@@ -1512,6 +1515,7 @@ module ssb_tb;
     // Two tiles back to back, the write data held for 200 cycles in the middle of
     // each reduction while the next tile waits with its ingest complete
     memory.read_latency = 40;
+    memory.read_latency_spread = 0;
     memory.spectrum_stall = 200;
     send_tile(first_reset + 1, 1024);
     send_tile(first_reset + 2, 1024);
