@@ -47,9 +47,85 @@ survivors:
      - Survives. No stimulus tried changed the pieces written.
 
 After the new run and the added checks, a second draw (same seed) caught 28
-of 30 and 18 of 20. The four survivors above are listed as weaknesses of the
-bench: 17 and 24 need a fault model that the SRAM and cell models do not have,
-and 104 and 106 were not shown to change any output.
+of 30 and 18 of 20, with 17, 24, 104 and 106 surviving as above.
+
+Answers to the top's survivors
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Mutant 17 is not caught by the retention fault as the partition's answers
+first ran it (``+sram_leak=u_part1.``). The top draws each partition mutant
+in one instance, and 17 sits in ``u_part3``, whose macros then had no weak
+cell. The faulted BIST run now gives every macro the retention fault
+(``+test=mbist +sram_fault=u_part2. +sram_leak=u_mem``) and expects fail map
+``ffffffff`` after the pause of 2,064 cycles. With 17 the BIST reads of the
+``u_part3`` transpose banks become writes of the expected 1, and the run
+reports ``f3ffffff``. The partition's list takes the same run. Its mutant
+108, drawn in all four instances, hides the weak cell in every partition
+macro there too, but the partition's draw was not run again.
+
+Mutant 104 inverts one term of the FFT clock-gate enable, so the gate closes
+in the frame after a row that reached the transform alone, between two empty
+frames, while that row's results are still inside the transform. The bench
+never fed such a row. At a fixed read latency of 200 cycles the rows
+that follow a wait come back in step with the frames, and a monitor in a
+scratch copy of the bench counted no lone row in ``u_part1``. The ``axi``
+run's second latency pass now draws each read's latency from 200 to 300
+cycles (``read_latency_spread`` of the memory model). Rows then arrive one at
+a time, 88 of them alone between empty frames in ``u_part1`` with seed 1,
+and the mutant gives four wrong spectrum words of that tile:
+
+.. code-block:: text
+
+   BENCH FAIL 102068939 tile 5 word 4 (qx 4 qy 0): got (119, 29), expected (94, 18)
+   BENCH FAIL 4 errors
+
+It failed the same way with seeds 2, 3, 7 and 11, and with the term inverted
+in all four partitions in a copy of the RTL. The pass reports 3,083 cycles a
+stack against 2,624 at the fixed 200 cycles, and the ``axi`` run simulates
+124 us instead of 117 us.
+
+The other two change no port under any input that the specification allows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Outcome
+   * - 24
+     - Equivalent after the power-up reset. The start request is the
+       exclusive-or of two consecutive values of the synchronized toggle,
+       which is the same when both are inverted. The two designs differ only
+       in the first three cycles after power-up, while the core reset (at
+       least 8 cycles) holds the request register clear. The earlier note
+       that it needs another fault model was wrong.
+   * - 106
+     - Equivalent. ``read_base`` is used only when a read pair starts, and
+       the mutant copies ``write_base`` into it in every cycle except the
+       pickup of a group. ``write_base`` changes only when a tile opens, and
+       a tile's configuration is handed over only after every earlier tile's
+       processing has started, which waits for its last piece to leave the
+       corner turn and be acknowledged (interface, *Tile flow*). So
+       ``write_base`` never moves while the reader still has a pair of its
+       group to start.
+
+The same draw (default seed) was repeated at commit 737addc, with the RTL
+unchanged:
+
+.. code-block:: text
+
+   signoff run signoff/ssb_top.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/h6-top
+
+It took 17 min 5 s on 4 cores and ended SIGNOFF PARTIAL with design, bench,
+coverage and mutants passed (lock had no locked copy to compare). It caught
+29 of 30 over all modules and 19 of 20 in control logic, with 17 caught by
+the faulted BIST run and 104 by ``axi``. 24 and 106 survive as above.
+
+.. code-block:: text
+
+   PASS  coverage     8 of 8 items passed, 397 s
+   PASS  bench        17 of 17 items passed, 402 s
+           note: the runs took 81 s in all; over 40 s makes gatesim and mutants slow
+   PASS  mutants      2 of 2 items passed, 1023 s
 
 The partition's bench
 ---------------------
