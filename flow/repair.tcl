@@ -31,13 +31,15 @@ report_corners ${repair_output}_before
 set setup_before [sta::worst_slack_cmd max]
 set hold_before [sta::worst_slack_cmd min]
 
-# Repair slew, setup and hold, and legalize the new and resized cells around
-# the others
-# Hold repair comes after setup and keeps the setup slack that it finds.
+# Repair slew and hold, and legalize the new cells around the others
+# Setup is repaired before this stage, by the repair stage and the trim's
+# swaps on extracted wires. Here the repairer times every net that a move
+# touches from placement, and on the fifth layout its setup repair took the
+# worst slack at SS from -14.1 to -41.9 ps by resizing 17 cells, while 136
+# hold buffers left it where it was.
 set before {}
 foreach inst [$block getInsts] { dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]] }
 repair_design -slew_margin $repair_slew_margin
-repair_timing -setup -setup_margin $repair_setup_margin
 repair_timing -hold -hold_margin $repair_hold_margin
 set moved 0
 foreach inst [$block getInsts] {
@@ -58,6 +60,8 @@ puts "flow: $mode repair added or resized $moved instances"
 
 # Stop a repair that ends worse than it began
 report_corners $repair_output
+report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -fields {slew cap fanout} > $build/${repair_output}_paths.rpt
+report_checks -path_delay min -group_path_count 3 -format full_clock_expanded > $build/${repair_output}_hold_paths.rpt
 set setup_after [sta::worst_slack_cmd max]
 set hold_after [sta::worst_slack_cmd min]
 if {($setup_after < 0 && $setup_after < $setup_before - 1e-12) || ($hold_after < 0 && $hold_after < $hold_before - 1e-12)} {
