@@ -15,20 +15,20 @@ report_worst_slack -min -digits 1 > $build/${eco_output}_before_hold.rpt
 # last estimate. The estimate is made after the clock edits, which change
 # nets outside the repairer and leave its record of them stale (EST-0104).
 proc estimate_changes {name} {
-    if {[info exists ::eco_estimate_changes] && $::eco_estimate_changes} { time_routed $name flow }
+    time_routed $name flow
 }
 
-# Take every signal wire off where the block is routed again in full
+# Take every signal wire off, since the block is routed again in full
 # On a routed block the repairer builds each changed net's tree from global
 # routes, and the mode repairs stopped on that (RSZ-0074) or crashed without
-# a global route in the session. Unrouted, the changed nets are estimated
-# from placement, and the others keep their extracted wires.
-if {[info exists eco_estimate_changes] && $eco_estimate_changes} {
-    foreach net [$block getNets] {
-        if {[$net isSpecial]} continue
-        set wire [$net getWire]
-        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    }
+# a global route in the session. An incremental global route after a
+# placement estimate stopped the partition's repair (EST-0104). Unrouted, the
+# changed nets are estimated from placement, and the others keep their
+# extracted wires.
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 
 # Note every instance's place before the repair
@@ -43,11 +43,6 @@ proc changed {inst} {
 
 # Buffer the ports, balance the clock pins, repair slew, hold and setup, and
 # legalize the new cells around the old ones
-# The incremental global route stops the repairer on the clock edits below
-# (GRT-0703), so where changes are estimated from placement the block is
-# routed globally afresh at the end instead.
-set incremental [expr {![info exists eco_estimate_changes] || !$eco_estimate_changes}]
-if {$incremental} { global_route -start_incremental }
 buffer_logic_ports $port_buffer
 # One pass, since a net that the padding changes loses its extracted wires,
 # and a second pass would chase that error. The register tree's leaves are
@@ -158,7 +153,7 @@ set unrouted 0
 foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { incr unrouted }
 }
-if {$incremental} { global_route -end_incremental } else { route_globally ${eco_output}_congestion }
+route_globally ${eco_output}_congestion
 puts "flow: $touched instances new, resized or moved, $unrouted nets without wires"
 set touched [expr {$touched + $unrouted}]
 if {$touched} {
