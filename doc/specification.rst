@@ -386,7 +386,7 @@ Each sign-off configuration sets ``cells`` to twice its level's estimate
 (52,000 and 28,000), because synthesis settings alone move the count by half.
 The size check allows 1.5 times the setting, which is 78,000 cells in a
 partition and 42,000 at the top. At ``FFT_WIDTH`` 14 the partition
-synthesizes to 49,704 logic cells and the top to 41,262, with the top's
+synthesizes to 49,704 logic cells and the top to 41,094, with the top's
 registers kept as written. Logic cells are the mapped standard cells without
 buffers and tie cells.
 
@@ -406,7 +406,7 @@ the ingest FIFO more than half of the top.
 .. unit cells begin
 
 Written by ``python3 scripts/unit_cells.py`` from the synthesis of the RTL
-and the flow's synthesis settings as of commit 9899f28, at ``FFT_WIDTH`` 14.
+and the flow's synthesis settings as of commit 5276391, at ``FFT_WIDTH`` 14.
 
 .. list-table:: Partition (``ssb_part``)
    :header-rows: 1
@@ -489,7 +489,7 @@ and the flow's synthesis settings as of commit 9899f28, at ``FFT_WIDTH`` 14.
      - 1
      - 15,606
      - 4,069
-     - 37.8%
+     - 38.0%
    * - ``ingest_fifo``
      - 1
      - 6,584
@@ -499,7 +499,7 @@ and the flow's synthesis settings as of commit 9899f28, at ``FFT_WIDTH`` 14.
      - 1
      - 3,567
      - 907
-     - 8.6%
+     - 8.7%
    * - ``axi_wr``
      - 1
      - 2,752
@@ -514,10 +514,10 @@ and the flow's synthesis settings as of commit 9899f28, at ``FFT_WIDTH`` 14.
      - 1
      - 2,203
      - 577
-     - 5.3%
+     - 5.4%
    * - ``tile_ctrl``
      - 1
-     - 1,949
+     - 1,948
      - 419
      - 4.7%
    * - ``axi_rd``
@@ -532,14 +532,14 @@ and the flow's synthesis settings as of commit 9899f28, at ``FFT_WIDTH`` 14.
      - 3.3%
    * - ``status_tx``
      - 1
-     - 1,030
+     - 863
      - 212
-     - 2.5%
+     - 2.1%
    * - ``ingest_rx``
      - 1
      - 843
      - 265
-     - 2.0%
+     - 2.1%
    * - ``mbist_ctrl``
      - 1
      - 568
@@ -567,7 +567,7 @@ and the flow's synthesis settings as of commit 9899f28, at ``FFT_WIDTH`` 14.
      - 0.0%
    * - Total
      -
-     - 41,262
+     - 41,094
      - 10,222
      - 100%
    * - First estimate
@@ -577,7 +577,7 @@ and the flow's synthesis settings as of commit 9899f28, at ``FFT_WIDTH`` 14.
      -
 
 The partition's total is 1.91 times its first estimate, and the top's
-2.95 times.
+2.94 times.
 
 .. unit cells end
 
