@@ -43,6 +43,10 @@ design and one for each level. The IR limits are read from the locked
    * - ``ir_map``
      - The voltage tables of each workload's IR run
      - Every table parses and no pin drops more than the level's limit
+   * - ``ir_budget``
+     - The voltage tables of both levels, for each workload
+     - Every table parses, and the worst drops of the two levels added and
+       taken at 1.25 times the power are at most 3% on each rail
 
 Running the checks
 ------------------
@@ -66,6 +70,9 @@ levels, which leaves its files in ``build/signoff/ssb_part`` and
        --run virus=build/signoff/ssb_part --run sustained=build/signoff/ssb_part_sustained
    python3 scripts/checks/ir_map.py --level ssb_top \
        --run virus=build/signoff/ssb_top --run sustained=build/signoff/ssb_top_sustained
+   python3 scripts/checks/ir_budget.py \
+       --part virus=build/signoff/ssb_part --part sustained=build/signoff/ssb_part_sustained \
+       --top virus=build/signoff/ssb_top --top sustained=build/signoff/ssb_top_sustained
 
 In the SPEF paths, ``{tag}`` stands for the corner's name in the run folder
 (``SS``, ``FF`` or ``TT``). The timing checks take about two minutes a corner
@@ -153,12 +160,54 @@ limit is magenta, one without a pin is grey, and the worst pin's square is
 black. The supply is the ``nom_voltage`` of the kit's typical Liberty,
 0.7 V, so the limits are 12.6 mV at the top and 4.2 mV in a partition.
 
+Hot spots and the total
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The static drops of the two levels add, because a partition's cells are fed
+through the top's grid, whose drop at the partition's supply pins comes on
+top of the partition's own. ``ir_budget`` adds the
+worst drop of the top and of the partition on each rail and workload,
+multiplies the sum by 1.25 and compares it with the specification's 3% of the
+supply. It prints one line for each rail and workload, as on the self-test's
+hand-made runs::
+
+   ir budget VDD virus: top 10.988 mV + partition 2.990 mV = 13.978 mV, x 1.25 = 17.472 mV = 2.496% of 0.7 V, within 3.0%
+
+Each level's worst drop is taken over the whole level, so the sum is an
+upper bound of the drop of any partition cell.
+
+The check also gives the worst drop in the region of each level that the
+specification names as its risk. A region is the bounding box of the supply
+pins of the instances below, widened by a margin, and every pin of the table
+inside that box counts:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 54 30
+
+   * - Level
+     - Instances
+     - Margin
+   * - Partition (``multipliers``)
+     - Every cell of ``u_engine/u_fft`` and ``u_weight``, and the six macros
+       of ``u_engine/u_transpose`` and ``u_acc``
+     - 4.32 um, one M6 strap pitch
+   * - Top (``corner``)
+     - The eight corner-turn macros of ``u_ingest/u_turn``
+     - 10.8 um, one M7 strap pitch
+
+The instance lists, macro counts and margins are in
+``scripts/checks/limits.toml``. The accumulator macros stand along the
+partition's west edge and the transpose macros along its east edge, so the
+partition's region spans almost its whole core. A table in which fewer or
+more macros of a region are found than listed fails the check.
+
 Self-test
 ---------
 
 ``scripts/checks/self_test.sh`` runs every check on the hand-made inputs in
 ``tests/cases/checks`` and expects a failure on each bad input and a pass on
-each good one (28 cases, about two minutes). It needs ``make kit`` first.
+each good one (34 cases, about three minutes). It needs ``make kit`` first.
 
 None of the checks has yet run on a routed level, so the design has no
 result from them. The flat timing checks have read only the parasitics that

@@ -71,14 +71,32 @@ def read_voltages(path):
     return rows
 
 
+def level_limit(level):
+    with open(existing(ROOT / limits(level)["ir_limits"]), "rb") as stream:
+        return tomllib.load(stream)["limits"]["ir_drop_pct"]
+
+
+def kit_supply():
+    if "FLOW_HOME" not in os.environ:
+        raise CannotRun("FLOW_HOME is not set, so the kit's supply can't be read")
+    with gzip.open(existing(os.path.join(os.environ["FLOW_HOME"], SUPPLY_LIBERTY)), "rt") as stream:
+        found = re.search(r"^\s*nom_voltage\s*:\s*([\d.]+)", stream.read(200000), re.M)
+    if not found:
+        raise CannotRun("the typical Liberty states no nom_voltage")
+    return float(found[1])
+
+
+def rail_of(path, net, supply):
+    if re.match(r"VDD", net):
+        return supply
+    if re.match(r"VSS|GND", net):
+        return 0.0
+    raise CannotRun(f"{path}: {net} is neither a VDD nor a VSS net")
+
+
 # Map one net of one run, and give its worst drop
 def map_net(check, path, net, supply, limit_pct, picture):
-    if re.match(r"VDD", net):
-        rail = supply
-    elif re.match(r"VSS|GND", net):
-        rail = 0.0
-    else:
-        raise CannotRun(f"{path}: {net} is neither a VDD nor a VSS net")
+    rail = rail_of(path, net, supply)
     rows = read_voltages(path)
     x = numpy.array([row[1] for row in rows])
     y = numpy.array([row[2] for row in rows])
@@ -113,15 +131,8 @@ def main(check):
     args = parser.parse_args()
 
     # Take the level's locked limit and the typical supply
-    with open(existing(ROOT / limits(args.level)["ir_limits"]), "rb") as stream:
-        limit_pct = tomllib.load(stream)["limits"]["ir_drop_pct"]
-    if "FLOW_HOME" not in os.environ:
-        raise CannotRun("FLOW_HOME is not set, so the kit's supply can't be read")
-    with gzip.open(existing(os.path.join(os.environ["FLOW_HOME"], SUPPLY_LIBERTY)), "rt") as stream:
-        found = re.search(r"^\s*nom_voltage\s*:\s*([\d.]+)", stream.read(200000), re.M)
-    if not found:
-        raise CannotRun("the typical Liberty states no nom_voltage")
-    supply = float(found[1])
+    limit_pct = level_limit(args.level)
+    supply = kit_supply()
     check.figure("limit_pct", limit_pct, f"of {supply} V, {limit_pct * supply * 10:.2f} mV")
 
     # Map every net of every workload

@@ -37,6 +37,8 @@ check part_power python3 scripts/checks/power_compare.py --virus $out/ssb_part -
 check top_power python3 scripts/checks/power_compare.py --virus $out/ssb_top --sustained $out/ssb_top_sustained
 check part_ir_maps python3 scripts/checks/ir_map.py --level ssb_part --run virus=$out/ssb_part --run sustained=$out/ssb_part_sustained
 check top_ir_maps python3 scripts/checks/ir_map.py --level ssb_top --run virus=$out/ssb_top --run sustained=$out/ssb_top_sustained
+check ir_budget python3 scripts/checks/ir_budget.py --part virus=$out/ssb_part --part sustained=$out/ssb_part_sustained \
+  --top virus=$out/ssb_top --top sustained=$out/ssb_top_sustained
 check scan_flush_part python3 scripts/scan_flush.py ssb_part --self-test
 check scan_flush_top python3 scripts/scan_flush.py ssb_top
 

@@ -81,6 +81,15 @@ expect FAIL ir_high python3 scripts/checks/ir_map.py --level ssb_part --run viru
 expect FAIL ir_broken python3 scripts/checks/ir_map.py --level ssb_part --run virus=$cases/ir/broken --out-dir "$out/ir"
 expect FAIL ir_missing python3 scripts/checks/ir_map.py --level ssb_part --run virus=$cases/ir/missing --out-dir "$out/ir"
 
+# IR hot spots and the two levels added, on the same run folders
+top_good="--top virus=$cases/ir/top_good --top sustained=$cases/ir/top_good"
+expect PASS ir_budget_good python3 scripts/checks/ir_budget.py --part virus=$cases/ir/good --part sustained=$cases/ir/good $top_good
+expect FAIL ir_budget_high python3 scripts/checks/ir_budget.py --part virus=$cases/ir/high $top_good
+expect FAIL ir_budget_truncated python3 scripts/checks/ir_budget.py --part virus=$cases/ir/good --top virus=$cases/ir/top_truncated
+expect FAIL ir_budget_no_top python3 scripts/checks/ir_budget.py --part virus=$cases/ir/good --top virus=$cases/ir/missing
+expect FAIL ir_budget_no_banks python3 scripts/checks/ir_budget.py --part virus=$cases/ir/good --top virus=$cases/ir/good
+expect FAIL ir_budget_broken python3 scripts/checks/ir_budget.py --part virus=$cases/ir/broken $top_good
+
 echo "self_test: $count cases, $wrong wrong"
 if [ $wrong -eq 0 ]; then
   echo "check self_test: PASS ($count cases)"
