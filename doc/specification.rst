@@ -1181,7 +1181,13 @@ and ``scan_out`` throughout, and ``mem_awaddr``, ``mem_wdata``,
 ``mem_wstrb``, ``mem_araddr`` and ``sts_tdata`` while their valid is high.
 With ``--self-test`` it runs on a copy of the RTL without the reset of the
 status queue's count (``tests/cases/fourstate_status_count.patch``) and must
-see ``sts_tvalid`` unknown. Note that the TAP reset must act before the core
+see ``sts_tvalid`` unknown. With ``--part-netlist build/ssb_part/final.v``
+the four partitions are simulated from that gate netlist in place of their
+RTL, with the kit's cell models. The kit ships Verilog for its RVT cells
+only, so the script writes copies of those models under the LVT and SLVT
+cell names, whose functions are the same. The kit's flop and latch
+primitives start unknown, so every partition register must be reset through
+its own logic for the run to pass. Note that the TAP reset must act before the core
 leaves reset, because a start toggle that is still unknown at that point
 leaves ``busy`` of ``mbist_ctrl`` unknown in simulation, and ``det_tready``
 with it.

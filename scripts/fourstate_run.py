@@ -1,8 +1,10 @@
 #!/usr/bin/env python3
 # Four-state run after reset
 import argparse
+import glob
 import json
 import os
+import re
 import shutil
 import subprocess
 import sys
@@ -14,6 +16,7 @@ MODELS = ["sim/fakeram_model.v", "sim/fakeram_256x64.v", "sim/fakeram_256x128.v"
 BAD_CASE = "tests/cases/fourstate_status_count.patch"
 BAD_OUTPUT = "sts_tvalid"
 CELL_MODEL = "platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
+CELL_MODELS = "platforms/asap7/verilog/stdcell"
 
 
 def fail(message):
@@ -29,8 +32,37 @@ def run(command, log, env=None):
     return result.returncode
 
 
+# Write the kit's cell models for every threshold voltage
+# The kit ships Verilog for its RVT cells alone. The LVT and SLVT cells have
+# the same functions, so they get copies of the RVT modules under their own
+# names, and each primitive is kept once.
+def cell_library(work):
+    files = sorted(glob.glob(os.path.join(os.environ["FLOW_HOME"], CELL_MODELS, "asap7sc7p5t_*_RVT_TT_*.v")))
+    files.append(os.path.join(os.environ["FLOW_HOME"], CELL_MODELS, "empty.v"))
+    if len(files) < 6 or not all(os.path.isfile(path) for path in files):
+        fail(f"the kit's cell models are missing from {CELL_MODELS}")
+    primitives = {}
+    modules = []
+    for path in files:
+        with open(path) as handle:
+            text = handle.read()
+        for block in re.finditer(r"^primitive\s+(\w+).*?^endprimitive", text, re.M | re.S):
+            primitives.setdefault(block[1], block[0])
+        modules += [block[0] for block in re.finditer(r"^module\s+\S+.*?^endmodule", text, re.M | re.S)]
+    library = os.path.join(work, "cells.v")
+    with open(library, "w") as handle:
+        handle.write("// Kit cell models for every threshold voltage, written by scripts/fourstate_run.py\n")
+        handle.write("`timescale 1ns/10ps\n")
+        handle.write("\n".join(primitives.values()) + "\n")
+        for suffix in ["_R", "_L", "_SL"]:
+            for module in modules:
+                handle.write("`celldefine\n" + module.replace("_ASAP7_75t_R", "_ASAP7_75t" + suffix) + "\n`endcelldefine\n")
+    print(f"fourstate: {len(modules)} cell models for each threshold voltage in {library}")
+    return library
+
+
 # Build the netlist, compile it with the harness and simulate it
-def simulate(work, rtl_dir, cycles, idle):
+def simulate(work, rtl_dir, cycles, idle, part_netlist=None):
     os.makedirs(work, exist_ok=True)
     with open(os.path.join(ROOT, "design.json")) as handle:
         design = json.load(handle)
@@ -42,20 +74,28 @@ def simulate(work, rtl_dir, cycles, idle):
     # Icarus 13 cannot parse the RTL's unpacked array parameters and named
     # assignment patterns, so it runs on yosys's word-level netlist of the RTL.
     netlist = os.path.join(work, "ssb_top_rtl.v")
-    env = dict(os.environ, RTL_DIR=rtl_dir, NETLIST=netlist, RTL_FILES=" ".join(sources), MODEL_FILES=" ".join(MODELS))
+    env = dict(os.environ, RTL_DIR=rtl_dir, NETLIST=netlist, RTL_FILES=" ".join(sources), MODEL_FILES=" ".join(MODELS),
+               BLACKBOXES="ssb_part" if part_netlist else "")
     log = os.path.join(work, "yosys.log")
     if run(["yosys", "-q", "-l", log, "-c", "scripts/fourstate_netlist.tcl"], log + ".out", env) != 0:
         fail(f"yosys failed, see {log}")
     print(f"fourstate: netlist {netlist}")
 
-    # Compile with the kit's clock gate model, read in place
-    cell_model = os.path.join(os.environ["FLOW_HOME"], CELL_MODEL)
+    # Compile with the kit's clock gate model, read in place, or with every
+    # cell model of the kit when the partition's gate netlist stands in
+    if part_netlist:
+        if not os.path.isfile(part_netlist):
+            fail(f"missing partition netlist {part_netlist}")
+        print(f"fourstate: partitions from {part_netlist}")
+        cell_model = cell_library(work)
+    else:
+        cell_model = os.path.join(os.environ["FLOW_HOME"], CELL_MODEL)
     if not os.path.isfile(cell_model):
         fail(f"missing cell model {cell_model}")
     image = os.path.join(work, "sim.vvp")
     log = os.path.join(work, "iverilog.log")
     command = ["iverilog", "-g2012", "-I", os.path.dirname(HARNESS_INCLUDE), "-o", image, "-s", "fourstate_tb", HARNESS, netlist]
-    command += MODELS + ["-l", cell_model]
+    command += ([os.path.abspath(part_netlist)] if part_netlist else []) + MODELS + ["-l", cell_model]
     if run(command, log) != 0:
         fail(f"iverilog failed, see {log}")
 
@@ -79,6 +119,8 @@ def main():
     parser.add_argument("--self-test", action="store_true",
                         help=f"run on a copy of the RTL with {BAD_CASE} applied, which must fail")
     parser.add_argument("--cycles", type=int, default=2000, help="core cycles to run after the resets")
+    parser.add_argument("--part-netlist", help="gate netlist of ssb_part to simulate in place of the partitions' RTL, "
+                                               "for example build/ssb_part/final.v")
     options = parser.parse_args()
 
     for tool in ["yosys", "iverilog", "vvp", "patch"]:
@@ -87,10 +129,12 @@ def main():
     if "FLOW_HOME" not in os.environ:
         fail("FLOW_HOME is not set")
     build = os.path.join(ROOT, "build", "fourstate")
+    part_netlist = os.path.abspath(options.part_netlist) if options.part_netlist else None
 
     # Check the RTL as it stands
     if not options.self_test:
-        verdict, report = simulate(os.path.join(build, "rtl"), "rtl", options.cycles, False)
+        work = os.path.join(build, "part_netlist" if part_netlist else "rtl")
+        verdict, report = simulate(work, "rtl", options.cycles, False, part_netlist)
         print(verdict)
         sys.exit(0 if verdict == "FOURSTATE PASS" else 1)
 
@@ -104,7 +148,7 @@ def main():
         fail(f"{BAD_CASE} does not apply, see {log}")
     print(f"fourstate: self-test on the RTL with {BAD_CASE} applied")
     # The run stops after the idle phase, because the status queue it breaks also ends the tile
-    verdict, report = simulate(work, os.path.relpath(copy, ROOT), options.cycles, True)
+    verdict, report = simulate(work, os.path.relpath(copy, ROOT), options.cycles, True, part_netlist)
     print(verdict)
     caught = any(line.startswith(f"fourstate: FAIL {BAD_OUTPUT} ") for line in report)
     if verdict.startswith("FOURSTATE FAIL") and caught:
