@@ -1894,6 +1894,8 @@ module ssb_tb;
       if (bist_last_map != run_map)
         fail($sformatf("BIST done message fail map %h, expected %h", bist_last_map, run_map));
       mbist_status(status);
+      note($sformatf("MBIST_STATUS through the TAP after the run with pause %0d: fail map %h, busy %b, fail %b, done %b",
+                     pauses[i], status[34:3], status[2], status[1], status[0]));
       if (status[0] != 1 || status[2] != 0 || status[1] != (run_map != 0) || status[34:3] != run_map)
         fail($sformatf("MBIST_STATUS after the run is %h", status));
 
