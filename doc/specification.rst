@@ -1187,7 +1187,9 @@ RTL, with the kit's cell models. The kit ships Verilog for its RVT cells
 only, so the script writes copies of those models under the LVT and SLVT
 cell names, whose functions are the same. The kit's flop and latch
 primitives start unknown, so every partition register must be reset through
-its own logic for the run to pass. Note that the TAP reset must act before the core
+its own logic for the run to pass. With ``--top-netlist build/ssb_top/final.v``
+as well, the top is simulated from its own gate netlist, so that the whole
+design runs at gate level. Note that the TAP reset must act before the core
 leaves reset, because a start toggle that is still unknown at that point
 leaves ``busy`` of ``mbist_ctrl`` unknown in simulation, and ``det_tready``
 with it.

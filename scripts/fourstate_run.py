@@ -62,7 +62,7 @@ def cell_library(work):
 
 
 # Build the netlist, compile it with the harness and simulate it
-def simulate(work, rtl_dir, cycles, idle, part_netlist=None):
+def simulate(work, rtl_dir, cycles, idle, part_netlist=None, top_netlist=None):
     os.makedirs(work, exist_ok=True)
     with open(os.path.join(ROOT, "design.json")) as handle:
         design = json.load(handle)
@@ -73,12 +73,17 @@ def simulate(work, rtl_dir, cycles, idle, part_netlist=None):
 
     # Icarus 13 cannot parse the RTL's unpacked array parameters and named
     # assignment patterns, so it runs on yosys's word-level netlist of the RTL.
-    netlist = os.path.join(work, "ssb_top_rtl.v")
-    env = dict(os.environ, RTL_DIR=rtl_dir, NETLIST=netlist, RTL_FILES=" ".join(sources), MODEL_FILES=" ".join(MODELS),
-               BLACKBOXES="ssb_part" if part_netlist else "")
-    log = os.path.join(work, "yosys.log")
-    if run(["yosys", "-q", "-l", log, "-c", "scripts/fourstate_netlist.tcl"], log + ".out", env) != 0:
-        fail(f"yosys failed, see {log}")
+    if top_netlist:
+        netlist = top_netlist
+        if not os.path.isfile(netlist):
+            fail(f"missing top netlist {netlist}")
+    else:
+        netlist = os.path.join(work, "ssb_top_rtl.v")
+        env = dict(os.environ, RTL_DIR=rtl_dir, NETLIST=netlist, RTL_FILES=" ".join(sources),
+                   MODEL_FILES=" ".join(MODELS), BLACKBOXES="ssb_part" if part_netlist else "")
+        log = os.path.join(work, "yosys.log")
+        if run(["yosys", "-q", "-l", log, "-c", "scripts/fourstate_netlist.tcl"], log + ".out", env) != 0:
+            fail(f"yosys failed, see {log}")
     print(f"fourstate: netlist {netlist}")
 
     # Compile with the kit's clock gate model, read in place, or with every
@@ -121,7 +126,13 @@ def main():
     parser.add_argument("--cycles", type=int, default=2000, help="core cycles to run after the resets")
     parser.add_argument("--part-netlist", help="gate netlist of ssb_part to simulate in place of the partitions' RTL, "
                                                "for example build/ssb_part/final.v")
+    parser.add_argument("--top-netlist", help="gate netlist of ssb_top to simulate in place of the top's RTL, "
+                                              "with --part-netlist, for example build/ssb_top/final.v")
     options = parser.parse_args()
+    if options.top_netlist and not options.part_netlist:
+        fail("--top-netlist needs --part-netlist, since the top's netlist holds the partitions as blackboxes")
+    if options.top_netlist and options.self_test:
+        fail("the self-test patches the top's RTL, so it takes no --top-netlist")
 
     for tool in ["yosys", "iverilog", "vvp", "patch"]:
         if shutil.which(tool) is None:
@@ -130,11 +141,12 @@ def main():
         fail("FLOW_HOME is not set")
     build = os.path.join(ROOT, "build", "fourstate")
     part_netlist = os.path.abspath(options.part_netlist) if options.part_netlist else None
+    top_netlist = os.path.abspath(options.top_netlist) if options.top_netlist else None
 
     # Check the RTL as it stands
     if not options.self_test:
-        work = os.path.join(build, "part_netlist" if part_netlist else "rtl")
-        verdict, report = simulate(work, "rtl", options.cycles, False, part_netlist)
+        work = os.path.join(build, "netlists" if top_netlist else "part_netlist" if part_netlist else "rtl")
+        verdict, report = simulate(work, "rtl", options.cycles, False, part_netlist, top_netlist)
         print(verdict)
         sys.exit(0 if verdict == "FOURSTATE PASS" else 1)
 
