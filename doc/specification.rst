@@ -1189,7 +1189,11 @@ cell names, whose functions are the same. The kit's flop and latch
 primitives start unknown, so every partition register must be reset through
 its own logic for the run to pass. With ``--top-netlist build/ssb_top/final.v``
 as well, the top is simulated from its own gate netlist, so that the whole
-design runs at gate level. Note that the TAP reset must act before the core
+design runs at gate level. With ``--self-test --part-netlist`` the run takes a
+copy of the partition's netlist whose ``rst_n`` connections are tied high and
+must see an output unknown. The top reads the partitions only while it
+processes a tile, so this run goes on through the tile and takes about
+15 minutes. Note that the TAP reset must act before the core
 leaves reset, because a start toggle that is still unknown at that point
 leaves ``busy`` of ``mbist_ctrl`` unknown in simulation, and ``det_tready``
 with it.

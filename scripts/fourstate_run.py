@@ -122,7 +122,8 @@ def simulate(work, rtl_dir, cycles, idle, part_netlist=None, top_netlist=None):
 def main():
     parser = argparse.ArgumentParser(description="Icarus four-state run of ssb_top after reset")
     parser.add_argument("--self-test", action="store_true",
-                        help=f"run on a copy of the RTL with {BAD_CASE} applied, which must fail")
+                        help=f"run on a copy of the RTL with {BAD_CASE} applied, or with --part-netlist on a copy "
+                             "of that netlist whose reset input reaches no cell, which must fail")
     parser.add_argument("--cycles", type=int, default=2000, help="core cycles to run after the resets")
     parser.add_argument("--part-netlist", help="gate netlist of ssb_part to simulate in place of the partitions' RTL, "
                                                "for example build/ssb_part/final.v")
@@ -150,6 +151,30 @@ def main():
         print(verdict)
         sys.exit(0 if verdict == "FOURSTATE PASS" else 1)
 
+    # Check that the partition's registers left without their reset make the run fail
+    if part_netlist:
+        work = os.path.join(build, "self_test_netlist")
+        shutil.rmtree(work, ignore_errors=True)
+        os.makedirs(work)
+        cut = os.path.join(work, os.path.basename(part_netlist))
+        with open(part_netlist) as handle:
+            text, count = re.subn(r"\(\s*rst_n\s*\)", "(1'b1)", handle.read())
+        if count == 0:
+            fail(f"{part_netlist} connects rst_n to nothing")
+        with open(cut, "w") as handle:
+            handle.write(text)
+        print(f"fourstate: self-test on {cut}, with its {count} connections of rst_n tied high")
+        # The top reads the partitions' outputs only while it deals a tile,
+        # so the run goes on through the tile.
+        verdict, report = simulate(work, "rtl", options.cycles, False, cut)
+        print(verdict)
+        unknown = [found[1] for found in map(re.compile(r"fourstate: FAIL (\w+)\s+(control|data)").match, report) if found]
+        if verdict.startswith("FOURSTATE FAIL") and unknown:
+            print(f"fourstate: self-test PASS, the run fails on {', '.join(unknown)} as it must")
+            sys.exit(0)
+        print("fourstate: self-test FAIL, every output was known")
+        sys.exit(1)
+
     # Check that a register left without its reset makes the run fail
     work = os.path.join(build, "self_test")
     copy = os.path.join(work, "rtl")
@@ -160,7 +185,7 @@ def main():
         fail(f"{BAD_CASE} does not apply, see {log}")
     print(f"fourstate: self-test on the RTL with {BAD_CASE} applied")
     # The run stops after the idle phase, because the status queue it breaks also ends the tile
-    verdict, report = simulate(work, os.path.relpath(copy, ROOT), options.cycles, True, part_netlist)
+    verdict, report = simulate(work, os.path.relpath(copy, ROOT), options.cycles, True)
     print(verdict)
     caught = any(line.startswith(f"fourstate: FAIL {BAD_OUTPUT} ") for line in report)
     if verdict.startswith("FOURSTATE FAIL") and caught:
