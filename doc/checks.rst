@@ -44,7 +44,7 @@ design and one for each level. The IR limits are read from the locked
      - The voltage tables of each workload's IR run
      - Every table parses and no pin drops more than the level's limit
    * - ``ir_budget``
-     - The voltage tables of both levels, for each workload
+     - The voltage tables and final DEFs of both levels, for each workload
      - Every table parses, and the worst drops of the two levels added and
        taken at 1.25 times the power are at most 3% on each rail
 
@@ -178,8 +178,11 @@ upper bound of the drop of any partition cell.
 
 The check also gives the worst drop in the region of each level that the
 specification names as its risk. A region is the bounding box of the supply
-pins of the instances below, widened by a margin, and every pin of the table
-inside that box counts:
+pins of the cells below and of the outlines of the macros below, widened by
+a margin, and every pin of the voltage table inside that box counts. The
+voltage table gives one point for each macro, so the macros' outlines are
+taken from the run folder's ``layout/final.def`` and the macro's LEF size in
+``build/kit``:
 
 .. list-table::
    :header-rows: 1
@@ -199,7 +202,7 @@ inside that box counts:
 The instance lists, macro counts and margins are in
 ``scripts/checks/limits.toml``. The accumulator macros stand along the
 partition's west edge and the transpose macros along its east edge, so the
-partition's region spans almost its whole core. A table in which fewer or
+partition's region spans almost its whole core. A layout in which fewer or
 more macros of a region are found than listed fails the check.
 
 Self-test

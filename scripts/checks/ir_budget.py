@@ -7,7 +7,7 @@ import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from common import Check, CannotRun, limits
+from common import ROOT, Check, CannotRun, existing, limits
 from ir_map import kit_supply, level_limit, rail_of, read_voltages
 
 LEVELS = {"part": "ssb_part", "top": "ssb_top"}
@@ -34,29 +34,55 @@ def run_folders(entries, level):
     return folders
 
 
-# Bound the region by the pins of its units and macros, widened by the margin
-def region_box(path, rows, settings):
+# Read the outline of every placed macro under the prefixes from the layout
+def macro_outlines(folder, settings, prefixes):
+    lef = existing(ROOT / settings["ir_macro_lef"])
+    found = re.search(r"^MACRO\s+(\S+).*?^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", lef.read_text(), re.M | re.S)
+    if not found:
+        raise CannotRun(f"{lef} gives no macro size")
+    master, width, height = found[1], float(found[2]), float(found[3])
+    path = existing(folder / "layout" / "final.def")
+    units = None
+    outlines = {}
+    with open(path) as stream:
+        for line in stream:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                units = float(line.split()[3])
+            if line.startswith("END COMPONENTS"):
+                break
+            if f" {master} " not in line:
+                continue
+            placed = re.match(r"\s*-\s+(\S+)\s+(\S+)\s+\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", line)
+            if not placed or units is None:
+                raise CannotRun(f"{path}: the component line {line.strip()[:100]!r} does not parse")
+            name = placed[1]
+            path_parts = hierarchy(name)
+            if not under(path_parts, prefixes) or path_parts[-1] != settings["ir_macro_name"]:
+                continue
+            turned = placed[5] in ("E", "W", "FE", "FW")
+            x, y = float(placed[3]) / units, float(placed[4]) / units
+            outlines[name] = (x, y, x + (height if turned else width), y + (width if turned else height))
+        else:
+            raise CannotRun(f"{path} has no end of its components")
+    return outlines
+
+
+# Bound the region by the pins of its units and the outlines of its macros,
+# widened by the margin
+def region_box(folder, path, rows, settings):
     units = [hierarchy(prefix) for prefix in settings["ir_region_units"]]
-    macros = [hierarchy(prefix) for prefix in settings["ir_region_macros"]]
-    unit_pins = []
-    macro_pins = {}
-    for name, x, y, _ in rows:
-        path_parts = hierarchy(name)
-        if under(path_parts, units):
-            unit_pins.append((x, y))
-        elif under(path_parts, macros) and path_parts[-1] == settings["ir_macro_name"]:
-            macro_pins.setdefault(name, []).append((x, y))
+    unit_pins = [(x, y) for name, x, y, _ in rows if under(hierarchy(name), units)]
     if units and not unit_pins:
         raise CannotRun(f"{path}: no pin of {', '.join(settings['ir_region_units'])}")
-    if len(macro_pins) != settings["ir_region_macro_count"]:
-        raise CannotRun(f"{path}: {len(macro_pins)} macros under {', '.join(settings['ir_region_macros'])}, "
-                        f"expected {settings['ir_region_macro_count']}")
-    pins = unit_pins + [pin for macro in macro_pins.values() for pin in macro]
+    outlines = macro_outlines(folder, settings, [hierarchy(prefix) for prefix in settings["ir_region_macros"]])
+    if len(outlines) != settings["ir_region_macro_count"]:
+        raise CannotRun(f"{folder}/layout/final.def: {len(outlines)} macros under "
+                        f"{', '.join(settings['ir_region_macros'])}, expected {settings['ir_region_macro_count']}")
+    xs = [x for x, _ in unit_pins] + [x for box in outlines.values() for x in (box[0], box[2])]
+    ys = [y for _, y in unit_pins] + [y for box in outlines.values() for y in (box[1], box[3])]
     margin = settings["ir_region_margin_um"]
-    xs = [x for x, _ in pins]
-    ys = [y for _, y in pins]
     box = (min(xs) - margin, min(ys) - margin, max(xs) + margin, max(ys) + margin)
-    return box, f"{len(unit_pins)} unit pins and {len(pins) - len(unit_pins)} pins of {len(macro_pins)} macros"
+    return box, f"{len(unit_pins)} unit pins and {len(outlines)} macro outlines"
 
 
 # Give the worst drop of the level and of its region on one net
@@ -70,7 +96,7 @@ def measure(check, level, workload, folder, net, supply):
     rows = read_voltages(path)
     drops = [(abs(voltage - rail), name, x, y) for name, x, y, voltage in rows]
     worst = max(drops)
-    box, members = region_box(path, rows, settings)
+    box, members = region_box(folder, path, rows, settings)
     inside = [drop for drop in drops if box[0] <= drop[2] <= box[2] and box[1] <= drop[3] <= box[3]]
     region_worst = max(inside)
     region = settings["ir_region"]

@@ -62,6 +62,25 @@ def top_pins():
     return pins
 
 
+# Write the macros' placement as the layout's DEF gives it
+def write_layout(folder, design, macros):
+    lines = ["VERSION 5.8 ;", f"DESIGN {design} ;", "UNITS DISTANCE MICRONS 1000 ;", f"COMPONENTS {len(macros)} ;"]
+    for name, master, x, y, orient in macros:
+        lines.append(f"    - {name} {master} + PLACED ( {round(x * 1000)} {round(y * 1000)} ) {orient} ;")
+    lines += ["END COMPONENTS", "END DESIGN"]
+    os.makedirs(os.path.join(folder, "layout"), exist_ok=True)
+    with open(os.path.join(folder, "layout", "final.def"), "w") as stream:
+        stream.write("\n".join(lines) + "\n")
+
+
+PART_MACROS = [(f"u_acc/g_bank\\[{k}\\].u_collar/g_narrow.u_sram/u_mem", "fakeram_256x64", 1.08, 172.944 - 42.54 * k, "FN")
+               for k in range(4)]
+PART_MACROS += [(f"u_engine/u_transpose/g_bank\\[{k}\\].u_collar/g_narrow.u_sram/u_mem", "fakeram_256x64", 87.608,
+                 108.27 - 42.54 * k, "N") for k in range(2)]
+TOP_MACROS = [(f"u_ingest/u_turn/g_bank\\[{k}\\].u_collar/g_wide.u_sram/u_mem", "fakeram_256x128",
+               [142.6, 173.32, 191.12, 221.84][k // 2], [154.56, 69.48][k % 2], ["FN", "N", "FN", "N"][k // 2])
+              for k in range(8)]
+
 # Write a partition run within its 4.2 mV, one above it, and one with a short line
 part = partition_pins()
 write_rows("good", "VDD", part, 3.0, (47, 97), 120.0)
@@ -81,6 +100,8 @@ def cut_in_line(text):
 
 
 write_rows("broken", "VDD", part, 3.0, (47, 97), 120.0, edit=short_line)
+for folder in ["good", "high", "broken"]:
+    write_layout(folder, "ssb_part", PART_MACROS)
 
 # Write a top run whose worst drop is at u_part3, and a copy cut in mid-line
 top = top_pins()
@@ -88,3 +109,5 @@ write_rows("top_good", "VDD", top, 11.0, (440, 110), 250.0)
 write_rows("top_good", "VSS", top, 10.0, (440, 110), 250.0)
 write_rows("top_truncated", "VDD", top, 11.0, (440, 110), 250.0, edit=cut_in_line)
 write_rows("top_truncated", "VSS", top, 10.0, (440, 110), 250.0)
+for folder in ["top_good", "top_truncated"]:
+    write_layout(folder, "ssb_top", TOP_MACROS)
