@@ -41,6 +41,8 @@ check ir_budget python3 scripts/checks/ir_budget.py --part virus=$out/ssb_part -
   --top virus=$out/ssb_top --top sustained=$out/ssb_top_sustained
 check scan_flush_part python3 scripts/scan_flush.py ssb_part --self-test
 check scan_flush_top python3 scripts/scan_flush.py ssb_top
+check final_netlist_part python3 scripts/final_netlist_record.py $out/ssb_part
+check final_netlist_top python3 scripts/final_netlist_record.py $out/ssb_top
 
 echo "=== checks"
 printf '%s\n' "${verdicts[@]}"
