@@ -81,6 +81,13 @@ they time the netlists without parasitics and say so in their verdict, which
 is then no sign-off result. The scripts that read a database run themselves
 again in OpenROAD's Python. The maps are written to ``build/checks/ir``.
 
+``make checks`` (``scripts/checks/run_all.sh``) runs all of them, the scan
+flush of each level, and ``scripts/final_netlist_record.py`` on each level's
+run folder. That script prints the ``tap``, ``mbist`` and both faulted
+``mbist`` runs of the final netlist from sign-off's ``gatesim/final`` logs,
+with the partition copies that ran as netlist, the bench's notes and the
+verdict of every start, and fails on a missing or failing log.
+
 A run folder holds ``report.json`` with its ``power`` figures,
 ``power/instances.tsv`` and ``ir/NET.voltage.csv``. Each level is compared on
 its own, and at the top the partitions count as macros, so their power is
