@@ -93,9 +93,10 @@ A run folder holds ``report.json`` with its ``power`` figures,
 its own, and at the top the partitions count as macros, so their power is
 left out there. The configuration of each level runs its power and IR checks
 on the ``virus`` workload, which the locked limits fix, so the sustained
-workload needs a run of its own, with ``+test=sustained``, into the
-``_sustained`` folders above. No configuration for that run exists yet, so
-neither check can pass until one does.
+workload has a run of its own into the ``_sustained`` folders above, from
+``signoff/ssb_part_sustained.toml`` and ``signoff/ssb_top_sustained.toml``
+with ``--only power,ir``. The run folder's ``layout/final.def`` gives
+``ir_budget`` the placement of the banks.
 
 How the figures are measured
 ----------------------------
@@ -219,8 +220,4 @@ Self-test
 ``tests/cases/checks`` and expects a failure on each bad input and a pass on
 each good one (34 cases, about three minutes). It needs ``make kit`` first.
 
-None of the checks has yet run on a routed level, so the design has no
-result from them. The flat timing checks have read only the parasitics that
-the self-test writes for its small hierarchy, and the power and IR checks
-only the hand-made files, whose format follows the sign-off command's
-reports.
+The results on the routed levels are in the run records under ``runs/``.
