@@ -123,7 +123,7 @@ def main():
     parser = argparse.ArgumentParser(description="Icarus four-state run of ssb_top after reset")
     parser.add_argument("--self-test", action="store_true",
                         help=f"run on a copy of the RTL with {BAD_CASE} applied, or with --part-netlist on a copy "
-                             "of that netlist whose reset input reaches no cell, which must fail")
+                             "of that netlist with its rst_n connections tied high, which must fail")
     parser.add_argument("--cycles", type=int, default=2000, help="core cycles to run after the resets")
     parser.add_argument("--part-netlist", help="gate netlist of ssb_part to simulate in place of the partitions' RTL, "
                                                "for example build/ssb_part/final.v")
