@@ -43,6 +43,10 @@ design and one for each level. The IR limits are read from the locked
    * - ``ir_map``
      - The voltage tables of each workload's IR run
      - Every table parses and no pin drops more than the level's limit
+   * - ``ir_budget``
+     - The voltage tables and final DEFs of both levels, for each workload
+     - Every table parses, and the worst drops of the two levels added and
+       taken at 1.25 times the power are at most 3% on each rail
 
 Running the checks
 ------------------
@@ -66,6 +70,9 @@ levels, which leaves its files in ``build/signoff/ssb_part`` and
        --run virus=build/signoff/ssb_part --run sustained=build/signoff/ssb_part_sustained
    python3 scripts/checks/ir_map.py --level ssb_top \
        --run virus=build/signoff/ssb_top --run sustained=build/signoff/ssb_top_sustained
+   python3 scripts/checks/ir_budget.py \
+       --part virus=build/signoff/ssb_part --part sustained=build/signoff/ssb_part_sustained \
+       --top virus=build/signoff/ssb_top --top sustained=build/signoff/ssb_top_sustained
 
 In the SPEF paths, ``{tag}`` stands for the corner's name in the run folder
 (``SS``, ``FF`` or ``TT``). The timing checks take about two minutes a corner
@@ -74,14 +81,22 @@ they time the netlists without parasitics and say so in their verdict, which
 is then no sign-off result. The scripts that read a database run themselves
 again in OpenROAD's Python. The maps are written to ``build/checks/ir``.
 
+``make checks`` (``scripts/checks/run_all.sh``) runs all of them, the scan
+flush of each level, and ``scripts/final_netlist_record.py`` on each level's
+run folder. That script prints the ``tap``, ``mbist`` and both faulted
+``mbist`` runs of the final netlist from sign-off's ``gatesim/final`` logs,
+with the partition copies that ran as netlist, the bench's notes and the
+verdict of every start, and fails on a missing or failing log.
+
 A run folder holds ``report.json`` with its ``power`` figures,
 ``power/instances.tsv`` and ``ir/NET.voltage.csv``. Each level is compared on
 its own, and at the top the partitions count as macros, so their power is
 left out there. The configuration of each level runs its power and IR checks
 on the ``virus`` workload, which the locked limits fix, so the sustained
-workload needs a run of its own, with ``+test=sustained``, into the
-``_sustained`` folders above. No configuration for that run exists yet, so
-neither check can pass until one does.
+workload has a run of its own into the ``_sustained`` folders above, from
+``signoff/ssb_part_sustained.toml`` and ``signoff/ssb_top_sustained.toml``
+with ``--only power,ir``. The run folder's ``layout/final.def`` gives
+``ir_budget`` the placement of the banks.
 
 How the figures are measured
 ----------------------------
@@ -153,15 +168,56 @@ limit is magenta, one without a pin is grey, and the worst pin's square is
 black. The supply is the ``nom_voltage`` of the kit's typical Liberty,
 0.7 V, so the limits are 12.6 mV at the top and 4.2 mV in a partition.
 
+Hot spots and the total
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The static drops of the two levels add, because a partition's cells are fed
+through the top's grid, whose drop at the partition's supply pins comes on
+top of the partition's own. ``ir_budget`` adds the
+worst drop of the top and of the partition on each rail and workload,
+multiplies the sum by 1.25 and compares it with the specification's 3% of the
+supply. It prints one line for each rail and workload, as on the self-test's
+hand-made runs::
+
+   ir budget VDD virus: top 10.988 mV + partition 2.990 mV = 13.978 mV, x 1.25 = 17.472 mV = 2.496% of 0.7 V, within 3.0%
+
+Each level's worst drop is taken over the whole level, so the sum is an
+upper bound of the drop of any partition cell.
+
+The check also gives the worst drop in the region of each level that the
+specification names as its risk. A region is the bounding box of the supply
+pins of the cells below and of the outlines of the macros below, widened by
+a margin, and every pin of the voltage table inside that box counts. The
+voltage table gives one point for each macro, so the macros' outlines are
+taken from the run folder's ``layout/final.def`` and the macro's LEF size in
+``build/kit``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 54 30
+
+   * - Level
+     - Instances
+     - Margin
+   * - Partition (``multipliers``)
+     - Every cell of ``u_engine/u_fft`` and ``u_weight``, and the six macros
+       of ``u_engine/u_transpose`` and ``u_acc``
+     - 4.32 um, one M6 strap pitch
+   * - Top (``corner``)
+     - The eight corner-turn macros of ``u_ingest/u_turn``
+     - 10.8 um, one M7 strap pitch
+
+The instance lists, macro counts and margins are in
+``scripts/checks/limits.toml``. The accumulator macros stand along the
+partition's west edge and the transpose macros along its east edge, so the
+partition's region spans almost its whole core. A layout in which fewer or
+more macros of a region are found than listed fails the check.
+
 Self-test
 ---------
 
 ``scripts/checks/self_test.sh`` runs every check on the hand-made inputs in
 ``tests/cases/checks`` and expects a failure on each bad input and a pass on
-each good one (28 cases, about two minutes). It needs ``make kit`` first.
+each good one (34 cases, about three minutes). It needs ``make kit`` first.
 
-None of the checks has yet run on a routed level, so the design has no
-result from them. The flat timing checks have read only the parasitics that
-the self-test writes for its small hierarchy, and the power and IR checks
-only the hand-made files, whose format follows the sign-off command's
-reports.
+The results on the routed levels are in the run records under ``runs/``.
