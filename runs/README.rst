@@ -188,3 +188,39 @@ routing it is sign-off's, with extracted parasitics and propagated clocks.
      - 0 (router: 0)
      - 186,181 um2 core, 59.7%
      - ``fifth-layout.rst``
+   * - Top, fifth layout's final database, flow check against sign-off
+     - check (every mode and corner within 2 ps of sign-off)
+     - -14.1
+     - 
+     - -8.5 FF
+     - 
+     - 
+     - 
+     - ``timing-setup.rst``
+   * - Partition, sixth layout (``make -j2 signoff`` at 324cd18, resumed at 5276391)
+     - sign-off (PASS)
+     - +19.5
+     - 0
+     - +15.8 SS, +6.3 FF
+     - 0
+     - 0
+     - 22,079 um2 core, 53.9%
+     - ``sixth-layout.rst``
+   * - Top, sixth layout, route stage (same build)
+     - detailed route (flow's report; not signed off)
+     - -1.6
+     - -1.6
+     - -17.2 SS (flow)
+     - 0
+     - router: 0
+     - 186,181 um2 core, 59.6%
+     - ``sixth-layout.rst``
+   * - Top, sixth layout's placement, far registers split at 35 um
+     - global route (flow's report)
+     - -3.7
+     - -26
+     - 1,532 endpoints before repair, -16.6
+     - 
+     - 
+     - 186,181 um2 core, 59.5%
+     - ``sixth-layout.rst``
