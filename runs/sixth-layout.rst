@@ -220,9 +220,14 @@ The repair stage began at 15:39 on the route stage's extracted wires
   placement estimate that replaces a changed net's extraction was not
   traced.
 
-The stage was still in its repair when the work stopped, so its detailed
-route, its check of every mode, the trim, the repair by mode, the final
-stage and the top's sign-off did not run in this build.
+Nine clock drivers were upsized in all. The repairer then buffered 62 nets
+for slew (54 buffers), added 50 hold buffers for 174 endpoints, which left
+hold at +5.0 ps on its estimate, and took 55 setup endpoints to +22.3 ps by
+18 threshold-voltage swaps and 3 buffers. 276 instances were new, resized
+or moved. The stage was in its detailed route when the work stopped, so its
+routed report, its check of every mode, the trim, the repair by mode, the
+final stage and the top's sign-off did not run in this build. The repair
+stage's 50 hold buffers compare with the fifth layout's 1,236.
 
 Clock structure through the hierarchy
 -------------------------------------
