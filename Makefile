@@ -145,6 +145,60 @@ $(VIEWS): build/ssb_part/final.odb build/ssb_part/stamps/views
 	$(call run_stage,ssb_part,CORNER=fast,views)
 inputs_views = flow/ssb_part.cfg flow/open.tcl flow/views.tcl constraints/ssb_part.sdc
 
+# Hand-off views of each level
+# Each view is written in a session of its own from the level's final
+# database, the timing models one corner at a time, and every mode's SDC is
+# read back alone on the netlist and parasitics. The partition's LEF is its
+# view, which the top is built on.
+.PHONY: handoff part-handoff top-handoff
+run_handoff = LEVEL=$(1) $(2) $(OPENROAD) -no_init -exit flow/handoff.tcl > build/$(1)/handoff_$(3).log 2>&1 \
+	|| (tail -20 build/$(1)/handoff_$(3).log; false)
+handoff_files = $(addprefix build/handoff/$(1)/$(1),.gds .lef .v .spef $(foreach corner,$(CORNERS),_$(corner).lib) \
+	$(foreach mode,$(MODES),_$(mode).sdc)) $(foreach mode,$(MODES),build/$(1)/handoff_check_$(mode).rpt)
+handoff: part-handoff top-handoff
+part-handoff: $(call handoff_files,ssb_part)
+top-handoff: $(call handoff_files,ssb_top)
+
+inputs_handoff_gds = build/$(1)/final.gds
+inputs_handoff_lef = $(if $(filter ssb_part,$(1)),$(VIEWS),flow/open.tcl flow/handoff.tcl)
+inputs_handoff_netlist = flow/open.tcl flow/handoff.tcl
+inputs_handoff_spef = flow/open.tcl flow/handoff.tcl
+inputs_handoff_liberty = flow/open.tcl flow/handoff.tcl constraints/$(1).sdc
+inputs_handoff_sdc = flow/open.tcl flow/handoff.tcl constraints/$(1).sdc
+
+define handoff_rules
+build/$(1)/stamps/handoff_gds: build/$(1)/final.gds
+build/handoff/$(1)/$(1).gds: build/$(1)/stamps/handoff_gds
+	@mkdir -p $$(@D)
+	cp build/$(1)/final.gds $$@
+
+build/handoff/$(1)/$(1).spef: build/$(1)/final.odb build/$(1)/stamps/handoff_spef
+	$$(call run_handoff,$(1),HANDOFF_VIEW=spef,spef)
+
+build/handoff/$(1)/$(1).v: build/$(1)/final.odb build/$(1)/stamps/handoff_netlist
+	$$(call run_handoff,$(1),HANDOFF_VIEW=netlist,netlist)
+
+build/handoff/$(1)/$(1)_%.lib: build/handoff/$(1)/$(1).spef build/$(1)/stamps/handoff_liberty
+	$$(call run_handoff,$(1),HANDOFF_VIEW=liberty CORNER=$$*,liberty_$$*)
+
+build/handoff/$(1)/$(1)_%.sdc: build/handoff/$(1)/$(1).spef build/$(1)/stamps/handoff_sdc
+	$$(call run_handoff,$(1),HANDOFF_VIEW=sdc HANDOFF_MODE=$$* CORNERS="$(CORNERS)",sdc_$$*)
+
+build/$(1)/handoff_check_%.rpt: build/handoff/$(1)/$(1)_%.sdc build/handoff/$(1)/$(1).v
+	$$(call run_handoff,$(1),HANDOFF_VIEW=check HANDOFF_MODE=$$* CORNERS="$(CORNERS)",check_$$*)
+	@cat $$@
+endef
+
+$(eval $(call handoff_rules,ssb_part))
+$(eval $(call handoff_rules,ssb_top))
+
+build/ssb_part/stamps/handoff_lef: $(VIEWS)
+build/handoff/ssb_part/ssb_part.lef: build/ssb_part/stamps/handoff_lef
+	@mkdir -p $(@D)
+	cp $(VIEWS) $@
+build/handoff/ssb_top/ssb_top.lef: build/ssb_top/final.odb build/ssb_top/stamps/handoff_lef
+	$(call run_handoff,ssb_top,HANDOFF_VIEW=lef,lef)
+
 # The top's last stages: a trim of the clock window on the repair stage's
 # route, then a repair of each mode in turn with no clock edit after it, a
 # detailed route of the new cells and a check of every mode
