@@ -53,7 +53,45 @@ switch $view {
     }
     lef {
         write_abstract_lef -bloat_occupied_layers $out/$design.lef
-        puts "flow: wrote $out/$design.lef"
+
+        # Cut the outline into rectangles, one band between each pair of
+        # corner heights
+        set block [ord::get_db_block]
+        set dbu [$block getDbUnitsPerMicron]
+        set corners [[$block getDieAreaPolygon] getPoints]
+        set points {}
+        for {set i 0} {$i < [$corners size]} {incr i} { lappend points [list [[$corners get $i] getX] [[$corners get $i] getY]] }
+        set heights [lsort -integer -unique [lmap point $points { lindex $point 1 }]]
+        set rectangles {}
+        foreach bottom [lrange $heights 0 end-1] top [lrange $heights 1 end] {
+            set middle [expr {($bottom + $top) / 2.0}]
+            set edges {}
+            foreach this $points next [concat [lrange $points 1 end] [lrange $points 0 0]] {
+                lassign $this x1 y1
+                lassign $next x2 y2
+                if {$x1 == $x2 && $middle > min($y1, $y2) && $middle < max($y1, $y2)} { lappend edges $x1 }
+            }
+            foreach {left right} [lsort -integer $edges] {
+                lappend rectangles [format "     RECT  %g %g %g %g ;" [expr {double($left) / $dbu}] [expr {double($bottom) / $dbu}] \
+                                        [expr {double($right) / $dbu}] [expr {double($top) / $dbu}]]
+            }
+        }
+
+        # Cover the outline alone on each layer
+        # The abstract covers the die's bounding box on every layer that holds
+        # shapes, which at the top would close the notch, and the memory and
+        # status pins on its edges, to the chip's router.
+        set box [$block getDieArea]
+        set whole [format "     RECT  %g %g %g %g ;" [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
+                       [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+        set channel [open $out/$design.lef]
+        set text [read $channel]
+        close $channel
+        set covered [regsub -all -line "^[string map {. \\.} $whole]\$" $text [join $rectangles "\n"] text]
+        set channel [open $out/$design.lef w]
+        puts -nonewline $channel $text
+        close $channel
+        puts "flow: wrote $out/$design.lef, [llength $rectangles] rectangles of outline on $covered layers"
     }
     liberty {
         # Time the extracted wires with every mode's paths at this corner
