@@ -147,9 +147,10 @@ inputs_views = flow/ssb_part.cfg flow/open.tcl flow/views.tcl constraints/ssb_pa
 
 # Hand-off views of each level
 # Each view is written in a session of its own from the level's final
-# database, the timing models one corner at a time, and every mode's SDC is
-# read back alone on the netlist and parasitics. The partition's LEF is its
-# view, which the top is built on.
+# database, the timing models one corner at a time. Every mode's SDC is read
+# back alone on the netlist and parasitics, and must give the slack and the
+# check_setup report of the constraints that wrote it. The partition's LEF is
+# its view, which the top is built on.
 .PHONY: handoff part-handoff top-handoff
 run_handoff = LEVEL=$(1) $(2) $(OPENROAD) -no_init -exit flow/handoff.tcl > build/$(1)/handoff_$(3).log 2>&1 \
 	|| (tail -20 build/$(1)/handoff_$(3).log; false)
@@ -186,7 +187,7 @@ build/handoff/$(1)/$(1)_%.sdc: build/handoff/$(1)/$(1).spef build/$(1)/stamps/ha
 
 build/$(1)/handoff_check_%.rpt: build/handoff/$(1)/$(1)_%.sdc build/handoff/$(1)/$(1).v
 	$$(call run_handoff,$(1),HANDOFF_VIEW=check HANDOFF_MODE=$$* CORNERS="$(CORNERS)",check_$$*)
-	@cat $$@
+	@grep -v '^  ' $$@
 endef
 
 $(eval $(call handoff_rules,ssb_part))

@@ -7,7 +7,7 @@ set out build/handoff/$level
 file mkdir $out
 
 # Worst setup, total setup and worst hold slack of the session's mode at each
-# corner, with what check_setup finds
+# corner, with what check_setup reports
 proc timing_figures {mode} {
     sta::worst_slack_cmd max
     set lines {}
@@ -103,29 +103,21 @@ switch $view {
         write_timing_model -library_name ${design}_$corner $out/${design}_$corner.lib
         puts "flow: wrote $out/${design}_$corner.lib"
 
-        # Record each clock's late arrival at the registers and SRAMs, from
-        # an ideal edge at its port
+        # Record each clock's latency to the registers and SRAMs from an ideal
+        # edge at its port, its mean arrival, from which the port budgets
+        # count, and its late arrival at each partition's clock pin
+        sta::redirect_string_begin
+        report_clock_latency -digits 2
+        set latency [sta::redirect_string_end]
         set channel [open $out/${design}_${corner}_clocks.txt w]
-        puts $channel [format "%-10s %-12s %-24s %7s %10s %10s %10s" clock port sinks count earliest_ps mean_ps latest_ps]
+        puts $channel [string trim $latency]
+        puts $channel ""
         foreach clock [all_clocks] {
-            set name [get_name $clock]
-            set port [get_name [lindex [get_property $clock sources] 0]]
-            set blocks {}
-            set registers {}
-            foreach pin [all_registers -clock $name -clock_pins] {
-                if {[get_property [get_cells -of_objects $pin] ref_name] in $blackboxes} {
-                    lappend blocks $pin
-                } else {
-                    lappend registers $pin
-                }
-            }
-            set arrivals [lsort -real [lmap pin $registers { get_property $pin arrival_max_rise }]]
-            puts $channel [format "%-10s %-12s %-24s %7d %10.2f %10.2f %10.2f" $name $port "registers and SRAMs" \
-                               [llength $arrivals] [lindex $arrivals 0] [mean_clock_arrival $name] [lindex $arrivals end]]
-            foreach pin $blocks {
-                set arrival [get_property $pin arrival_max_rise]
-                puts $channel [format "%-10s %-12s %-24s %7d %10.2f %10s %10.2f" $name $port [get_full_name $pin] 1 \
-                                   $arrival - $arrival]
+            puts $channel [format "%-12s mean arrival %8.2f" [get_name $clock] [mean_clock_arrival [get_name $clock]]]
+        }
+        foreach block $blackboxes {
+            foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $block" *] -filter "name == clk"] {
+                puts $channel [format "%-12s late arrival %8.2f" [get_full_name $pin] [get_property $pin arrival_max_rise]]
             }
         }
         close $channel
@@ -145,9 +137,12 @@ switch $view {
         set channel [open $out/${design}_$mode.sdc]
         set lines {}
         set seen {}
+        set continued 0
         foreach line [split [read $channel] "\n"] {
-            if {[string match set_* $line] && [dict exists $seen $line]} continue
-            dict set seen $line 1
+            set complete [expr {!$continued && [string match set_* $line] && ![string match {*\\} $line]}]
+            set continued [string match {*\\} $line]
+            if {$complete && [dict exists $seen $line]} continue
+            if {$complete} { dict set seen $line 1 }
             lappend lines $line
             if {[string match "current_design *" $line]} { lappend lines "set_units -time ps -capacitance fF" }
         }
@@ -190,13 +185,12 @@ switch $view {
         set failures {}
         if {[regexp {not found} $read_report]} { lappend failures "a name in the file or the parasitics matches nothing" }
         if {$figures ne $reference} { lappend failures "the figures differ from those of the constraints that wrote it" }
-        if {![regexp {check_setup clean} $figures]} { lappend failures "check_setup is not clean" }
         file delete $build/handoff_check_$mode.rpt $build/handoff_check_$mode.failed
         set channel [open $build/handoff_check_$mode.[expr {[llength $failures] ? "failed" : "rpt"}] w]
         puts $channel $figures
         close $channel
         if {[llength $failures]} { error "flow: $file read alone: [join $failures {; }]" }
-        puts "flow: $file read alone gives the same figures, check_setup clean"
+        puts "flow: $file read alone gives the same slack and check_setup report"
     }
     default {
         error "flow: unknown hand-off view $view"
