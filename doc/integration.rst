@@ -33,10 +33,40 @@ The three resets, ``rst_n``, ``ingest_rst_n`` and ``jtag_trst_n``, are active
 low and may be asserted asynchronously. Every flop outside the reset
 synchronizers and the TAP uses a synchronous reset, so ``clk`` and
 ``ingest_clk`` must both run while ``rst_n`` or ``ingest_rst_n`` is asserted.
-Hold each reset for at least the minimum length that the interface
-description gives (section *Clocks and resets*), which counts cycles of both
-clocks. Either reset may be asserted alone, with the outcome given in its
-section *Resets*.
+Each reset is released inside the block through its own two-stage
+synchronizer, so you may release it at any time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clocks running
+     - Minimum length
+     - While it is asserted
+   * - ``rst_n``
+     - ``clk`` and ``ingest_clk``
+     - 8 ``clk`` and 4 ``ingest_clk`` cycles, or longer if the memory
+       subordinate needs it (below)
+     - ``det_tready``, ``mem_bready`` and ``mem_rready`` are low, and every
+       open AXI transaction is abandoned
+   * - ``ingest_rst_n``
+     - ``clk`` and ``ingest_clk``
+     - 4 ``ingest_clk`` and 8 ``clk`` cycles
+     - ``det_tready`` is low, and the tile being processed goes on
+   * - ``jtag_trst_n``
+     - None
+     - 1 ``jtag_tck`` cycle, or 5 ``jtag_tck`` cycles with ``jtag_tms``
+       high instead of the reset
+     - The TAP is in Test-Logic-Reset and MBIST_CTRL is cleared, and a BIST
+       run in progress goes on
+
+Either reset may be asserted alone, with the outcome given in the interface
+description, section *Resets*. The first ``det_tready`` high comes at most 6
+``ingest_clk`` cycles after the later of ``rst_n`` and ``ingest_rst_n`` is
+released, and a transfer may be presented in the first cycle after that.
+No reset alone starts a BIST run. In test mode (``test_mode`` high) the
+synchronizers are bypassed and ``rst_n`` and ``ingest_rst_n`` act directly on
+the flops, so the tester controls them.
 
 Reset the memory subordinate's port for this block with ``rst_n`` itself. A
 core reset abandons every open AXI transaction, so the subordinate must drop
@@ -45,6 +75,85 @@ first data beat after the reset would complete it and a late read would
 reach an engine that expects none (interface description, section
 *Resets*). If the subordinate needs longer than the minimum length of
 ``rst_n`` to clear its port, hold ``rst_n`` for that longer time.
+
+Clock latency
+-------------
+
+Each clock reaches the block's registers and SRAMs through the block's own
+tree, and its port budgets count from the mean arrival there. The figures
+below run from an edge at the clock pin to the register and SRAM clock pins,
+on the extracted wires and with the constraints' 5% derate. The earliest is
+an early arrival and the latest a late one, and the mean is midway between
+them, averaged over the registers. At the top, the partitions' registers are
+reached through their ``clk`` pins, and each partition's own latency adds to
+its pin's arrival.
+
+.. list-table:: Fifth layout
+   :header-rows: 1
+
+   * - Level, clock pin
+     - Corner
+     - Arrival (ps)
+     - Run
+   * - ``ssb_part``, ``clk``
+     - SS
+     - late 322.5 to 387.9, mean 324.5, from an ideal edge at the pin
+     - The fifth layout's partition views (``runs/fifth-layout.rst``)
+   * - ``ssb_top``, ``clk``, through the partitions
+     - SS
+     - late 604.4 to 698.8, with a BUFx4_ASAP7_75t_R driving the pin
+     - The fifth layout's checks phase, ``clock_skew`` on the top with the
+       trim (``runs/fifth-layout.rst``)
+   * - ``ssb_top``, ``clk``, through the partitions
+     - TT, FF
+     - spread 82.9 and 76.3
+     - The same
+   * - ``ssb_top``, ``ingest_clk`` and ``jtag_tck``
+     - 
+     - not recorded
+     - 
+
+The hand-off writes each level's latencies for each corner to
+``build/handoff/LEVEL/LEVEL_CORNER_clocks.txt``: OpenSTA's
+``report_clock_latency`` for every clock from an ideal edge at its pin, the
+mean arrival of each clock, and at the top the late arrival at each
+partition's ``clk`` pin. The timing models carry the same latencies without
+the derate as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of
+each clock pin. The table below gives the rising edge.
+
+.. list-table:: Hand-off of the current build
+   :header-rows: 1
+
+   * - Level, clock pin
+     - Corner
+     - Earliest, early (ps)
+     - Latest, late (ps)
+     - Mean (ps)
+   * - ``ssb_part``, ``clk``
+     - SS
+     - 269.2
+     - 385.3
+     - 323.0
+   * - ``ssb_part``, ``clk``
+     - TT
+     - 197.5
+     - 281.4
+     - 234.8
+   * - ``ssb_part``, ``clk``
+     - FF
+     - 156.3
+     - 223.7
+     - 185.7
+   * - ``ssb_top``, ``clk``, ``ingest_clk``, ``jtag_tck``
+     - SS, TT, FF
+     - from ``ssb_top_CORNER_clocks.txt``
+     - from ``ssb_top_CORNER_clocks.txt``
+     - from ``ssb_top_CORNER_clocks.txt``
+
+The partition's figures come from ``make part-handoff`` on the final
+partition of a build of commit 5276391 (``runs/handoff.rst``). The top's
+rows are to be filled from its own files once ``make top-handoff`` has run
+on a final top, which that build had not reached.
 
 Memory channel
 --------------
@@ -109,32 +218,51 @@ Memory BIST
 -----------
 
 The BIST runs March C- with two retention pauses on all 32 SRAMs at once. You
-drive it through the TAP on ``jtag_tck`` while ``clk`` runs:
+drive it through the TAP on ``jtag_tck`` while ``clk`` runs. Every scan below
+starts and ends in Run-Test/Idle and shifts the least significant bit first:
+
+- An instruction scan takes ``jtag_tms`` 1, 1, 0, 0, then the four
+  instruction bits with ``jtag_tms`` high on the last, then 1, 0.
+- A data scan takes ``jtag_tms`` 1, 0, 0, then the register's bits with
+  ``jtag_tms`` high on the last, then 1 (Update-DR) and 0.
+
+A run goes as follows:
 
 1. Stop the detector stream and wait for the tile done message of the last
    tile, so that the engine is idle. A tile that is still in progress when
    the BIST takes the macros is lost.
-2. Load the instruction MBIST_CTRL and shift in ``enable`` set, ``start``
-   clear and the retention pause in core cycles. Functional traffic stops,
-   ``det_tready`` goes low and no new AXI request is issued.
-3. Shift MBIST_CTRL again with ``enable`` and ``start`` both set and the same
-   pause. Update-DR starts the run.
-4. Load the instruction MBIST_STATUS and read it until ``done`` is set and
-   ``busy`` is clear. A run takes 2,560 core cycles plus twice the pause, and
-   a BIST done message on the status stream carries the same result.
-5. Read ``fail`` and the fail map, which has one bit for each macro in the
-   order that the interface description gives (section *TAP*).
-6. Shift MBIST_CTRL with ``enable`` clear.
+2. Load the instruction MBIST_CTRL (``0100``) and shift its 34 bits with
+   ``enable`` (bit 0) set, ``start`` (bit 1) clear and the retention pause
+   in core cycles in bits 33:2. Functional traffic stops, ``det_tready``
+   goes low and no new AXI request is issued.
+3. Shift MBIST_CTRL again with ``enable`` and ``start`` both set and the
+   same pause. Its Update-DR starts the run.
+4. Load the instruction MBIST_STATUS (``0101``) and shift its 35 bits out
+   until ``done`` (bit 0) is set and ``busy`` (bit 2) is clear. A run takes
+   2,560 core cycles plus twice the pause, and a few cycles of pipeline.
+5. Read ``fail`` (bit 1) and the fail map (bits 34:3), which has one bit
+   for each macro: bits 3 to 10 are the corner-turn banks 0 to 7, and bit
+   ``11 + 6 k + m`` is macro ``m`` of partition ``k`` (0 and 1 its
+   transpose banks, 2 to 5 its accumulator banks). A run without a fault
+   reads ``done`` alone, 35 bits of value 1.
+6. Shift MBIST_CTRL with every bit clear.
 7. Assert ``rst_n`` for at least its minimum length. The engine then takes the
    next configuration packet.
 
-The pause is a 32-bit count of core cycles, so it reaches about 4.0 s. For
-example, a pause of 100 ms is 106,666,667 cycles. A start is ignored unless
-``enable`` is set, and no reset alone starts a run.
+The same result arrives on the status stream as a BIST done message (type 2,
+the fail map in bits 31:0 in the order above). The pause is a 32-bit count of
+core cycles, so it reaches about 4.0 s. For example, a pause of 100 ms is
+106,666,667 cycles (``0x065B9AAB``), so step 2 shifts ``0x196E6AAD`` and step
+3 ``0x196E6AAF``. A start is ignored unless ``enable`` is set, and no reset
+alone starts a run. The testbench's ``test=mbist`` run drives exactly these
+steps (tasks ``tap_shift_ir``, ``tap_shift_dr``, ``mbist_write`` and
+``mbist_status`` in ``tb/ssb_tb.sv``), with pauses of 64 and 2,064 cycles,
+and checks each run's length and result.
 
-``jtag_tdo`` is driven in Shift-IR and Shift-DR and low otherwise, with no
-tri-state output, so connect it to a TAP linking module or a multiplexer, not
-to a shared wire. The block has no boundary-scan register.
+``jtag_tdo`` changes on the falling edge of ``jtag_tck``, is driven in
+Shift-IR and Shift-DR and is low otherwise, with no tri-state output, so
+connect it to a TAP linking module or a multiplexer, not to a shared wire.
+The block has no boundary-scan register.
 
 Scan and test
 -------------
@@ -177,45 +305,230 @@ must fit in it.
      - The chip's scan controller
      - 40% of the clock's period
 
-Every input is timed as driven by a BUFx4_ASAP7_75t_R and every output with
-a 10 fF load, except ``det_tready``. In scan shift every port has 40% of its
-clock's period. The resets are asynchronous and have no budget.
-
-Power grid
-----------
-
-The block takes its supply from bumps directly above it, at a 50 um pitch
-over the L only, with VDD and VSS alternating in a checkerboard. Put the
-chip's bumps on that grid over the block. None are needed over the notch. M8
-and M9 over the block belong to its power grid, so route no chip signals
-there. The block's static drop is held within its own limit from the bumps
-inward (specification, section *Power and IR drop*), so the drop in the
-package and the bumps themselves is outside it. A first estimate of the
-block's power under its virus workload is 250 to 350 mW.
-
-Views
------
+The constraints give these budgets, as input and output delays outside the
+block. Every minimum delay is 0, so each hold check takes the outside path
+as zero.
 
 .. list-table::
    :header-rows: 1
 
-   * - View
-     - Use
-   * - GDS
-     - Layout, merged into the chip
-   * - LEF
-     - Abstract for placement and routing
-   * - Liberty, slow and fast corners
-     - Timing model, each corner written in a session of its own
-   * - Netlist
-     - Final Verilog netlist, for gate-level simulation and LVS
-   * - SPEF
-     - Parasitics extracted from the final layout
-   * - SDC
-     - ``constraints/ssb_top.sdc``, one file for the four modes, chosen
-       by ``SIGNOFF_MODE`` or the Tcl variable ``sdc_mode``
+   * - Ports
+     - Clock
+     - ``func``, ``capture``, ``bist`` (ps)
+     - ``shift`` (ps)
+   * - ``det_tdata``, ``det_tvalid``, ``det_tlast``, ``det_tuser`` in,
+       ``det_tready`` out
+     - ``ingest_clk``
+     - 800
+     - 4,000
+   * - ``mem_`` inputs and outputs
+     - ``clk``
+     - 375
+     - 4,000
+   * - ``sts_tready`` in, ``sts_tdata``, ``sts_tvalid``, ``sts_tlast`` out
+     - ``clk``
+     - 470
+     - 4,000
+   * - ``jtag_tms``, ``jtag_tdi`` in, ``jtag_tdo`` out
+     - ``tck``
+     - 8,000
+     - 8,000
+   * - ``scan_en``, ``test_mode``
+     - ``clk``
+     - held constant
+     - held constant
+   * - ``scan_in`` and ``scan_out`` of chains 0 to 4 and 8 to 39
+     - ``clk``
+     - not timed
+     - 4,000
+   * - ``scan_in`` and ``scan_out`` of chains 5 and 6
+     - ``ingest_clk``
+     - not timed
+     - 4,000
+   * - ``scan_in`` and ``scan_out`` of chain 7
+     - ``tck``
+     - not timed
+     - 8,000
 
-Every view but the SDC is built by make from a clean checkout into
-``build/``, and none is committed. The kit's SRAM views exist at the typical
-corner only, so the block's slow and fast Liberty carry the SRAM timing with
-a 10% derate, and their figures that involve an SRAM are estimates.
+Every input, the clocks included, is timed as driven by a BUFx4_ASAP7_75t_R
+and every output with a 10 fF load, except ``det_tready`` with 20 fF. The
+resets are asynchronous: each has a bound of one core period (937.5 ps) from
+its port to the first flops, without clock latency, and no hold check. The
+clock uncertainty is 30 ps for setup and 8 ps for hold, and cell and wire
+delays are derated by 5% early and late (10% on the SRAMs).
+
+Supply pins and bumps
+---------------------
+
+The block has one supply pair, VDD and VSS, and takes it from bumps directly
+above it onto the straps of its top metal, M9. These are 1.6 um wide, and
+each net has one every 8 um, VDD and VSS alternating. M8 and M9 over the
+block belong to its power grid, so route no chip signals there. The LEF gives
+the pins ``VDD`` and ``VSS`` as the ends of the grid's straps at the outline,
+on M5 to M9, as OpenROAD's abstract writes them, and the straps themselves lie
+under its obstructions. The bumps stand on a 50 um grid over the L only, VDD
+and VSS alternating in a checkerboard, 75 in all (37 VDD, 38 VSS), with none
+over the notch. Each has a 16 um pad and feeds its net at points 2 um apart
+along every M9 strap of that net under the pad, 1,200 points in all.
+``flow/bumps.tcl`` places them from the outline, and
+``signoff/ssb_top.bumps.toml`` lists every feed point. Centres are in um from
+the block's lower-left corner, and the notch is the upper-right quarter::
+
+      y \ x   25   75  125  175  225  275  325  375  425  475
+      475    VSS  VDD  VSS  VDD  VSS   .    .    .    .    .
+      425    VDD  VSS  VDD  VSS  VDD   .    .    .    .    .
+      375    VSS  VDD  VSS  VDD  VSS   .    .    .    .    .
+      325    VDD  VSS  VDD  VSS  VDD   .    .    .    .    .
+      275    VSS  VDD  VSS  VDD  VSS   .    .    .    .    .
+      225    VDD  VSS  VDD  VSS  VDD  VSS  VDD  VSS  VDD  VSS
+      175    VSS  VDD  VSS  VDD  VSS  VDD  VSS  VDD  VSS  VDD
+      125    VDD  VSS  VDD  VSS  VDD  VSS  VDD  VSS  VDD  VSS
+       75    VSS  VDD  VSS  VDD  VSS  VDD  VSS  VDD  VSS  VDD
+       25    VDD  VSS  VDD  VSS  VDD  VSS  VDD  VSS  VDD  VSS
+
+Put the chip's bumps on this grid, with these nets. The block's static drop
+is held within its own limit from the bumps inward (specification, section
+*Power and IR drop*), so the drop in the package and the bumps themselves is
+outside it. The fifth layout's sign-off measured 242.9 mW under the virus
+workload and 236.5 mW under the sustained one, at 0.934% drop on VDD and
+0.951% on VSS.
+
+The partition's supply pins are its own M6 straps, on which the top's M7
+straps land. The partition needs no bump of its own.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of both levels into
+``build/handoff/ssb_top`` and ``build/handoff/ssb_part`` (``make
+top-handoff`` and ``make part-handoff`` write one level). They come from
+each level's final database, ``build/ssb_top/final.odb`` and
+``build/ssb_part/final.odb``. The GDS is a copy of the level's own stream and
+the partition's LEF a copy of the view that the top is built on, and every
+other view is written in an OpenROAD session of its own
+(``flow/handoff.tcl``). None is committed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 25 25
+
+   * - View
+     - File
+     - Corner
+     - Mode
+   * - Layout
+     - ``ssb_top.gds``, with the partitions merged in; ``ssb_part.gds``
+     - 
+     - 
+   * - Abstract
+     - ``ssb_top.lef``, ``ssb_part.lef``
+     - 
+     - 
+   * - Timing model
+     - ``ssb_top_slow.lib``, ``ssb_top_typical.lib``, ``ssb_top_fast.lib``,
+       and the same for ``ssb_part``
+     - SS (0.63 V, 100 C), TT (0.70 V, 25 C), FF (0.77 V, 0 C), one a file
+     - Every mode's paths, with the test inputs free
+   * - Clock arrivals
+     - ``ssb_top_slow_clocks.txt`` and so on
+     - One a file, as the models
+     - As the models
+   * - Netlist
+     - ``ssb_top.v``, ``ssb_part.v``
+     - 
+     - 
+   * - Parasitics
+     - ``ssb_top.spef``, ``ssb_part.spef``
+     - The kit's one set of extraction rules, for every corner
+     - 
+   * - Constraints
+     - ``ssb_top_func.sdc``, ``ssb_top_capture.sdc``, ``ssb_top_bist.sdc``,
+       ``ssb_top_shift.sdc``, and the same for ``ssb_part``
+     - Every corner
+     - One a file
+
+The netlist, for gate-level simulation and LVS, leaves out the fillers,
+decaps and tap cells, which have no logic. The top's netlist instantiates ``ssb_part`` four times
+(``u_part0`` to ``u_part3``), so for a flat netlist read ``ssb_part.v``
+beside it, and for flat timing read ``ssb_part.spef`` once for each copy
+(``read_spef -path u_part0`` and so on). The top's GDS already holds the
+partitions.
+
+Each timing model is written in a session that loads its corner alone,
+because with several corners loaded the fast model would take the slow
+corner's clock-to-output and hide hold misses. Its constraints put no driver
+on the clock ports, which the model would count into every arc, and leave
+``scan_en`` and ``test_mode`` free (and ``bist_en`` in the partition), as
+the flow does, so that one model holds the paths of every mode. The model
+carries each clock pin's insertion delay as its ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs (see *Clock latency*).
+
+Each SDC stands alone. It is written by ``write_sdc`` from a session that
+read the mode's constraints on the extracted wires, so every budget,
+uncertainty, derate, driver and load is a number, and it sources no other
+file. Its times are in ps and its capacitances in fF. A port budget counts
+from the clock pin of one register at the clock's mean arrival, which the
+file names with ``-reference_pin``. Make then reads each file alone in a
+fresh session with the netlist, the parasitics and the Liberty, and requires
+that no name in it matches nothing and that it gives the same worst setup,
+total setup and worst hold slack at every corner, and the same
+``check_setup`` report, as the constraints that wrote it
+(``build/LEVEL/handoff_check_MODE.rpt``). The partition's four files give
+a clean ``check_setup``. The top's do not, and neither do the constraints
+that they are written from (see *Open items*).
+
+The abstract of the top is OpenROAD's, with every layer that holds shapes
+covered by obstructions. The abstract writer covers the whole bounding
+square, so the flow cuts those obstructions back to the L, which leaves the
+notch and the memory and status pins on its edges open. The ``SIZE`` is the
+501.12 um square. The kit's technology LEF has no ``OVERLAP`` layer, so the
+L is not given as an outline of its own, and the NoC router and the memory
+controller must be allowed to overlap the block's square in the notch.
+
+The kit's SRAM views exist at the typical corner only, so the slow and fast
+models carry the SRAM timing with a 10% derate, and their figures that
+involve an SRAM are estimates.
+
+Open items
+----------
+
+The block is **not signed off**. The fifth layout's top ended SIGNOFF FAIL,
+and these misses stand in ``signoff/pending``:
+
+- Setup misses by 14.9 ps at SS on 21 endpoints behind the input
+  ``sts_tready`` (flat timing: 11.18 ps). The RTL of ``status_tx`` has since
+  been changed so that ``sts_tready`` reaches only the status output stage
+  (README, section *RTL freeze*), which the fifth layout does not have.
+- Hold misses by 8.5 ps at FF on 5 endpoints into
+  ``u_ingest/u_turn/octet_word``, and in ``shift`` by 13.2 ps at SS from
+  ``scan_in[1]``.
+- Clock slew at TT is 61.9 ps on 3 pins against the limit of 60 ps.
+
+The hand-off has these open items of its own:
+
+- The top's hand-off has not been run on a final top. The build of commit
+  5276391 that the partition's hand-off came from had routed its top but
+  not yet repaired it. ``flow/handoff.tcl`` was run by hand on that route
+  stage's database, after ``flow/finish.tcl`` had added its fillers and
+  named its port nets, and wrote every view of the top, each SDC reading
+  back alone with the same figures (``runs/handoff.rst``). Its clock
+  latencies are not those of a final top, so the top's rows of *Clock
+  latency* stay open until ``make top-handoff`` runs on one.
+- OpenSTA's ``check_setup`` on the top's constraints, read as the flow's
+  checks read them, and equally on the hand-off SDC, reports the three resets
+  without an input delay, since they have a bound instead. It also reports
+  unconstrained endpoints: in ``func``, ``capture`` and ``bist`` the first
+  flop of each chain, at the top and behind each partition's ``scan_in``
+  pins (40 in all), whose ``scan_in`` is not timed there, and in ``capture`` and
+  ``shift`` the two flops that ``rst_n`` reaches through the test bypass
+  (``part_rst_q[0]`` and ``u_wr/mem_bready``). Sign-off's own check of the
+  constraints passed on the fifth layout. Why the two differ is not traced.
+- The timing models carry hold arcs alone on ``scan_en`` and
+  ``test_mode``, which every mode holds constant, and at the top on
+  ``scan_in``, whose setup is timed only in ``shift``. Time scan shift from
+  the netlist, the SPEF and the ``shift`` SDC.
+- The abstract gives the supply pins as the ends of the straps at the
+  outline, and the kit's technology LEF has no ``OVERLAP`` layer for the L
+  (see *Hand-off views*).
+- The kit has one set of extraction rules, so one SPEF serves the three
+  corners, and the wires are not varied between them.
