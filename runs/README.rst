@@ -188,3 +188,21 @@ routing it is sign-off's, with extracted parasitics and propagated clocks.
      - 0 (router: 0)
      - 186,181 um2 core, 59.7%
      - ``fifth-layout.rst``
+   * - Partition hand-off views, build of 5276391 (``make part-handoff``)
+     - final, hand-off views, each SDC read back alone
+     - +17.27
+     - 0
+     - +6.27 FF, +15.77 SS
+     - not read
+     - not read
+     - 22,079 um2 core, 53.9%
+     - ``handoff.rst``
+   * - Top hand-off script on the route stage of the same build, by hand
+     - route stage through the finish script, every hand-off view
+     - -1.56
+     - -1.56
+     - -17.20 SS, -7.66 FF
+     - not read
+     - router: 0
+     - 186,181 um2 core, 59.6%
+     - ``handoff.rst``
