@@ -58,9 +58,9 @@ switch $view {
         # corner heights
         set block [ord::get_db_block]
         set dbu [$block getDbUnitsPerMicron]
-        set corners [[$block getDieAreaPolygon] getPoints]
+        set outline [[$block getDieAreaPolygon] getPoints]
         set points {}
-        for {set i 0} {$i < [$corners size]} {incr i} { lappend points [list [[$corners get $i] getX] [[$corners get $i] getY]] }
+        for {set i 0} {$i < [$outline size]} {incr i} { lappend points [list [[$outline get $i] getX] [[$outline get $i] getY]] }
         set heights [lsort -integer -unique [lmap point $points { lindex $point 1 }]]
         set rectangles {}
         foreach bottom [lrange $heights 0 end-1] top [lrange $heights 1 end] {

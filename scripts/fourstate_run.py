@@ -15,8 +15,8 @@ HARNESS_INCLUDE = "tb/ssb_top_dut.svh"
 MODELS = ["sim/fakeram_model.v", "sim/fakeram_256x64.v", "sim/fakeram_256x128.v"]
 BAD_CASE = "tests/cases/fourstate_status_count.patch"
 BAD_OUTPUT = "sts_tvalid"
-CELL_MODEL = "platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
 CELL_MODELS = "platforms/asap7/verilog/stdcell"
+CELL_MODEL = f"{CELL_MODELS}/asap7sc7p5t_SEQ_RVT_TT_220101.v"
 
 
 def fail(message):
