@@ -355,3 +355,8 @@ The top's repair stage, its window and centring (``build/ssb_top/eco.log``)::
     flow: window of the top's sinks 551.0 to 640.9 ps, ceiling 640.9 ps
     flow: centre u_part0 from 677.0 to 598.5 ps against 596.0, -2 buffers of 33.9 ps, last one BUFx6f_ASAP7_75t_R
     flow: centre u_part3 from 670.9 to 581.4 ps against 596.0, -1 buffers of 36.4 ps, last one BUFx4_ASAP7_75t_R
+
+The partition's layout picture ``doc/images/ssb_part_route.png`` is redrawn
+from this build's final DEF with ``scripts/layout_picture.py``, as ``make
+pictures`` draws it; the top's picture stays the fifth layout's, since this
+build wrote no final top.
