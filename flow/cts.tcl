@@ -72,19 +72,26 @@ if {[info exists clock_port_buffer]} { buffer_clock_port clk $clock_port_buffer 
 # Each group of such registers gets a copy of the leaf buffer beside it, fed
 # from the leaf buffer's input, so that it stays a leaf of the same depth.
 # Levels that set no clock_split_distance keep the builder's leaves.
-proc split_far_sinks {distance radius} {
+# With a list of nets, only those are split, whatever buffer drives them and
+# whatever else they feed.
+proc split_far_sinks {distance radius {nets {}}} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
-    set index 0
-    foreach net [$block getNets] {
+    if {![info exists ::split_index]} { set ::split_index 0 }
+    foreach net [expr {[llength $nets] ? $nets : [$block getNets]}] {
         if {[$net getSigType] ne "CLOCK"} continue
         set driver ""
         set loads {}
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} { set driver $iterm } else { lappend loads $iterm }
         }
-        if {$driver eq "" || ![string match clkbuf_* [[$driver getInst] getName]]} continue
-        if {[lsearch -glob [lmap load $loads { [$load getInst] getName }] clkbuf_*] >= 0} continue
+        if {$driver eq ""} continue
+        if {[llength $nets]} {
+            if {![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+        } else {
+            if {![string match clkbuf_* [[$driver getInst] getName]]} continue
+            if {[lsearch -glob [lmap load $loads { [$load getInst] getName }] clkbuf_*] >= 0} continue
+        }
         lassign [$driver getAvgXY] found dx dy
         set far {}
         foreach load $loads {
@@ -110,6 +117,7 @@ proc split_far_sinks {distance radius} {
                 set sum_y [expr {$sum_y + [lindex $entry 2]}]
             }
             set leaf [$driver getInst]
+            set index $::split_index
             set buffer [odb::dbInst_create $block [$leaf getMaster] clksplit_$index]
             set output [odb::dbNet_create $block clksplitnet_$index]
             $output setSigType CLOCK
@@ -123,12 +131,35 @@ proc split_far_sinks {distance radius} {
             $buffer setLocation [expr {int($sum_x / [llength $group])}] [expr {int($sum_y / [llength $group])}]
             $buffer setPlacementStatus PLACED
             puts "flow: [llength $group] registers of [$net getName] moved to clksplit_$index"
-            incr index
+            incr ::split_index
         }
     }
 }
 if {[info exists clock_split_distance]} {
     split_far_sinks $clock_split_distance [expr {$clock_cluster_diameter / 2.0}]
+}
+
+# Split again the clock nets whose registers see too much slew at TT
+# In the sixth layout, leaves of the corner turn's count clock whose 16 to 20
+# registers stand in one column up to 95 um from their buffer, inside the
+# split distance, read 130 ps at TT on this estimate and 139 ps routed, and
+# one register hung on an inner net of the register tree 142 um from its
+# driver read 154 ps and 92 ps. Each such net's registers beyond the shorter
+# distance get a copy of its driver beside them, fed from the driver's input.
+if {[info exists clock_slew_split_limit]} {
+    estimate_parasitics -placement
+    set slow_nets {}
+    dict for {net entry} [clock_net_slews typical] {
+        if {[lindex $entry 0] > $clock_slew_split_limit} {
+            lappend slow_nets $net
+            puts [format "flow: clock net %s at %.1f ps at TT on the estimate (%s)" [$net getName] {*}$entry]
+        }
+    }
+    split_far_sinks $clock_slew_split_distance [expr {$clock_cluster_diameter / 2.0}] $slow_nets
+    estimate_parasitics -placement
+    set worst 0.0
+    dict for {net entry} [clock_net_slews typical] { set worst [expr {max($worst, [lindex $entry 0])}] }
+    puts [format "flow: %d clock nets split for slew, worst clock pin slew at TT %.1f ps on the estimate" [llength $slow_nets] $worst]
 }
 foreach {pin root} $partition_pins {
     unset_clock_latency [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]]

@@ -128,7 +128,12 @@ proc read_routed {stage spef mode {extract 0}} {
 
 # Largest slew at the clock pins of the registers, SRAMs and partitions on
 # each clock net, at one corner, as a dictionary of nets to slew and pin
+# The timing is brought up to date first. Without that, the seventh
+# layout's tree stage read the same worst slew after its split of slow clock
+# nets as before it (129.9 ps), where a new session on the stage's database
+# read no register pin above 45 ps.
 proc clock_net_slews {lib_corner} {
+    sta::worst_slack_cmd max
     set scene [list [sta::find_scene $lib_corner]]
     set slews {}
     foreach net [[ord::get_db_block] getNets] {
