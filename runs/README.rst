@@ -242,3 +242,30 @@ routing it is sign-off's, with extracted parasitics and propagated clocks.
      - router: 0
      - 186,181 um2 core, 59.6%
      - ``handoff.rst``
+   * - Top, seventh layout: sixth layout's placement, clock nets split for slew at the tree stage (d97636a), by hand
+     - global route (flow's report)
+     - -15.1
+     - -201
+     - 1,734 endpoints before repair, 2,282 buffers
+     - 0
+     -
+     - 186,181 um2 core, 59.6%
+     - ``seventh-layout.rst``
+   * - Top, seventh layout, route stage (same folder)
+     - detailed route (flow's check, every corner; not signed off)
+     - -2.1
+     - -2.1
+     - -20.5 SS, -7.8 FF (flow); clock slew at TT 50.3 ps
+     - 0
+     - router: 1 (M4 spacing at the notch)
+     - 186,181 um2 core, 59.6%
+     - ``seventh-layout.rst``
+   * - Repair route keeping unchanged wires, sixth layout's top and partition
+     - detailed route, first pass (stopped)
+     -
+     -
+     -
+     -
+     - top: DRT-1231, then 715,007 at 20%; partition: 562,438 at 30%
+     -
+     - ``seventh-layout.rst``
