@@ -162,7 +162,6 @@ proc clock_net_slews {lib_corner} {
 
 # Report setup, hold and clock slew at every corner
 proc report_corners {label} {
-    sta::worst_slack_cmd max
     set channel [open $::build/$label.rpt w]
     puts $channel [format "%-8s %-8s %10s %12s %10s %10s  %s" mode corner setup_ps setup_tns_ps hold_ps clk_slew_ps clk_slew_pin]
     foreach lib_corner $::corners {
