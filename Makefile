@@ -41,7 +41,8 @@ inputs_cts = $(call settings,$(1),Clock_tree) flow/open.tcl flow/cts.tcl constra
 inputs_skew = $(call settings,$(1),Clock_tree Routing) flow/open.tcl flow/balance.tcl flow/skew.tcl constraints/$(1).sdc
 inputs_grt = $(call settings,$(1),Routing) flow/open.tcl flow/balance.tcl flow/grt.tcl constraints/$(1).sdc
 inputs_route = $(call settings,$(1),Routing) flow/open.tcl flow/route.tcl constraints/$(1).sdc
-inputs_eco = $(call settings,$(1),Repair_on_the_routed_database) flow/open.tcl flow/balance.tcl flow/eco.tcl flow/check.tcl constraints/$(1).sdc
+inputs_eco = $(call settings,$(1),Repair_on_the_routed_database Routing) flow/open.tcl flow/balance.tcl flow/eco.tcl flow/reroute.tcl \
+	flow/check.tcl constraints/$(1).sdc
 inputs_final = $(call settings,$(1),Finish) flow/open.tcl flow/finish.tcl
 inputs_gds = scripts/stream_gds.py
 
@@ -56,6 +57,20 @@ build/kit/stamps/kit: FORCE
 # run_stage names the level, extra environment and the stage's script.
 run_stage = LEVEL=$(1) $(2) $(OPENROAD) -no_init -exit flow/$(3).tcl > build/$(1)/$(3).log 2>&1 \
 	|| (tail -20 build/$(1)/$(3).log; false)
+
+# Route a repair's edits on the routed database that it read, keeping the
+# other nets' wires; a try that stops on pins without an access point
+# writes a database to try again from (flow/reroute.tcl)
+reroute = base=$(2); edited=$(3); status=3; \
+	for try in 1 2 3 4; do \
+	    log=build/$(1)/reroute_$(4)_$$try.log; \
+	    LEVEL=$(1) CORNERS="$(CORNERS)" THREADS=$(ROUTE_THREADS) REROUTE_BASE=$$base REROUTE_EDITED=$$edited \
+	        REROUTE_OUTPUT=$(4) REROUTE_LOG=$$log $(OPENROAD) -no_init -exit flow/reroute.tcl > $$log 2>&1; status=$$?; \
+	    grep '^flow: \(carried\|pin\|[0-9]* nets\)' $$log; \
+	    [ $$status = 3 ] || break; \
+	    base=$(4)_retry; edited=; \
+	done; \
+	[ $$status = 0 ] || { tail -20 $$log; false; }
 
 # Check every mode of a routed stage at every corner, side by side
 check_modes = failed=0; pids=; \
@@ -104,7 +119,8 @@ build/$(1)/route.odb: build/$(1)/grt.odb build/$(1)/stamps/route
 	@cat build/$(1)/route.rpt
 
 build/$(1)/eco.odb: build/$(1)/route.odb build/$(1)/stamps/eco
-	$$(call run_stage,$(1),CORNERS="$(CORNERS)" THREADS=$(ROUTE_THREADS),eco)
+	$$(call run_stage,$(1),CORNERS="$(CORNERS)",eco)
+	$$(call reroute,$(1),route,eco_repaired,eco)
 	@cat build/$(1)/eco.rpt
 	$$(call check_modes,$(1),eco)
 
@@ -204,7 +220,7 @@ build/handoff/ssb_top/ssb_top.lef: build/ssb_top/final.odb build/ssb_top/stamps/
 # route, then a repair of each mode in turn with no clock edit after it, a
 # detailed route of the new cells and a check of every mode
 inputs_trim = $(call settings,$(1),Clock_trim) flow/open.tcl flow/balance.tcl flow/trim.tcl constraints/$(1).sdc
-inputs_repair = $(call settings,$(1),Repair_by_mode) flow/open.tcl flow/balance.tcl flow/repair.tcl flow/reroute.tcl \
+inputs_repair = $(call settings,$(1),Repair_by_mode Routing) flow/open.tcl flow/balance.tcl flow/repair.tcl flow/reroute.tcl \
 	flow/check.tcl constraints/$(1).sdc
 .PHONY: top-trim top-repair
 top-trim: build/ssb_top/trim.odb
@@ -222,8 +238,7 @@ build/ssb_top/repair.odb: build/ssb_top/trim.odb build/ssb_top/stamps/repair
 	    grep -E '^flow: repair_' build/ssb_top/repair_$$mode.log; \
 	    input=repair_$$mode; extract=; \
 	done
-	LEVEL=ssb_top THREADS=$(ROUTE_THREADS) REROUTE_INPUT=repair_shift REROUTE_OUTPUT=repair \
-	    $(OPENROAD) -no_init -exit flow/reroute.tcl > build/ssb_top/reroute.log 2>&1 || (tail -20 build/ssb_top/reroute.log; false)
+	$(call reroute,ssb_top,trim,repair_shift,repair)
 	$(call check_modes,ssb_top,repair)
 build/ssb_top/final.odb: build/ssb_top/repair.odb
 

@@ -18,13 +18,14 @@ proc estimate_changes {name} {
     time_routed $name flow
 }
 
-# Take every signal wire off, since the block is routed again in full
+# Take every signal wire off
 # On a routed block the repairer builds each changed net's tree from global
 # routes, and the mode repairs stopped on that (RSZ-0074) or crashed without
 # a global route in the session. An incremental global route after a
 # placement estimate stopped the partition's repair (EST-0104). Unrouted, the
 # changed nets are estimated from placement, and the others keep their
-# extracted wires.
+# extracted wires. flow/reroute.tcl then carries the edits over to the
+# routed database, so that only the changed nets are routed again.
 foreach net [$block getNets] {
     if {[$net isSpecial]} continue
     set wire [$net getWire]
@@ -132,45 +133,23 @@ set slew_margin [expr {[info exists eco_slew_margin] ? $eco_slew_margin : 0}]
 repair_design -slew_margin $slew_margin
 repair_timing -hold -hold_margin $eco_hold_margin
 repair_timing -setup -setup_margin [expr {[info exists eco_setup_margin] ? $eco_setup_margin : 0}]
+# Only the cells locked here are unlocked after, so that the SRAMs and the
+# well taps stay locked.
+set locked {}
 foreach inst [$block getInsts] {
-    if {![changed $inst] && [$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+    if {![changed $inst] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
 }
 detailed_placement
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
-}
+foreach inst $locked { $inst setPlacementStatus PLACED }
 global_connect
 
-# Route again in detail where anything changed
-# An incremental detailed route stops on pins without an access point (DRT-1231)
-# next to the new cells, so every signal wire is destroyed and the whole
-# block is routed again along its global routes.
+# Write the repaired database, whose edits flow/reroute.tcl routes
 set touched 0
 foreach inst [$block getInsts] {
     if {[changed $inst]} { incr touched }
 }
-set unrouted 0
-foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { incr unrouted }
-}
-route_globally ${eco_output}_congestion
-puts "flow: $touched instances new, resized or moved, $unrouted nets without wires"
-set touched [expr {$touched + $unrouted}]
-if {$touched} {
-    foreach net [$block getNets] {
-        if {[$net isSpecial]} continue
-        set wire [$net getWire]
-        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    }
-    set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
-    detailed_route -output_drc $build/${eco_output}_drc.rpt -droute_end_iter 64 -verbose 1
-}
-write_stage $eco_output
-
-# Report on the new route
-extract_routed $eco_output
-time_routed $eco_output flow
-report_stage $eco_output
-report_worst_slack -min -digits 1 > $build/${eco_output}_hold.rpt
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $build/${eco_output}_paths.rpt
-report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $build/${eco_output}_hold_paths.rpt
+puts "flow: $touched instances new, resized or moved"
+write_stage ${eco_output}_repaired

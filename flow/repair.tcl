@@ -41,19 +41,21 @@ set before {}
 foreach inst [$block getInsts] { dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]] }
 repair_design -slew_margin $repair_slew_margin
 repair_timing -hold -hold_margin $repair_hold_margin
+# Only the cells locked here are unlocked after, so that the SRAMs and the
+# well taps stay locked.
 set moved 0
+set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $before $name] || [dict get $before $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
         incr moved
     } elseif {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
+        lappend locked $inst
     }
 }
 detailed_placement
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
-}
+foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
 global_connect
 puts "flow: $mode repair added or resized $moved instances"
