@@ -173,7 +173,8 @@ if {[llength $unguided]} {
 # (DRT-1231) on a net that the repair did not change, whose wire ends at an
 # access point that the moved neighbours took away. Every net of the cells
 # within 5 um of such a pin then loses its wire, all but the neighbours'
-# clock nets, on which the clock was balanced, and the route starts again in
+# clock nets, on which the clock was balanced, and so does the same pin's
+# net on every cell of its master in its module; the route starts again in
 # a new session from the database written here: a second route in one
 # session grew without end on this design (the seventh layout's record).
 set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
@@ -201,7 +202,24 @@ if {[catch {detailed_route -output_drc $build/${reroute_output}_drc.rpt -droute_
                 }
             }
         }
-        puts "flow: pin $pin without an access point"
+        # The same pin of every cell of that master in the same module,
+        # whose rows repeat the pin's surroundings: in the seventh layout's
+        # top the router stopped on u_ingest/u_fifo/g_slot[6].entry_q[178]/SE
+        # and, a try later and an hour into the route, on g_slot[5]'s SI.
+        set slash [string last / [$inst getName]]
+        set module [string range [$inst getName] 0 $slash]
+        set master [$inst getMaster]
+        set term [string range $pin [expr {[string last / $pin] + 1}] end]
+        set peers 0
+        foreach other [$block getInsts] {
+            if {[$other getMaster] ne $master || [string first $module [$other getName]] != 0} continue
+            set net [[$other findITerm $term] getNet]
+            if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+            odb::dbWire_destroy [$net getWire]
+            lappend cleared [$net getName]
+            incr peers
+        }
+        puts "flow: pin $pin without an access point; $peers nets of $term on [$master getName] cells in $module cleared too"
     }
     write_stage ${reroute_output}_retry
     puts "flow: [llength $cleared] nets' wires taken off around [expr {[llength $pins] / 2}] pins; route again from ${reroute_output}_retry"

@@ -1,0 +1,164 @@
+Repair route of the changed nets
+================================
+
+Commit 0aa54a4 changes how both levels route after a repair on the routed
+database. This record gives its runs: the sixth layout's partition from its
+route stage to sign-off, and the seventh layout's top from its route stage
+on. Both ran stage by stage by hand in build folders of their own, not by
+make and not from a clean checkout, on the databases of ``sixth-layout.rst``
+and ``seventh-layout.rst``.
+
+Cause
+-----
+
+Each repair of a routed database (``flow/eco.tcl``, and at the top each mode
+of ``flow/repair.tcl``) takes the signal wires off, so that the repairer
+estimates the nets it changes from placement while the others keep their
+extracted parasitics. The flow then routed the whole block again, globally
+and in detail. At the top that is a full detailed route of 98 to 116
+minutes for a few hundred changed cells, twice after the route stage, which
+with the rest of the build is more than a working session.
+
+The trial of ``seventh-layout.rst`` lifted the wires off with
+``dbWire::detach`` and gave them back with ``attach``; its routes grew to
+hundreds of thousands of violations. A probe this time kept the wires where
+they were: the sixth layout's routed partition, 60 buffers resized, the
+wires of their 120 nets destroyed, an incremental global route, and a
+detailed route in the same session. It read 97 to 157 violations through its
+first pass, 215 after it, and went on as a normal route does
+(``[INFO DRT-0199] Number of violations = 215.``). So the router handles
+kept wires; what it did not handle was the lifted and re-attached ones.
+
+Fix
+---
+
+``flow/reroute.tcl`` opens the routed database that the repair read and
+carries the repaired database's edits over to it, by name: cells added,
+removed, resized or moved, pins connected to other nets, new nets. It then
+checks that every cell's master, place and orientation and every net's pins
+match the repaired database, and stops on any difference. The nets whose
+pins changed, or whose cells were added, resized or moved, lose their
+wires; the others keep theirs. The edits are made with an incremental
+global route open, which routes the changed nets, and the block is routed
+in detail.
+
+Where the router stops on a pin without an access point (``DRT-1231``), the
+nets of every cell within 5 um of that pin lose their wires too (the
+neighbours' clock nets excepted), the database is written, and make starts
+the route again from it in a new session, up to four tries.
+
+The repairs also stopped unlocking the SRAMs and the well taps: they locked
+every unchanged placed cell around the legalization and then unlocked every
+locked cell, those that were locked before among them.
+
+Cost of the route
+-----------------
+
+The router still passes over the whole block twice (its iterations 0 and 1
+take as long as in a full route), but it starts from a few hundred
+violations instead of about 14,000 (partition) or 18,000 (top), so its later
+passes are short.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Route after the repair stage
+     - Threads
+     - Violations after the first pass
+     - Detailed route (min)
+     - Left
+   * - Partition, full route (sixth layout)
+     - 14
+     - 14,215
+     - 29.8
+     - 0
+   * - Partition, changed nets (this record)
+     - 10
+     - 23
+     - 21.6
+     - 0
+
+Partition
+---------
+
+The sixth layout's partition: its route stage's database
+(``build/ssb_part/route.odb``), the repair stage of commit 0aa54a4, then the
+checks of every mode, fillers, GDS, views and sign-off. The repair added the
+same two SRAM clock pads as in the sixth layout; the carry-over read::
+
+    flow: carried over from eco_repaired: 2 cells added, 0 removed, 0 resized, 0 moved, 2 nets added; 2 pins disconnected, 6 connected, 2 nets' wires taken off
+
+The flow's check after the route (``build/ssb_part/eco_check_*.rpt``;
+``func``, ``capture`` and ``bist`` read the same, ``shift`` the same hold
+and slew), against the sixth layout's full route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Setup (ps)
+     - Hold (ps)
+     - Clock slew (ps)
+     - Sixth layout: setup / hold / clock slew (ps)
+   * - SS
+     - +20.4
+     - +15.7
+     - 78.1 (an SRAM clock pin; the limit holds at TT)
+     - +17.3 / +15.8 / 78.2
+   * - TT
+     - +115.0
+     - +9.7
+     - 54.4
+     - +112.1 / +9.6 / 55.7
+   * - FF
+     - +157.4
+     - +5.8
+     - 48.5
+     - +153.7 / +6.3 / 49.9
+
+Partition sign-off on this route: see *Partition sign-off* below.
+
+Top: the repair stage
+---------------------
+
+The seventh layout's top, from its route stage's database
+(``build/ssb_top/route.odb``, 1 router violation at the notch's edge). The
+repair stage (``flow/eco.tcl``, 4 threads, 13 minutes) changed 399 cells:
+54 buffers for slew, hold buffers on 76 endpoints, the clock window and
+the partitions' clock pins. The partitions' clock pins read 643.6 to
+680.3 ps on the routed wires against 599.5 ps planned, and each partition
+lost one or two feed buffers (``build/ssb_top/eco.log``)::
+
+    flow: window of the top's sinks 548.6 to 650.4 ps, ceiling 650.4 ps
+    flow: centre u_part0 from 645.0 to 599.6 ps against 599.5, -1 buffers of 33.0 ps, last one BUFx6f_ASAP7_75t_R
+    flow: centre u_part3 from 680.3 to 586.4 ps against 599.5, -1 buffers of 36.3 ps, last one BUFx4_ASAP7_75t_R
+
+The carry-over read::
+
+    flow: carried over from eco_repaired: 379 cells added, 21 removed, 20 resized, 0 moved, 379 nets added; 998 pins disconnected, 1756 connected, 433 nets' wires taken off
+
+The route then stopped twice on a pin without an access point, each time
+on a scan pin of the ingest FIFO's slot registers, on nets that the repair
+had not changed:
+
+- Try 1 stopped as its first pass began::
+
+      [ERROR DRT-1231] Pin u_ingest/u_fifo/g_slot\[6\].entry_q\[178\]$_DFF_P_/SE does not have access point
+
+  and took the wires off 271 nets around the pin.
+- Try 2 read 2,319 violations after its first pass (29 minutes; the
+  seventh layout's full route read 18,254 after 38 minutes), 255 after its
+  second (29 minutes), and stopped 30% through its third::
+
+      [ERROR DRT-1231] Pin u_ingest/u_fifo/g_slot\[5\].entry_q\[138\]$_DFF_P_/SI does not have access point
+
+  The router writes its wires to the database only at its end, so the hour
+  was lost: try 3 starts from the carried-over database again, with 279
+  more nets cleared.
+
+The router finds access for both pins when no wire is kept, and in the
+first pass of try 2 it found access for the second. The cause inside the
+router is not known. Since the slot registers repeat the same rows, the
+retry now also clears the same pin's net on every cell of the failing
+cell's master in its module (commit of this record), which try 3 did not
+yet have.
