@@ -146,6 +146,65 @@ dict for {name padded} $chains {
 }
 puts "flow: [dict size $chains] chains above the ceiling, $swapped cells swapped, $kept chains still above"
 
+# Speed up the feed of each partition whose late end is above the ceiling
+# Each partition has a feed of its own from the clock port: planned delays,
+# its root buffer, wire buffers and pads. On the seventh layout's repair
+# route u_part3's registers reached 678.9 ps against the others' 626.0 to
+# 633.4, and the window through the hierarchy read 117.1 ps, since the
+# repair stage had centred the partitions on estimated pads. The feed's
+# cells take the low and then the super-low threshold voltage, nearest the
+# pin first, with the same slack guard as the chains above, here on the
+# partition's own outputs and inputs.
+proc partition_late {inst} {
+    set master [[$inst getMaster] getName]
+    uplevel #0 [list source build/$master/views/${master}_clock_slow.tcl]
+    return [expr {[late_arrival [get_pins [$inst getName]/clk]] + [lindex $::partition_clock_spread(slow) 1]}]
+}
+
+proc partition_feed {iterm} {
+    set cells {}
+    set net [$iterm getNet]
+    while {$net ne "NULL" && [llength [$net getITerms]] == 2} {
+        set driver [net_driver $net]
+        if {$driver eq "" || [$driver findITerm A] eq "NULL"} break
+        lappend cells $driver
+        set net [[$driver findITerm A] getNet]
+    }
+    return $cells
+}
+
+set feed_swaps 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ni $blackboxes} continue
+    set start [partition_late $inst]
+    if {$start <= $ceiling} continue
+    set iterm [$inst findITerm clk]
+    set cells [partition_feed $iterm]
+    set swaps 0
+    set stop ""
+    foreach vt {L SL} {
+        foreach cell $cells {
+            if {[partition_late $inst] <= $ceiling} break
+            set master [[$cell getMaster] getName]
+            set twin [vt_twin $master $vt]
+            if {$twin eq ""} continue
+            $cell swapMaster [[ord::get_db] findMaster $twin]
+            lassign [moved_slack $iterm] launch capture
+            if {min($launch, $capture) < $trim_slack_margin} {
+                $cell swapMaster [[ord::get_db] findMaster $master]
+                set stop [format ", stopped by slack (launch hold %.1f, capture setup %.1f)" $launch $capture]
+                break
+            }
+            incr swaps
+        }
+        if {$stop ne ""} break
+    }
+    incr feed_swaps $swaps
+    puts [format "flow: trim %s feed late end from %.1f to %.1f ps, %d of %d cells to lower threshold voltage%s" \
+              [$inst getName] $start [partition_late $inst] $swaps [llength $cells] $stop]
+}
+puts "flow: $feed_swaps partition feed cells swapped"
+
 # Speed up the cells of each path that misses setup by threshold voltage
 # The close stage's repairer works on estimated wires, and the routed wires
 # leave paths short of its target, such as u_wr/w_spec to mem_wdata, whose

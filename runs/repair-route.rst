@@ -116,7 +116,35 @@ and slew), against the sixth layout's full route:
      - 48.5
      - +153.7 / +6.3 / 49.9
 
-Partition sign-off on this route: see *Partition sign-off* below.
+Partition sign-off
+~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/ssb_part.toml`` on this partition (fillers, GDS and
+views from the new repair route, at low priority beside the top's runs):
+**SIGNOFF PASS ssb_part: 28 passed**. Its figures (``report.json``), against
+the sixth layout's sign-off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - This route
+     - Sixth layout
+   * - Setup at SS, every mode but ``shift`` (ps)
+     - +21.3
+     - +19.5
+   * - Hold at SS / TT / FF, every mode (ps)
+     - +15.7 / +9.7 / +5.8
+     - +15.8 / +9.6 / +6.3
+   * - Clock slew at TT (ps)
+     - 54.4
+     - 55.7
+   * - IR drop, worst rail
+     - 0.199% (1.39 mV)
+     - 0.199%
+   * - Synthesized cells
+     - 57,103
+     - 57,103
 
 Top: the repair stage
 ---------------------
@@ -160,5 +188,76 @@ The router finds access for both pins when no wire is kept, and in the
 first pass of try 2 it found access for the second. The cause inside the
 router is not known. Since the slot registers repeat the same rows, the
 retry now also clears the same pin's net on every cell of the failing
-cell's master in its module (commit of this record), which try 3 did not
-yet have.
+cell's master in its module (commit f4a418e), which try 3 did not yet
+have.
+
+Try 3 routed clean: 2,933 violations after its first pass (24 minutes),
+267 after the second (29.5 minutes), 257 and 2 after the third and fourth
+(7 and 5 minutes), then one violation until iteration 18, and 0 at the end
+(``build/ssb_top/reroute_eco_3.log``). Its session then stopped with
+``can't read "other"`` after its last report: OpenROAD reads a script as it
+runs it, and ``flow/reroute.tcl`` had been edited during the run (the
+change of commit f4a418e), so the session read on into the new lines. Its
+database, extraction and reports were written before that. No script of a
+running session was edited after this.
+
+The flow's check of every mode on this route (``build/ssb_top/eco_check_*.rpt``,
+``func``, ``capture`` and ``bist`` the same; ``shift`` the same hold):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Setup (ps)
+     - Hold (ps)
+     - Clock slew (ps)
+   * - SS
+     - +17.8
+     - +5.4
+     - 78.3 (SRAM clock pin; the limit holds at TT)
+   * - TT
+     - +124.3
+     - -0.2
+     - 49.7
+   * - FF
+     - +170.5
+     - -6.8
+     - 42.0
+
+Top: the clock window through the hierarchy
+-------------------------------------------
+
+The trim (``flow/trim.tcl``) measured the window of late arrivals through
+the hierarchy on this route at **117.1 ps**, against the specification's
+100 ps (``build/ssb_top/trim.log``)::
+
+    flow: partition u_part0 from 568.4 to 632.6 ps
+    flow: partition u_part1 from 569.2 to 633.4 ps
+    flow: partition u_part2 from 561.8 to 626.0 ps
+    flow: partition u_part3 from 614.7 to 678.9 ps
+    flow: window through the hierarchy 561.8 to 678.9 ps, 117.1 ps
+
+Cause: the repair stage centres each partition's registers on the top's on
+its estimate of the changed feed, and had estimated ``u_part3`` at
+586.4 ps after taking one of its pads out; routed, it came out 28 ps
+later, and the trim only sped up the top's own chains. Every partition has
+a feed of its own from the clock port (planned delays, its root buffer, a
+wire buffer, pads, each driving one pin), read from the database::
+
+    u_part3: <- skew_u_part3_1(BUFx4_ASAP7_75t_R) <- skew_u_part3_0(BUFx4_ASAP7_75t_R) <- wire14634(BUFx16f_ASAP7_75t_SL) <- clkbuf_partition_3(BUFx12f_ASAP7_75t_R) <- delay_u_part3_0(BUFx4_ASAP7_75t_R) <- port
+
+Fix: the trim now also takes the feed of every partition whose late end is
+above the ceiling to the low and then the super-low threshold voltage, a
+cell at a time nearest the pin first, with the same slack guard as the
+top's chains on the partition's outputs and inputs. On this route::
+
+    flow: trim u_part3 feed late end from 678.9 to 653.6 ps, 2 of 5 cells to lower threshold voltage
+    flow: window through the hierarchy 561.8 to 653.6 ps, 91.7 ps
+
+The window is measured by the flow on the trim's timing, not by sign-off,
+and it is above the issue's aim of 85 ps. A first trim without the feed
+step ran before this one; its own report after its one swap read setup
+-1,145.1 ps at SS, while the repair that read its database in a new
+session read +17.8 ps, so the trim's timing after swaps is not fully up to
+date in its session, a weakness of the trim's own figures that is not
+mended here.
