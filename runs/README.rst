@@ -269,3 +269,21 @@ routing it is sign-off's, with extracted parasitics and propagated clocks.
      - top: DRT-1231, then 715,007 at 20%; partition: 562,438 at 30%
      -
      - ``seventh-layout.rst``
+   * - Partition, sixth layout's route with the repair route of the changed nets (0aa54a4), by hand
+     - sign-off: SIGNOFF PASS, 28 items
+     - +21.3
+     - 0
+     - +15.7 SS, +9.7 TT, +5.8 FF, every mode; clock slew at TT 54.4 ps
+     - 0
+     - passed
+     - 22,079 um2 core, 53.9%
+     - ``repair-route.rst``
+   * - Top, seventh layout, repair stage with the repair route of the changed nets, by hand
+     - repair stage's route (flow's check, every mode and corner; not signed off)
+     - +17.8
+     - 0
+     - +5.4 SS, -0.2 TT, -6.8 FF (before the repair by mode); window through the hierarchy 117.1 ps, 91.7 ps after the trim of a5d847a
+     - 0
+     - router: 0, after two tries stopped on DRT-1231
+     - 186,181 um2 core, 59.6%
+     - ``repair-route.rst``

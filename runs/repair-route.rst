@@ -55,9 +55,10 @@ Cost of the route
 -----------------
 
 The router still passes over the whole block twice (its iterations 0 and 1
-take as long as in a full route), but it starts from a few hundred
-violations instead of about 14,000 (partition) or 18,000 (top), so its later
-passes are short.
+take about as long as in a full route), but it starts from hundreds or a few
+thousand violations instead of about 14,000 (partition) or 18,000 (top), so
+its later passes are short. At the top the two stopped tries below cost
+another 85 minutes before the clean one.
 
 .. list-table::
    :header-rows: 1
@@ -76,6 +77,16 @@ passes are short.
      - 10
      - 23
      - 21.6
+     - 0
+   * - Top, full route (seventh layout's route stage)
+     - 14
+     - 18,254
+     - 116.2
+     - 1
+   * - Top, changed nets, try 3 (this record)
+     - 14
+     - 2,933
+     - 67.9
      - 0
 
 Partition
