@@ -272,3 +272,40 @@ step ran before this one; its own report after its one swap read setup
 session read +17.8 ps, so the trim's timing after swaps is not fully up to
 date in its session, a weakness of the trim's own figures that is not
 mended here.
+
+Top: the repair by mode
+-----------------------
+
+On the trim's database, each mode in a session of its own with its own
+constraints (``flow/repair.tcl``, 4 threads, 18 minutes in all), the
+flow's reports before and after each (``build/ssb_top/repair_*.rpt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Cells added or resized
+     - Hold before, SS / TT / FF (ps)
+     - Hold after, SS / TT / FF (ps)
+   * - ``func``
+     - 118
+     - +5.4 / +6.0 / -4.3
+     - +8.8 / +10.1 / +6.0
+   * - ``capture``
+     - 0
+     - +8.8 / +10.1 / +3.6
+     - +8.8 / +10.1 / +6.0
+   * - ``bist``
+     - 0
+     - +8.8 / +10.1 / +3.6
+     - +8.8 / +10.1 / +6.0
+   * - ``shift``
+     - 0
+     - +8.8 / +10.1 / +3.6
+     - +8.8 / +10.1 / +6.0
+
+Setup stayed at +17.8 ps at SS in the three functional modes and
++122.4 ps in ``shift``; the worst clock pin at TT read 49.7 ps throughout.
+The hold at FF that each session reads first (+3.6 ps) is 2.4 ps below what
+the same session reads after a repair that changed nothing; the cause is
+not known, and the check after the route below is the figure that counts.
