@@ -309,3 +309,20 @@ Setup stayed at +17.8 ps at SS in the three functional modes and
 The hold at FF that each session reads first (+3.6 ps) is 2.4 ps below what
 the same session reads after a repair that changed nothing; the cause is
 not known, and the check after the route below is the figure that counts.
+
+Top: the route after the repair by mode
+---------------------------------------
+
+The carry-over from the last mode's database onto the trim's read::
+
+    flow: carried over from repair_shift: 118 cells added, 0 removed, 0 resized, 0 moved, 118 nets added; 116 pins disconnected, 352 connected, 115 nets' wires taken off
+
+Try 1 stopped as its first pass began, again on an ingest FIFO slot
+register's scan enable, and cleared that pin's net on the 49 other
+``SDFHx1`` cells of ``u_ingest/u_fifo`` besides the 263 nets around it::
+
+    [ERROR DRT-1231] Pin u_ingest/u_fifo/g_slot\[8\].entry_q\[178\]$_DFF_P_/SE does not have access point
+    flow: pin u_ingest/u_fifo/g_slot\[8\].entry_q\[178\]$_DFF_P_/SE without an access point; 49 nets of SE on SDFHx1_ASAP7_75t_R cells in u_ingest/u_fifo/ cleared too
+
+Try 2 read 795 violations at 80% of its first pass (21.5 minutes); it had
+not ended when this record was written.
