@@ -86,6 +86,31 @@ proc vt_twin {master_name vt} {
     return $stem$vt
 }
 
+# Take cells to the low and then the super-low threshold voltage, in order,
+# until the arrival that a command measures is under the ceiling. A swap
+# that leaves less than the margin of hold or setup slack on the paths that
+# the guard pin moves is undone, and the cells are kept there. Returns the
+# number of swaps and the reason for a stop.
+proc speed_up {cells measure guard} {
+    set swaps 0
+    foreach vt {L SL} {
+        foreach cell $cells {
+            if {[{*}$measure] <= $::ceiling} { return [list $swaps ""] }
+            set master [[$cell getMaster] getName]
+            set twin [vt_twin $master $vt]
+            if {$twin eq ""} continue
+            $cell swapMaster [[ord::get_db] findMaster $twin]
+            lassign [moved_slack $guard] launch capture
+            if {min($launch, $capture) < $::trim_slack_margin} {
+                $cell swapMaster [[ord::get_db] findMaster $master]
+                return [list $swaps [format ", stopped by slack (launch hold %.1f, capture setup %.1f)" $launch $capture]]
+            }
+            incr swaps
+        }
+    }
+    return [list $swaps ""]
+}
+
 proc latest_arrival {pins} {
     set latest 0.0
     foreach pin $pins { set latest [expr {max($latest, [late_arrival $pin])}] }
@@ -120,25 +145,7 @@ dict for {name padded} $chains {
     set start [latest_arrival $pins]
     set cells [pad_chain $padded $name]
     if {[[$padded getMTerm] getName] eq "A"} { lappend cells [$padded getInst] }
-    set swaps 0
-    set stop ""
-    foreach vt {L SL} {
-        foreach inst $cells {
-            if {[latest_arrival $pins] <= $ceiling} break
-            set master [[$inst getMaster] getName]
-            set twin [vt_twin $master $vt]
-            if {$twin eq ""} continue
-            $inst swapMaster [[ord::get_db] findMaster $twin]
-            lassign [moved_slack $padded] launch capture
-            if {min($launch, $capture) < $trim_slack_margin} {
-                $inst swapMaster [[ord::get_db] findMaster $master]
-                set stop [format ", stopped by slack (launch hold %.1f, capture setup %.1f)" $launch $capture]
-                break
-            }
-            incr swaps
-        }
-        if {$stop ne ""} break
-    }
+    lassign [speed_up $cells [list latest_arrival $pins] $padded] swaps stop
     set end [latest_arrival $pins]
     if {$end > $ceiling} { incr kept }
     incr swapped $swaps
@@ -180,25 +187,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     if {$start <= $ceiling} continue
     set iterm [$inst findITerm clk]
     set cells [partition_feed $iterm]
-    set swaps 0
-    set stop ""
-    foreach vt {L SL} {
-        foreach cell $cells {
-            if {[partition_late $inst] <= $ceiling} break
-            set master [[$cell getMaster] getName]
-            set twin [vt_twin $master $vt]
-            if {$twin eq ""} continue
-            $cell swapMaster [[ord::get_db] findMaster $twin]
-            lassign [moved_slack $iterm] launch capture
-            if {min($launch, $capture) < $trim_slack_margin} {
-                $cell swapMaster [[ord::get_db] findMaster $master]
-                set stop [format ", stopped by slack (launch hold %.1f, capture setup %.1f)" $launch $capture]
-                break
-            }
-            incr swaps
-        }
-        if {$stop ne ""} break
-    }
+    lassign [speed_up $cells [list partition_late $inst] $iterm] swaps stop
     incr feed_swaps $swaps
     puts [format "flow: trim %s feed late end from %.1f to %.1f ps, %d of %d cells to lower threshold voltage%s" \
               [$inst getName] $start [partition_late $inst] $swaps [llength $cells] $stop]
