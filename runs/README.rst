@@ -287,3 +287,12 @@ routing it is sign-off's, with extracted parasitics and propagated clocks.
      - router: 0, after two tries stopped on DRT-1231
      - 186,181 um2 core, 59.6%
      - ``repair-route.rst``
+   * - Top, seventh layout, trim of a5d847a, repair by mode and its route, by hand
+     - repair by mode's route (flow's check, every mode and corner; not signed off)
+     - +17.7
+     - 0
+     - +8.7 SS, +10.1 TT, +3.7 FF, every mode; clock slew at TT 49.7 ps
+     - 0
+     - router: 0, after one try stopped on DRT-1231
+     - 186,181 um2 core, 59.6%
+     - ``repair-route.rst``

@@ -324,5 +324,35 @@ register's scan enable, and cleared that pin's net on the 49 other
     [ERROR DRT-1231] Pin u_ingest/u_fifo/g_slot\[8\].entry_q\[178\]$_DFF_P_/SE does not have access point
     flow: pin u_ingest/u_fifo/g_slot\[8\].entry_q\[178\]$_DFF_P_/SE without an access point; 49 nets of SE on SDFHx1_ASAP7_75t_R cells in u_ingest/u_fifo/ cleared too
 
-Try 2 read 795 violations at 80% of its first pass (21.5 minutes); it had
-not ended when this record was written.
+Try 2 routed clean in 63.3 minutes: 1,535 violations after its first pass
+(27 minutes), 207, 168 and 8 after the next three, 0 after the fifth
+(``build/ssb_top/reroute_repair_2.log``). The flow's check of every mode on
+it (``build/ssb_top/repair_check_*.rpt``; ``func``, ``capture`` and
+``bist`` the same, ``shift`` the same hold and slew):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Setup (ps)
+     - Hold (ps)
+     - Clock slew (ps)
+   * - SS
+     - +17.7 (``shift`` +122.4)
+     - +8.7
+     - 78.3 (SRAM clock pin; the limit holds at TT)
+   * - TT
+     - +124.3
+     - +10.1
+     - 49.7
+   * - FF
+     - +170.5
+     - +3.7
+     - 42.0
+
+This is the first top of the new RTL whose flow check meets setup and hold
+in every mode at every corner, with clock slew at TT under 60 ps. Fillers
+and GDS followed (0 stream errors); the top's sign-off run started at
+05:46 UTC and had not ended when this record was written, so sign-off's
+own figures, the window through the hierarchy at sign-off, flat timing and
+IR are not in it.
