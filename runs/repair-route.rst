@@ -352,7 +352,44 @@ it (``build/ssb_top/repair_check_*.rpt``; ``func``, ``capture`` and
 
 This is the first top of the new RTL whose flow check meets setup and hold
 in every mode at every corner, with clock slew at TT under 60 ps. Fillers
-and GDS followed (0 stream errors); the top's sign-off run started at
-05:46 UTC and had not ended when this record was written, so sign-off's
-own figures, the window through the hierarchy at sign-off, flat timing and
-IR are not in it.
+and GDS followed (0 stream errors).
+
+Top: sign-off, partial
+~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/ssb_top.toml -j 8`` on this database started at
+05:46 UTC. When this was written it had passed size, placement, design,
+structure, grid, equiv, crossings, bench, rtl, coverage, macros,
+parasitics, electrical, corners, lvs, gatesim, power, ir, exceptions,
+constrained and sdc. ``slack`` and ``clocks`` failed on one item each, the
+same one (``build/signoff/ssb_top.log``)::
+
+    FAIL  slack        84 of 85 items passed, 1094 s
+            fail pending/*: nothing fails under the pending row ssb_top:slack:*: remove the row
+    FAIL  clocks       44 of 45 items passed, 3920 s
+            fail pending/*: nothing fails under the pending row ssb_top:clocks:*: remove the row
+
+so both rows are taken out of ``signoff/pending``. Sign-off's worst slack
+(``timing/MODE/CORNER/sta.tsv``), against the flow's check above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup SS / TT / FF (ps)
+     - Hold SS / TT / FF (ps)
+     - Flow's check: hold SS / TT / FF (ps)
+   * - ``func``, ``capture``, ``bist``
+     - +18.0 / +122.5 / +171.2
+     - +6.5 / +7.8 / +3.7
+     - +8.7 / +10.1 / +3.7
+   * - ``shift``
+     - +122.4 / +289.3 / +380.6
+     - +6.5 / +7.8 / +3.7
+     - +8.7 / +10.1 / +3.7
+
+Setup agrees within 0.3 ps; hold at SS and TT reads 2.2 and 2.3 ps lower
+in sign-off than in the flow's check, just over the 2 ps that the flow and
+sign-off should agree within, and not yet explained. The items still
+running then (drc, routing, mutants and the rest), the verdict, flat
+timing and the project's checks are not in this record.
