@@ -19,19 +19,25 @@ set trim_output $::env(TRIM_OUTPUT)
 read_routed $trim_input $trim_input flow
 report_stage ${trim_output}_before
 
-# Late arrival window over the top's sinks and the partitions' own, the
-# latter from each partition's clock pin and the spread its view records
+# Earliest and latest late arrival at a partition's registers, from its
+# clock pin and the spread its view records
+proc partition_window {inst} {
+    set master [[$inst getMaster] getName]
+    uplevel #0 [list source build/$master/views/${master}_clock_slow.tcl]
+    lassign $::partition_clock_spread(slow) early late
+    set pin [late_arrival [get_pins [$inst getName]/clk]]
+    return [list [expr {$pin + $early}] [expr {$pin + $late}]]
+}
+
+# Late arrival window over the top's sinks and the partitions' own
 proc hierarchy_window {sinks} {
     lassign [sink_window $sinks] low high
     foreach inst [[ord::get_db_block] getInsts] {
-        set master [[$inst getMaster] getName]
-        if {$master ni $::blackboxes} continue
-        uplevel #0 [list source build/$master/views/${master}_clock_slow.tcl]
-        lassign $::partition_clock_spread(slow) early late
-        set pin [late_arrival [get_pins [$inst getName]/clk]]
-        set low [expr {min($low, $pin + $early)}]
-        set high [expr {max($high, $pin + $late)}]
-        puts [format "flow: partition %s from %.1f to %.1f ps" [$inst getName] [expr {$pin + $early}] [expr {$pin + $late}]]
+        if {[[$inst getMaster] getName] ni $::blackboxes} continue
+        lassign [partition_window $inst] early late
+        set low [expr {min($low, $early)}]
+        set high [expr {max($high, $late)}]
+        puts [format "flow: partition %s from %.1f to %.1f ps" [$inst getName] $early $late]
     }
     puts [format "flow: window through the hierarchy %.1f to %.1f ps, %.1f ps" $low $high [expr {$high - $low}]]
     return [list $low $high]
@@ -163,9 +169,7 @@ puts "flow: [dict size $chains] chains above the ceiling, $swapped cells swapped
 # pin first, with the same slack guard as the chains above, here on the
 # partition's own outputs and inputs.
 proc partition_late {inst} {
-    set master [[$inst getMaster] getName]
-    uplevel #0 [list source build/$master/views/${master}_clock_slow.tcl]
-    return [expr {[late_arrival [get_pins [$inst getName]/clk]] + [lindex $::partition_clock_spread(slow) 1]}]
+    return [lindex [partition_window $inst] 1]
 }
 
 proc partition_feed {iterm} {
