@@ -277,12 +277,22 @@ top-early: build/ssb_top/place.odb
 
 # Full sign-off of both levels and the project's own checks
 # RECORD=1 writes the full runs' figures to runs/signoff.csv. With -j2 the
-# partition's sign-off runs beside the top's build.
+# partition's sign-off runs beside the top's build. A level's sign-off is
+# done again only when its layout or a committed file other than the records
+# and documents changes, so that make resumed on a new checkout of the same
+# commit keeps a level's finished sign-off.
 .PHONY: signoff-part signoff-top
-signoff-part: part
+SIGNOFF_INPUTS = $(filter-out runs/% doc/% README.rst .ci/%,$(shell git ls-files 2>/dev/null)) RECORD=$(RECORD)
+build/signoff/stamps/%: FORCE
+	@$(STAMP) $@ $(SIGNOFF_INPUTS)
+build/signoff/ssb_part.done: build/ssb_part/final.gds $(VIEWS) build/signoff/stamps/ssb_part
 	RECORD=$(RECORD) scripts/signoff_all.sh part
-signoff-top: top signoff-part
+	@touch $@
+build/signoff/ssb_top.done: build/ssb_top/final.gds build/signoff/ssb_part.done build/signoff/stamps/ssb_top
 	RECORD=$(RECORD) scripts/signoff_all.sh top
+	@touch $@
+signoff-part: build/signoff/ssb_part.done
+signoff-top: build/signoff/ssb_top.done
 signoff: signoff-part signoff-top
 	scripts/signoff_all.sh checks summary
 
