@@ -72,14 +72,18 @@ reroute = base=$(2); edited=$(3); status=3; \
 	done; \
 	[ $$status = 0 ] || { tail -20 $$log; false; }
 
-# Check every mode of a routed stage at every corner, side by side
-check_modes = failed=0; pids=; \
-	for mode in $(MODES); do \
-	    LEVEL=$(1) CORNERS="$(CORNERS)" THREADS=2 CHECK_MODE=$$mode CHECK_INPUT=$(2) \
-	        $(OPENROAD) -no_init -exit flow/check.tcl > build/$(1)/check_$(2)_$$mode.log 2>&1 & pids="$$pids $$!"; \
+# Check every mode of a routed stage at every corner, one corner in a
+# session as sign-off times it, the four modes of a corner side by side
+check_modes = failed=0; \
+	for corner in $(CORNERS); do \
+	    pids=; \
+	    for mode in $(MODES); do \
+	        LEVEL=$(1) CORNERS=$$corner THREADS=2 CHECK_MODE=$$mode CHECK_INPUT=$(2) \
+	            $(OPENROAD) -no_init -exit flow/check.tcl > build/$(1)/check_$(2)_$${mode}_$$corner.log 2>&1 & pids="$$pids $$!"; \
+	    done; \
+	    for pid in $$pids; do wait $$pid || failed=1; done; \
 	done; \
-	for pid in $$pids; do wait $$pid || failed=1; done; \
-	cat $(foreach mode,$(MODES),build/$(1)/$(2)_check_$(mode).rpt); \
+	cat $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),build/$(1)/$(2)_check_$(mode)_$(corner).rpt)); \
 	[ $$failed = 0 ]
 
 define level_rules

@@ -59,7 +59,9 @@ levels, which leaves its files in ``build/signoff/ssb_part`` and
        --top-netlist build/signoff/ssb_top/layout/final.v \
        --part-netlist build/signoff/ssb_part/layout/final.v \
        --top-spef 'build/signoff/ssb_top/parasitics/{tag}.spef' \
-       --part-spef 'build/signoff/ssb_part/parasitics/{tag}.spef'
+       --part-spef 'build/signoff/ssb_part/parasitics/{tag}.spef' \
+       --sdc 'build/signoff/ssb_top/timing/func/{tag}/effective.sdc' \
+       --sdc-units '-time ns -capacitance fF'
    python3 scripts/checks/clock_skew.py (the same arguments)
    python3 scripts/checks/utilization.py build/ssb_part/final.odb
    python3 scripts/checks/channels.py build/ssb_top/final.odb
@@ -110,8 +112,26 @@ the RVT, LVT and SLVT cells at that corner and the SRAM views of
 ``build/kit``, links the top over the partition's netlist so that
 ``u_part0`` to ``u_part3`` are four copies of it, and reads the top's
 parasitics and the partition's once for each copy (``read_spef -path``).
-It then reads ``constraints/ssb_top.sdc`` in the ``func`` mode with the
-clock tree taken as built, and propagates every clock. The constraints must
+A net that crosses a partition's edge is two pieces in those files, the
+top's up to the partition's pin and the partition's from its port, and
+``sta`` annotates neither piece, so its driver sees no wire and the loads
+across the edge no resistance. ``scripts/checks/stitch_spef.py`` therefore
+joins the two pieces of every such net at the pin into one network, with
+the partition's names under the copy's instance and coupling capacitance
+kept as capacitance to ground, and the session reads those networks last.
+A top net that reaches a partition pin whose port has no net in the
+partition's parasitics fails the check, since the two files then don't
+belong together. It then reads the constraints that sign-off wrote for the
+``func`` mode at that corner (``timing/func/TAG/effective.sdc``, times in
+ns and capacitances in fF), since the budgets of ``constraints/ssb_top.sdc``
+count from the registers' mean clock arrival, which in the flat netlist
+takes in the partitions' registers and falls on another register than in
+sign-off: on the seventh layout the reference of ``mem_rvalid`` moved 9.9 ps
+earlier and flat hold read -3.33 ps where sign-off read +6.5 ps. A clock
+period outside 10 ps to 100 ns means the units were wrong and stops the
+check. Without ``--sdc`` the session reads ``constraints/ssb_top.sdc`` in
+the ``func`` mode with the clock tree taken as built. Every clock is
+propagated. The constraints must
 apply to the flat netlist: a constraint that matches nothing, a net or pin of
 the parasitics that the netlist lacks, or a register clock pin that no clock
 reaches fails the check. The number of drivers without parasitics is

@@ -113,7 +113,11 @@ proc constrain_mode {mode} {
 # Nets without wires, which a repair added, are timed from placement.
 proc time_routed {spef mode} {
     estimate_parasitics -placement
-    foreach lib_corner $::corners { read_spef -corner $lib_corner $::build/$spef.spef }
+    if {[llength $::corners] == 1} {
+        read_spef $::build/$spef.spef
+    } else {
+        foreach lib_corner $::corners { read_spef -corner $lib_corner $::build/$spef.spef }
+    }
     constrain_mode $mode
 }
 
@@ -126,6 +130,12 @@ proc read_routed {stage spef mode {extract 0}} {
     time_routed $spef $mode
 }
 
+# The timer's scene for a corner; a session of one corner has only the
+# default scene
+proc corner_scene {lib_corner} {
+    sta::find_scene [expr {[llength $::corners] > 1 ? $lib_corner : "default"}]
+}
+
 # Largest slew at the clock pins of the registers, SRAMs and partitions on
 # each clock net, at one corner, as a dictionary of nets to slew and pin
 # The timing is brought up to date first. Without that, the seventh
@@ -134,7 +144,7 @@ proc read_routed {stage spef mode {extract 0}} {
 # read no register pin above 45 ps.
 proc clock_net_slews {lib_corner} {
     sta::worst_slack_cmd max
-    set scene [list [sta::find_scene $lib_corner]]
+    set scene [list [corner_scene $lib_corner]]
     set slews {}
     foreach net [[ord::get_db_block] getNets] {
         if {[$net getSigType] ne "CLOCK"} continue
@@ -165,7 +175,7 @@ proc report_corners {label} {
     set channel [open $::build/$label.rpt w]
     puts $channel [format "%-8s %-8s %10s %12s %10s %10s  %s" mode corner setup_ps setup_tns_ps hold_ps clk_slew_ps clk_slew_pin]
     foreach lib_corner $::corners {
-        set scene [sta::find_scene $lib_corner]
+        set scene [corner_scene $lib_corner]
         set slew 0.0
         set pin ""
         dict for {net entry} [clock_net_slews $lib_corner] {

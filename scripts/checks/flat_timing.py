@@ -9,6 +9,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from common import ROOT, Check, CannotRun, existing, limits
+from stitch_spef import Spef, SpefError, stitch
 
 SESSION = ROOT / "scripts/checks/flat_timing.tcl"
 TIMEOUT_S = 3600
@@ -22,11 +23,38 @@ def arguments(description):
     parser.add_argument("--top-spef", help="the top's parasitics, with {tag} for SS, FF or TT (or {corner} for slow, fast, typical)")
     parser.add_argument("--part-spef", help="the partition's parasitics, named as --top-spef")
     parser.add_argument("--no-parasitics", action="store_true", help="time without parasitics (no sign-off result)")
-    parser.add_argument("--sdc", default="constraints/ssb_top.sdc")
+    parser.add_argument("--sdc", default="constraints/ssb_top.sdc",
+                        help="the top's constraints in the func mode, with {tag} or {corner} as for --top-spef; "
+                             "sign-off's timing/func/{tag}/effective.sdc gives the port budgets the registers that "
+                             "sign-off counted them from")
+    parser.add_argument("--sdc-units", default="", help="set_cmd_units arguments for the constraints, "
+                                                        "'-time ns -capacitance fF' for sign-off's")
     parser.add_argument("--macro-lib", nargs="+", default=["build/kit/fakeram_256x64.lib", "build/kit/fakeram_256x128.lib"])
     parser.add_argument("--log-dir", default="build/checks/flat")
     parser.add_argument("--threads", type=int, default=4)
     return parser.parse_args()
+
+
+# Join the nets that cross the partitions' edges into one network each
+# A top net at a partition pin whose port has no net inside means that the
+# two levels' parasitics don't belong together.
+def edge_parasitics(check, args, corner, top_spef, part_spef):
+    out = pathlib.Path(args.log_dir) / f"edge_{corner}.spef"
+    out.parent.mkdir(parents=True, exist_ok=True)
+    check.progress(f"joining the nets across the partitions' edges at {corner} into {out}")
+    try:
+        part = Spef(part_spef)
+        joined, pins, missing = stitch(Spef(top_spef), {f"u_part{index}": part for index in range(4)}, out)
+    except SpefError as error:
+        raise CannotRun(f"parasitics at {corner}: {error}")
+    if missing:
+        raise CannotRun(f"{len(missing)} partition pins at {corner} have no net in the partition's parasitics, "
+                        f"the first {missing[0]}")
+    if not joined:
+        raise CannotRun(f"no net at {corner} crosses a partition's edge")
+    check.figure(f"edge_nets_{corner}", joined)
+    check.figure(f"edge_pins_{corner}", pins)
+    return out.resolve()
 
 
 # Run one corner in its own sta session and collect its figures
@@ -34,13 +62,15 @@ def session(check, args, corner, timing, skew):
     absolute = lambda path: str(existing(path).resolve())
     env = dict(os.environ, CHECK_CORNER=corner, SIGNOFF_MODE="func",
                CHECK_TOP_NETLIST=absolute(args.top_netlist), CHECK_PART_NETLIST=absolute(args.part_netlist),
-               CHECK_SDC=absolute(args.sdc), CHECK_MACRO_LIBS=" ".join(absolute(path) for path in args.macro_lib),
+               CHECK_SDC=absolute(args.sdc.format(corner=corner, tag=TAGS[corner])), CHECK_SDC_UNITS=args.sdc_units,
+               CHECK_MACRO_LIBS=" ".join(absolute(path) for path in args.macro_lib),
                CHECK_TIMING=str(int(timing)), CHECK_SKEW=str(int(skew)), CHECK_TOP_SPEF="", CHECK_PART_SPEF="")
     if not args.no_parasitics:
         if not args.top_spef or not args.part_spef:
             raise CannotRun("no parasitics named; give --top-spef and --part-spef, or --no-parasitics")
         env["CHECK_TOP_SPEF"] = absolute(args.top_spef.format(corner=corner, tag=TAGS[corner]))
         env["CHECK_PART_SPEF"] = absolute(args.part_spef.format(corner=corner, tag=TAGS[corner]))
+        env["CHECK_EDGE_SPEF"] = str(edge_parasitics(check, args, corner, env["CHECK_TOP_SPEF"], env["CHECK_PART_SPEF"]))
     if "FLOW_HOME" not in env:
         raise CannotRun("FLOW_HOME is not set, so the kit's Liberty can't be found")
     log = pathlib.Path(args.log_dir) / f"{check.name}_{corner}.log"

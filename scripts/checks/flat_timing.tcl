@@ -36,26 +36,41 @@ proc read_parasitics {args} {
     if {$failed} { error "flat: read_spef $args: $message" }
     incr ::spef_unmatched [regexp -all -line {not found} $report]
 }
+# The nets that cross a partition's edge are read last, each joined into one
+# network from the two levels' pieces (stitch_spef.py), since the timer
+# annotates neither piece of such a net.
 if {$parasitics} {
     read_parasitics $::env(CHECK_TOP_SPEF)
     foreach instance $instances { read_parasitics -path $instance $::env(CHECK_PART_SPEF) }
+    read_parasitics $::env(CHECK_EDGE_SPEF)
 }
 puts "flat: parasitics [expr {$parasitics ? "read" : "none"}]"
 
 # Apply the top's constraints to the flat netlist
-# The budgets count from the mean arrival of the built tree. A port load set
+# The budgets count from the mean arrival of the built tree. In the flat
+# netlist the partitions' registers count too, so that mean falls on another
+# register than in sign-off, which times the partitions by their views;
+# sign-off's own written constraints (effective.sdc) name its registers. A port load set
 # after the parasitics is timed wrongly until they are read again, so the
 # top's parasitics are read a second time.
 set clock_tree_built 1
 set sdc_mode func
 sta::redirect_string_begin
+if {$::env(CHECK_SDC_UNITS) ne ""} { set_cmd_units {*}$::env(CHECK_SDC_UNITS) }
 set failed [catch {source $::env(CHECK_SDC)} message]
 set sdc_report [sta::redirect_string_end]
 puts -nonewline $sdc_report
 if {$failed} { error "flat: $::env(CHECK_SDC): $message" }
 set_cmd_units -time ps -capacitance fF
+# A constraint file read in the wrong units gives clk a period far from
+# 937.5 ps
+set period [get_property [get_clocks clk] period]
+if {$period < 10 || $period > 100000} { error "flat: clk has a period of $period ps; are the constraints' units right?" }
 set_propagated_clock [all_clocks]
-if {$parasitics} { read_parasitics $::env(CHECK_TOP_SPEF) }
+if {$parasitics} {
+    read_parasitics $::env(CHECK_TOP_SPEF)
+    read_parasitics $::env(CHECK_EDGE_SPEF)
+}
 set unmatched [regexp -all -line {not found|matches nothing} $sdc_report]
 puts "figure sdc_unmatched $unmatched"
 puts "figure spef_unmatched $spef_unmatched"

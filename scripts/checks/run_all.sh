@@ -25,7 +25,8 @@ check() {
 
 mkdir -p $out
 spefs=(--top-netlist $out/ssb_top/layout/final.v --part-netlist $out/ssb_part/layout/final.v
-       --top-spef "$out/ssb_top/parasitics/{tag}.spef" --part-spef "$out/ssb_part/parasitics/{tag}.spef")
+       --top-spef "$out/ssb_top/parasitics/{tag}.spef" --part-spef "$out/ssb_part/parasitics/{tag}.spef"
+       --sdc "$out/ssb_top/timing/func/{tag}/effective.sdc" --sdc-units "-time ns -capacitance fF")
 
 check self_test scripts/checks/self_test.sh
 check flat_timing python3 scripts/checks/flat_timing.py "${spefs[@]}"

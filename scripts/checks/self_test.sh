@@ -45,6 +45,8 @@ expect PASS flat_good python3 scripts/checks/flat_timing.py --log-dir "$out/flat
 expect FAIL flat_fast_clock python3 scripts/checks/flat_timing.py --log-dir "$out/flat_fast_clock" --top-netlist $cases/flat/ssb_top.v --sdc $cases/flat/fast_clock.sdc $flat
 expect FAIL flat_unmatched python3 scripts/checks/flat_timing.py --log-dir "$out/flat_unmatched" --top-netlist $cases/flat/ssb_top.v --sdc $cases/flat/unmatched.sdc $flat
 expect FAIL flat_wrong_port python3 scripts/checks/flat_timing.py --log-dir "$out/flat_wrong_port" --top-netlist $cases/flat/ssb_top.v --sdc $cases/flat/wrong_port.sdc $flat
+expect FAIL flat_wrong_units python3 scripts/checks/flat_timing.py --log-dir "$out/flat_wrong_units" --top-netlist $cases/flat/ssb_top.v --sdc $cases/flat/good.sdc \
+    --sdc-units "-time ns -capacitance fF" $flat
 expect FAIL flat_no_netlist python3 scripts/checks/flat_timing.py --log-dir "$out/flat_no_netlist" --top-netlist $cases/flat/missing.v --sdc $cases/flat/good.sdc $flat
 expect FAIL flat_no_spef python3 scripts/checks/flat_timing.py --log-dir "$out/flat_no_spef" --top-netlist $cases/flat/ssb_top.v --part-netlist $cases/flat/ssb_part.v \
     --sdc $cases/flat/good.sdc --top-spef $cases/flat/missing_{tag}.spef --part-spef $cases/flat/missing_{tag}.spef \
@@ -55,6 +57,8 @@ expect PASS flat_parasitics python3 scripts/checks/flat_timing.py --log-dir "$ou
     $spef --part-spef "$out/spef/part_{tag}.spef"
 expect FAIL flat_stray_parasitics python3 scripts/checks/flat_timing.py --log-dir "$out/flat_stray_parasitics" --top-netlist $cases/flat/ssb_top.v --sdc $cases/flat/good.sdc \
     $spef --part-spef "$out/spef/stray_{tag}.spef"
+expect FAIL flat_edge_unjoined python3 scripts/checks/flat_timing.py --log-dir "$out/flat_edge_unjoined" --top-netlist $cases/flat/ssb_top.v --sdc $cases/flat/good.sdc \
+    $spef --part-spef "$out/spef/portless_{tag}.spef"
 expect PASS skew_good python3 scripts/checks/clock_skew.py --log-dir "$out/skew_good" --top-netlist $cases/flat/ssb_top.v --sdc $cases/flat/good.sdc $flat
 expect FAIL skew_late_partition python3 scripts/checks/clock_skew.py --log-dir "$out/skew_late_partition" --top-netlist $cases/flat/ssb_top_skewed.v --sdc $cases/flat/good.sdc $flat
 expect FAIL skew_loaded_partition_clock python3 scripts/checks/clock_skew.py --log-dir "$out/skew_loaded_partition_clock" --top-netlist $cases/flat/ssb_top.v --sdc $cases/flat/good.sdc \
