@@ -296,3 +296,12 @@ routing it is sign-off's, with extracted parasitics and propagated clocks.
      - router: 0, after one try stopped on DRT-1231
      - 186,181 um2 core, 59.6%
      - ``repair-route.rst``
+   * - Top, seventh layout, repair by mode's route: partial sign-off, flow's check one corner a session, flat timing with joined edge nets (ae6c8c8), by hand
+     - sign-off, partial (drc, mutants and the verdict not run to their end); flat timing and skew through the hierarchy
+     - +18.0 (sign-off), +17.95 (flat)
+     - 0
+     - +6.5 SS, +7.8 TT, +3.7 FF, every mode (sign-off); flat +6.53 SS, +3.71 FF; skew through the hierarchy 96.69 SS, 85.20 TT, 86.19 FF
+     - 0
+     - not run to its end
+     - 186,181 um2 core, 59.6%
+     - ``hierarchy-timing.rst``
