@@ -202,3 +202,20 @@ met at every corner; the aim of 85 ps at SS is not. The flow's trim read
 91.7 ps on the same layout from the partitions' views, 5 ps less than flat
 timing: the window that the trim balances is taken over the top's registers
 and each partition's spread from its view, not over the flat pins.
+
+A probe ran the trim again on the same repair stage's database with its
+ceiling 15 ps inside the limit in place of 5 ps (``trim_ceiling_margin``),
+so that it aims at 85 ps. It swapped 4 register chains and 3 of the 5 cells
+of ``u_part3``'s feed (2 with the setting of the build), and its window fell
+from 117.1 ps to 88.4 ps on the views, against 91.7 ps with the setting of
+the build::
+
+    flow: trim ceiling 646.8 ps
+    flow: 7 chains above the ceiling, 4 cells swapped, 3 chains still above
+    flow: trim u_part3 feed late end from 678.9 to 645.8 ps, 3 of 5 cells to lower threshold voltage
+    flow: window through the hierarchy 561.8 to 650.3 ps, 88.4 ps
+
+The three chains left above end on the BIST collars' ``expect_q`` registers
+of banks 3, 5 and 7 (649.6 to 650.3 ps), whose chains have no cell left to
+swap. The setting is not changed in the build that was running then, and
+no route followed the probe, so flat timing did not measure it.
