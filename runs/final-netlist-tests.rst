@@ -249,6 +249,48 @@ missing. Once the build has signed off the top, these commands give them::
 ``scripts/checks/run_all.sh`` runs the first, second and fourth of them in
 the checks phase of ``make signoff``.
 
+Seventh layout's top, by hand
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On 26 December two of these ran on the seventh layout's top after the
+repair by mode's route (``runs/repair-route.rst``), with its partition, in a
+folder that reads that build's files: the top's ``final.v`` (SHA-256
+``b5333ff9…dee6736d``) and the partition's (``ac36b3d6…``, the same as
+above). This is not the release build's top, so it does not stand for the
+top's rows above.
+
+``python3 scripts/scan_flush.py ssb_top --jobs 2`` built the top with its
+four partition copies in Verilator in 399 s and shifted 2,002 cycles::
+
+    flush: chain 0 length 1489 inversion 1: pass, 514 bits compared
+    flush: chain 7 length 109 inversion 1: pass, 1894 bits compared
+    flush: chain 39 length 807 inversion 1: pass, 1196 bits compared
+    PASS scan flush ssb_top: 40 of 40 chains shift
+
+``python3 scripts/fourstate_run.py --part-netlist build/ssb_part/final.v
+--top-netlist build/ssb_top/final.v`` ran the whole design at gate level for
+about 12 minutes and **failed** on one output::
+
+    fourstate: configuration of a preloaded 1x1 tile accepted at 1902.400 ns
+    fourstate: tile done message after 3306 core cycles, 128 spectrum writes
+    fourstate: FAIL scan_out    control          unknown in 5331 of 5331 samples, first at 21.574 ns
+    FOURSTATE FAIL 1 outputs
+
+The other 18 sampled outputs were known throughout, and the tile ran to its
+done message. In the RTL ``scan_out`` is tied low; scan insertion drives it
+from the last register of each chain, and with ``scan_en`` low those
+registers hold data that no reset reaches, so the port is unknown in
+functional use. The harness samples ``scan_out`` throughout, as the
+specification's four-state section says, so this is a listed miss of the
+final netlist. A fix would gate each ``scan_out`` with ``scan_en`` at scan
+insertion, so that the netlist drives the port low outside shift as the RTL
+does; that changes the layout, and it is not in the build of commit
+ae6c8c8. The ``gatesim`` runs of sign-off passed on this top (``PASS
+gatesim 24 of 24 items``, in the partial sign-off run of
+``runs/repair-route.rst``); ``final_netlist_record.py`` stopped on that run
+(``build/signoff/ssb_top/report.json is missing``), since the run was cut
+before it wrote its report.
+
 While the script was written, its corner region was tried on a grid-only
 drop of the top (``flow/ir_grid.tcl`` on the release build's power grid, the
 cells spread evenly over the rows and 300 mW shared by area). That run gave
@@ -263,7 +305,8 @@ builds, so the figure does not replace the check.
 Not checked
 -----------
 
-- Everything at the top, as above.
+- Everything at the top in the release build, as above.
+- The top's four-state run fails on ``scan_out`` (seventh layout, by hand).
 - The map read through the TAP is not printed in this build's logs.
 - The gate-level four-state run reads the kit's RVT cell models under the
   LVT and SLVT names, so it shows the functions and unknowns of the cells
