@@ -498,7 +498,7 @@ Scan and test
        partition ``k``'s
    * - ``scan_out``
      - 40
-     - As ``scan_in``
+     - As ``scan_in``; low while ``scan_en`` is low
 
 Partition ports (``ssb_part``)
 ------------------------------
@@ -619,7 +619,7 @@ port.
    * - ``scan_in``, ``scan_out``
      - 8, 8
      - in, out
-     - Partition chains
+     - Partition chains; ``scan_out`` low while ``scan_en`` is low
 
 A partition is idle from reset or ``tile_done`` until the next
 ``tile_start``. ``red_rd`` while busy is ignored and returns zero, so a read

@@ -929,7 +929,11 @@ Every chain holds flops of one clock domain, and no chain ends on the first
 stage of a synchronizer (``stage1_q`` in ``sync_2ff``), to avoid driving a
 scan output from a node that can be metastable in functional use. The top's
 eight chains are shared out by flop count, at least one to each domain, and
-every chain starts and ends near its ports on the south edge.
+every chain starts and ends near its ports on the south edge. Each chain's
+last flop reaches its ``scan_out`` through an AND gate with ``scan_en``
+(``scan_out_gate_K``, one in the partition for each of its chains), so the
+port is low whenever ``scan_en`` is low, as the RTL ties it, and never
+shows a register that no reset reaches.
 
 Scan data is timed only in shift. While ``scan_en`` is low every scan flop
 takes its D input, so ``scan_in`` reaches no register, and the tester samples

@@ -151,6 +151,11 @@ proc distance {a b} {
     expr {(abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])) / double([[ord::get_db_block] getDbUnitsPerMicron])}
 }
 
+# The gate that holds each scan_out low outside shift
+set scan_out_gate [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
+set scan_enable [[$block findBTerm scan_en] getNet]
+if {$scan_out_gate eq "NULL" || $scan_enable eq "NULL"} { error "scan: no AND2x2_ASAP7_75t_R or no scan_en net" }
+
 # Share out the chains and stitch each one
 set channel [open $build/scan_chains.txt w]
 puts $channel "# Scan chains of $design as stitched by flow/scan_stitch.tcl: chain, domain, length, then the flops from scan_in to scan_out"
@@ -236,7 +241,17 @@ foreach {domain count} $order {
                 odb::dbNet_destroy $old
             }
         }
-        $scan_out connect $net
+        # Gate scan_out with scan_en, so that outside shift the port stays
+        # low, as the RTL ties it, and not at the chain's last register,
+        # which no reset reaches
+        set gate [odb::dbInst_create $block $scan_out_gate scan_out_gate_$k]
+        [$gate findITerm A] connect $net
+        [$gate findITerm B] connect $scan_enable
+        set gated [odb::dbNet_create $block scan_out_gated_$k]
+        [$gate findITerm Y] connect $gated
+        $gate setLocation {*}[$previous getLocation]
+        $gate setPlacementStatus PLACED
+        $scan_out connect $gated
 
         puts $channel "chain $k $domain [llength $flops]"
         foreach flop $flops { puts $channel "  [$flop getName]" }
@@ -246,4 +261,4 @@ foreach {domain count} $order {
     incr next_chain [llength $regions]
 }
 close $channel
-puts "scan: $stitched flops on $chain_count chains over [dict size $counts] clock domains, $synchronizers synchronizer first stages stitched into their second, $removed_ties tie cells removed, list in $build/scan_chains.txt"
+puts "scan: $stitched flops on $chain_count chains over [dict size $counts] clock domains, $synchronizers synchronizer first stages stitched into their second, $removed_ties tie cells removed, $chain_count scan_out gates, list in $build/scan_chains.txt"

@@ -285,7 +285,15 @@ specification's four-state section says, so this is a listed miss of the
 final netlist. A fix would gate each ``scan_out`` with ``scan_en`` at scan
 insertion, so that the netlist drives the port low outside shift as the RTL
 does; that changes the layout, and it is not in the build of commit
-ae6c8c8. The ``gatesim`` runs of sign-off passed on this top (``PASS
+ae6c8c8. The gate was then added to ``flow/scan_stitch.tcl`` (commit
+SCANGATE): the partition's placement stage with it wrote
+``scan: ... 8 scan_out gates`` and placed eight ``AND2x2_ASAP7_75t_R``
+cells between each chain's last register and its port buffer, with
+``scan_en`` (after its port buffer) on B, and ``scan_flush.py ssb_part
+--self-test`` on that placed netlist passed all 8 chains and caught the cut
+of chain 3. The scan flush follows the gate's A input while ``scan_en`` is
+high. The four-state run has not been repeated, since no top has been
+laid out with the gate. The ``gatesim`` runs of sign-off passed on this top (``PASS
 gatesim 24 of 24 items``, in the partial sign-off run of
 ``runs/repair-route.rst``); ``final_netlist_record.py`` stopped on that run
 (``build/signoff/ssb_top/report.json is missing``), since the run was cut

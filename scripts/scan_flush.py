@@ -196,6 +196,10 @@ def trace_module(module, blocks):
             follow = [("A", "Y", 0, 0)]
         elif cell.startswith(("INV", "CKINV")):
             follow = [("A", "Y", 0, 1)]
+        elif cell.startswith("AND2") and name.startswith("scan_out_gate_"):
+            # The gate that holds scan_out low outside shift passes A while
+            # scan_en is high
+            follow = [("A", "Y", 0, 0)]
         elif cell in blocks:
             follow = [(f"scan_in[{j}]", f"scan_out[{j}]", chain["length"], chain["parity"])
                       for j, chain in blocks[cell].items() if "length" in chain]
