@@ -286,7 +286,7 @@ final netlist. A fix would gate each ``scan_out`` with ``scan_en`` at scan
 insertion, so that the netlist drives the port low outside shift as the RTL
 does; that changes the layout, and it is not in the build of commit
 ae6c8c8. The gate was then added to ``flow/scan_stitch.tcl`` (commit
-SCANGATE): the partition's placement stage with it wrote
+d69b7b4): the partition's placement stage with it wrote
 ``scan: ... 8 scan_out gates`` and placed eight ``AND2x2_ASAP7_75t_R``
 cells between each chain's last register and its port buffer, with
 ``scan_en`` (after its port buffer) on B, and ``scan_flush.py ssb_part
