@@ -129,7 +129,12 @@ takes in the partitions' registers and falls on another register than in
 sign-off: on the seventh layout the reference of ``mem_rvalid`` moved 9.9 ps
 earlier and flat hold read -3.33 ps where sign-off read +6.5 ps. A clock
 period outside 10 ps to 100 ns means the units were wrong and stops the
-check. Without ``--sdc`` the session reads ``constraints/ssb_top.sdc`` in
+check. The top's constraints derate the partition's views for hold (see the sign-off
+paragraph of the specification's test section), and sign-off's copy names the views'
+library cell, which the flat netlist replaces with the partition's own
+cells, so the check leaves those ``set_timing_derate`` lines out and counts
+them (``partition_derates_left_out_CORNER``); any other constraint that
+matches nothing still fails it. Without ``--sdc`` the session reads ``constraints/ssb_top.sdc`` in
 the ``func`` mode with the clock tree taken as built. Every clock is
 propagated. The constraints must
 apply to the flat netlist: a constraint that matches nothing, a net or pin of

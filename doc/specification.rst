@@ -1107,7 +1107,11 @@ background hides it.
 Sign-off is the installed ``signoff`` command, configured in ``signoff/`` for
 ``ssb_part`` and for ``ssb_top``. Setup is timed at the SS corner (0.63 V,
 100 C) and hold at SS and FF, with 30 ps of setup and 8 ps of hold
-uncertainty and 5% on-chip variation.
+uncertainty and 5% on-chip variation. The top times each partition by its
+Liberty views, whose one table for each arc holds the partition's late
+delays with the 5% already on them; the top's constraints take those arcs
+as they stand for setup and at 0.95 / 1.05 of them for hold, so that a hold
+check on a partition's output sees the partition's early delays.
 
 .. list-table::
    :header-rows: 1

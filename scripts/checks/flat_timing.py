@@ -57,12 +57,32 @@ def edge_parasitics(check, args, corner, top_spef, part_spef):
     return out.resolve()
 
 
+# The constraints for the flat netlist
+# The top's constraints derate the partition's views, which the flat
+# netlist replaces with the partition's own cells; sign-off's written copy
+# names the views' library cell, so those lines are left out and counted.
+PARTITION_DERATE = re.compile(r"^set_timing_derate\b.*\[get_lib_cells \{?[^\s\]}]*/ssb_part\}?\]\s*$", re.M)
+
+
+def flat_constraints(check, args, corner):
+    path = existing(args.sdc.format(corner=corner, tag=TAGS[corner])).resolve()
+    text = path.read_text()
+    dropped = len(PARTITION_DERATE.findall(text))
+    check.figure(f"partition_derates_left_out_{corner}", dropped)
+    if not dropped:
+        return path
+    out = pathlib.Path(args.log_dir) / f"constraints_{corner}.sdc"
+    out.parent.mkdir(parents=True, exist_ok=True)
+    out.write_text(PARTITION_DERATE.sub("", text))
+    return out.resolve()
+
+
 # Run one corner in its own sta session and collect its figures
 def session(check, args, corner, timing, skew):
     absolute = lambda path: str(existing(path).resolve())
     env = dict(os.environ, CHECK_CORNER=corner, SIGNOFF_MODE="func",
                CHECK_TOP_NETLIST=absolute(args.top_netlist), CHECK_PART_NETLIST=absolute(args.part_netlist),
-               CHECK_SDC=absolute(args.sdc.format(corner=corner, tag=TAGS[corner])), CHECK_SDC_UNITS=args.sdc_units,
+               CHECK_SDC=str(flat_constraints(check, args, corner)), CHECK_SDC_UNITS=args.sdc_units,
                CHECK_MACRO_LIBS=" ".join(absolute(path) for path in args.macro_lib),
                CHECK_TIMING=str(int(timing)), CHECK_SKEW=str(int(skew)), CHECK_TOP_SPEF="", CHECK_PART_SPEF="")
     if not args.no_parasitics:

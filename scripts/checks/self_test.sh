@@ -45,6 +45,8 @@ expect PASS flat_good python3 scripts/checks/flat_timing.py --log-dir "$out/flat
 expect FAIL flat_fast_clock python3 scripts/checks/flat_timing.py --log-dir "$out/flat_fast_clock" --top-netlist $cases/flat/ssb_top.v --sdc $cases/flat/fast_clock.sdc $flat
 expect FAIL flat_unmatched python3 scripts/checks/flat_timing.py --log-dir "$out/flat_unmatched" --top-netlist $cases/flat/ssb_top.v --sdc $cases/flat/unmatched.sdc $flat
 expect FAIL flat_wrong_port python3 scripts/checks/flat_timing.py --log-dir "$out/flat_wrong_port" --top-netlist $cases/flat/ssb_top.v --sdc $cases/flat/wrong_port.sdc $flat
+expect PASS flat_partition_derate python3 scripts/checks/flat_timing.py --log-dir "$out/flat_partition_derate" --top-netlist $cases/flat/ssb_top.v --sdc $cases/flat/partition_derate.sdc $flat
+expect FAIL flat_other_derate python3 scripts/checks/flat_timing.py --log-dir "$out/flat_other_derate" --top-netlist $cases/flat/ssb_top.v --sdc $cases/flat/other_derate.sdc $flat
 expect FAIL flat_wrong_units python3 scripts/checks/flat_timing.py --log-dir "$out/flat_wrong_units" --top-netlist $cases/flat/ssb_top.v --sdc $cases/flat/good.sdc \
     --sdc-units "-time ns -capacitance fF" $flat
 expect FAIL flat_no_netlist python3 scripts/checks/flat_timing.py --log-dir "$out/flat_no_netlist" --top-netlist $cases/flat/missing.v --sdc $cases/flat/good.sdc $flat
