@@ -59,13 +59,14 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
 # The partition's views give each arc one table, taken from the partition's
-# late, derated delays. Their delay arcs are therefore taken as they stand
-# for setup, and at 0.95 / 1.05 of them for hold, which gives the
-# partition's early delays: without this the top read hold on a partition's
-# output 21 ps better than flat timing did in the seventh layout.
+# late, derated delays. For hold their delay arcs are therefore taken at
+# 0.95 / 1.05, which gives the partition's early delays: without this the
+# top read hold on a partition's output 21 ps better than flat timing did in
+# the seventh layout. For setup the top's own 5% stays on them, since
+# sign-off wants at least 5% on every late delay, so setup through a
+# partition's outputs is read 5% of the arc pessimistic.
 if {[llength [get_lib_cells -quiet */ssb_part]]} {
     set_timing_derate -early -cell_delay [expr {0.95 / 1.05}] [get_lib_cells */ssb_part]
-    set_timing_derate -late -cell_delay 1.0 [get_lib_cells */ssb_part]
 }
 
 # The SRAM views exist at the typical corner only, so they get twice the

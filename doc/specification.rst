@@ -1110,8 +1110,10 @@ Sign-off is the installed ``signoff`` command, configured in ``signoff/`` for
 uncertainty and 5% on-chip variation. The top times each partition by its
 Liberty views, whose one table for each arc holds the partition's late
 delays with the 5% already on them; the top's constraints take those arcs
-as they stand for setup and at 0.95 / 1.05 of them for hold, so that a hold
-check on a partition's output sees the partition's early delays.
+at 0.95 / 1.05 for hold, so that a hold check on a partition's output sees
+the partition's early delays. For setup the top's own 5% stays on them, as
+sign-off asks for at least 5% on every late delay, so setup through a
+partition's outputs is read about 5% of the arc pessimistic.
 
 .. list-table::
    :header-rows: 1

@@ -172,6 +172,21 @@ listed weakness of the views: a top whose hold rests on a partition's
 output with less than about 5% of the arc's delay to spare passes sign-off
 and fails flat timing.
 
+Later the same day the derate went into the top's constraints after all
+(commit daca18e), with flat timing leaving it out of sign-off's written
+constraints. ``signoff run signoff/ssb_top.toml --only sdc,slack`` on this
+database passed ``slack`` (84 of 84, the same worst slack) and failed
+``sdc`` on the late derate in every mode::
+
+    FAIL  sdc          40 of 44 items passed, 4891 s
+            fail derate/func: ssb_part -late: under 5% (depth-based derates need timing.depth_derates)
+
+so the late derate of 1.0 was taken out again and only the early one
+stays: setup through a partition's outputs keeps the top's 5% on top of
+the view's, about 5% of the arc pessimistic. Flat timing with the written
+constraints of that run read the same figures as above (+17.95 ps setup,
++6.53 ps hold at SS), with two derate lines left out at each corner.
+
 Skew through the hierarchy
 --------------------------
 
