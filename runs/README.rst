@@ -305,3 +305,12 @@ routing it is sign-off's, with extracted parasitics and propagated clocks.
      - not run to its end
      - 186,181 um2 core, 59.6%
      - ``hierarchy-timing.rst``
+   * - Partition, clean build of commit ae6c8c8 (``RECORD=1 make -j2 signoff``)
+     - sign-off: SIGNOFF PASS, 27 items
+     - +21.3
+     - 0
+     - +15.7 SS, +9.7 TT, +5.8 FF, every mode; clock slew at TT 54.4 ps
+     - 0
+     - passed
+     - 22,079 um2 core, 53.9%
+     - ``release-build.rst``
