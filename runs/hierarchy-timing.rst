@@ -182,8 +182,12 @@ database passed ``slack`` (84 of 84, the same worst slack) and failed
             fail derate/func: ssb_part -late: under 5% (depth-based derates need timing.depth_derates)
 
 so the late derate of 1.0 was taken out again and only the early one
-stays: setup through a partition's outputs keeps the top's 5% on top of
-the view's, about 5% of the arc pessimistic. Flat timing with the written
+stays (commit 01d354c): setup through a partition's outputs keeps the top's
+5% on top of the view's, about 5% of the arc pessimistic. The same run with
+only the early derate passed both items::
+
+    PASS  slack        84 of 84 items passed, 1196 s
+    PASS  sdc          44 of 44 items passed, 5650 s Flat timing with the written
 constraints of that run read the same figures as above (+17.95 ps setup,
 +6.53 ps hold at SS), with two derate lines left out at each corner.
 
