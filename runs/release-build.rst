@@ -90,7 +90,9 @@ The top's synthesis ran beside the partition's flow. Its floorplan waited
 for the partition's views and started at 10:17; placement 10:33, tree
 10:56, skew 11:05, global route to 11:49 (WNS -37.5 ps at SS after 2,844
 hold buffers, where the seventh layout's global route read -15.1 ps), and
-the detailed route from 11:50 (2,015 violations after its second pass, at
-13:24). The rest of the top (repair stage, trim, repair by mode, their
+the detailed route from 11:50 to 13:32, 0 violations. The route stage's
+own report reads WNS -62.1 ps and TNS -2,322.2 ps at SS, where the seventh
+layout's route stage read -2.1 ps, so its repair stage starts 60 ps further
+from closure. The rest of the top (repair stage, trim, repair by mode, their
 routes, finish, GDS), its sign-off and the project's checks had not run
 when this record was written.
