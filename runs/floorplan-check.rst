@@ -63,8 +63,13 @@ Checks
    * - ``chains``
      - both
      - Once ``scan_in`` reaches a scan flop, every chain runs to its
-       ``scan_out``, holds every scan flop between them and ends on no
-       synchronizer's first stage
+       ``scan_out`` through buffers and the AND gate that scan insertion adds
+       (``scan_out_gate_K``, its other input on ``scan_en``), holds every scan
+       flop between them and ends on no synchronizer's first stage
+   * - ``self_test``, ``gate_self_test``
+     - both
+     - The chain check fails once one scan input is cut in memory, and once
+       the enable of ``scan_out_gate_0`` is taken off ``scan_en``
    * - ``layers``
      - both
      - ``max_routing_layer`` in the settings and in the database is M6 in the
@@ -239,3 +244,23 @@ Not checked
   settings, the pins and the power grid only.
 - The order of the pins along an edge and the position of the memory pins
   from the inner corner.
+
+Run on a partition placement with the scan_out gates
+-----------------------------------------------------
+
+Scan insertion now gates each ``scan_out`` with ``scan_en``. The chain check
+followed buffers only, so on the partition's placement it read ``chain 0
+leaves its path after 808 flops`` for all 8 chains (the project's CI, step
+floorplan-targets). The check now also follows ``scan_out_gate_K`` from its A
+input when its B input comes from the ``scan_en`` port. Run of
+``LEVEL=ssb_part`` on the placement of the scan_out gate's commit (55,157
+cells):
+
+.. code-block:: text
+
+   PASS chains       8 chains of 807 to 808 flops hold 6463 of 6463 scan flops, clk on 8
+   PASS self_test    scan input of u_weight/tag_q\[44\]$_SDFF_PN0_ cut from chain 3, so the chain check reports: chain 3 leaves its path after 99 flops, ...
+   PASS gate_self_test enable of scan_out_gate_0 taken off scan_en, so the chain check reports: chain 0 leaves its path after 808 flops
+   check: 0 failed
+
+The top's check was not run on a placement with the gates.

@@ -346,11 +346,24 @@ proc reaches_port {net name} {
     foreach bterm [$net getBTerms] { if {[$bterm getName] eq $name} { return 1 } }
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        if {![$iterm isInputSignal]} continue
+        if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]] || [is_scan_out_gate $iterm]} {
             if {[reaches_port [[$inst findITerm Y] getNet] $name]} { return 1 }
         }
     }
     return 0
+}
+
+# Scan insertion gates each scan_out with scan_en: an AND2 named
+# scan_out_gate_K whose A input carries the chain and whose B input is the
+# scan_en port's net
+proc is_scan_out_gate {iterm} {
+    set inst [$iterm getInst]
+    if {![string match scan_out_gate_* [$inst getName]]} { return 0 }
+    if {![string match AND2* [[$inst getMaster] getName]]} { return 0 }
+    if {[[$iterm getMTerm] getName] ne "A"} { return 0 }
+    set enable [[$inst findITerm B] getNet]
+    return [expr {$enable ne "NULL" && [source_port $enable] eq "scan_en"}]
 }
 
 # Find each scan port, and at the top the partitions' chains on them
@@ -547,6 +560,21 @@ if {[dict size $cut] != 2 || ![dict exists $members [dict get $cut chain]]
     $scan_input connect $net
     check self_test [expr {$cut_problems ne ""}] \
         "scan input of [$flop getName] cut from chain [dict get $cut chain], so the chain check reports[examples $cut_problems]"
+}
+
+# Take one scan_out gate's enable off scan_en in memory and confirm that the
+# chain check fails
+set gate [$block findInst scan_out_gate_0]
+if {$gate eq "NULL"} {
+    check gate_self_test 0 "no scan_out_gate_0 in the database"
+} else {
+    set enable_input [$gate findITerm B]
+    set net [$enable_input getNet]
+    $enable_input disconnect
+    lassign [trace_chains $own_chains $scan_flops] cut_problems
+    $enable_input connect $net
+    check gate_self_test [expr {$cut_problems ne ""}] \
+        "enable of scan_out_gate_0 taken off scan_en, so the chain check reports[examples $cut_problems]"
 }
 
 # Check the routing layers against the flow's settings
