@@ -538,6 +538,15 @@ set own_chains 8
 lassign [trace_chains $own_chains $scan_flops] problems summary members
 check chains [expr {$problems eq ""}] "$summary[examples $problems]"
 
+# The chain check's problems with one input pin taken off its net in memory
+proc problems_without {iterm count scan_flops} {
+    set net [$iterm getNet]
+    $iterm disconnect
+    lassign [trace_chains $count $scan_flops] problems
+    $iterm connect $net
+    return $problems
+}
+
 # Cut one link in memory and confirm that the chain check fails
 set case tests/cases/scan_cut.txt
 set cut {}
@@ -553,11 +562,7 @@ if {[dict size $cut] != 2 || ![dict exists $members [dict get $cut chain]]
     check self_test 0 "$case names no flop on a traced chain"
 } else {
     set flop [lindex [dict get $members [dict get $cut chain]] [expr {[dict get $cut position] - 1}]]
-    set scan_input [$flop findITerm SI]
-    set net [$scan_input getNet]
-    $scan_input disconnect
-    lassign [trace_chains $own_chains $scan_flops] cut_problems
-    $scan_input connect $net
+    set cut_problems [problems_without [$flop findITerm SI] $own_chains $scan_flops]
     check self_test [expr {$cut_problems ne ""}] \
         "scan input of [$flop getName] cut from chain [dict get $cut chain], so the chain check reports[examples $cut_problems]"
 }
@@ -568,11 +573,7 @@ set gate [$block findInst scan_out_gate_0]
 if {$gate eq "NULL"} {
     check gate_self_test 0 "no scan_out_gate_0 in the database"
 } else {
-    set enable_input [$gate findITerm B]
-    set net [$enable_input getNet]
-    $enable_input disconnect
-    lassign [trace_chains $own_chains $scan_flops] cut_problems
-    $enable_input connect $net
+    set cut_problems [problems_without [$gate findITerm B] $own_chains $scan_flops]
     check gate_self_test [expr {$cut_problems ne ""}] \
         "enable of scan_out_gate_0 taken off scan_en, so the chain check reports[examples $cut_problems]"
 }
