@@ -9,6 +9,22 @@ partition copies, and its static IR drop at the multipliers. The top had not
 reached its final netlist when this record was written, so its section
 stands as not run.
 
+The clean build of commit ae6c8c8 (``runs/release-build.rst``) wrote a
+partition netlist with the same SHA-256 (``ac36b3d6…c80f52a``), and its
+sign-off (``SIGNOFF PASS ssb_part: 27 passed``, 26 December) ran the BIST
+and TAP runs again: ``PASS gatesim 22 of 22 items passed, 4084 s``, and
+``scripts/final_netlist_record.py build/signoff/ssb_part`` in that build
+printed the same runs, pauses and fail maps as below (``record: gatesim
+items of the final netlist: 11 of 11 pass``, ``PASS final-netlist runs
+build/signoff/ssb_part: 4 runs``). In the same build, on its
+``build/ssb_part/final.v``, ``python3 scripts/scan_flush.py ssb_part
+--self-test`` read ``PASS scan flush ssb_part: 8 of 8 chains shift`` and
+``PASS scan flush self-test`` (chain 3 cut and caught), and ``python3
+scripts/fourstate_run.py --part-netlist build/ssb_part/final.v`` read
+``FOURSTATE PASS``, every sampled output known, ``scan_out`` in 5,331 of
+5,331 samples (the top's RTL ties it low). The sections below give the
+build of commit 324cd18.
+
 Every figure of the partition comes from the build's own folders
 (``build/signoff/ssb_part`` and ``build/signoff/ssb_part_sustained`` of that
 build). The scan flush and the four-state run read a copy of its
