@@ -93,6 +93,30 @@ hold buffers, where the seventh layout's global route read -15.1 ps), and
 the detailed route from 11:50 to 13:32, 0 violations. The route stage's
 own report reads WNS -62.1 ps and TNS -2,322.2 ps at SS, where the seventh
 layout's route stage read -2.1 ps, so its repair stage starts 60 ps further
-from closure. The rest of the top (repair stage, trim, repair by mode, their
-routes, finish, GDS), its sign-off and the project's checks had not run
-when this record was written.
+from closure. The session stop at about 13:50 cut the repair stage.
+
+The same command, started again at 14:23 in the same clone and build folder,
+went on from the repair stage (every earlier stage and the partition's
+sign-off kept by their content stamps). The repair stage's own timing on
+the route's extraction opened at WNS -30.3 ps on 91 endpoints after its
+setup pads of the register tree (``eco.log``: leaf ``clkbuf_leaf_132``
+at -62.4 ps and its neighbours, no buffer added), inserted 57 slew buffers
+and 63 hold buffers, and its setup repair ended at +3.95 ps on its estimate,
+with 14 endpoints left within its margin (``RSZ-0062``); 315 cells new,
+resized or moved. The route of its changed nets (240 cells added, 7
+removed, 75 resized; 399 nets' wires taken off) then stopped twice on a
+scan pin without an access point (``DRT-1231``)::
+
+   [ERROR DRT-1231] Pin u_ingest/u_fifo/g_slot\[1\].entry_q\[178\]$_DFF_P_/SE does not have access point
+   flow: 324 nets' wires taken off around 1 pins; route again from eco_retry
+   [ERROR DRT-1231] Pin u_ingest/u_turn/prep_addr\[27\]$_DFF_P_/SE does not have access point
+   flow: 426 nets' wires taken off around 1 pins; route again from eco_retry
+
+the first at the start of the route (14:48), the second in its second
+optimization pass (15:59, 500 violations left after the first). Neither
+pin's cell nor any cell in its row and the rows above and below within
+6 um moved, was added or was resized between the route stage's database
+and the repair's (``route.odb`` against ``eco_repaired.odb``, read by a
+probe script): the cause that ``flow/reroute.tcl`` names, neighbours moved
+by the repair, does not hold for these two pins. The third try started at
+16:18.
