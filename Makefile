@@ -62,7 +62,7 @@ run_stage = LEVEL=$(1) $(2) $(OPENROAD) -no_init -exit flow/$(3).tcl > build/$(1
 # other nets' wires; a try that stops on pins without an access point
 # writes a database to try again from (flow/reroute.tcl)
 reroute = base=$(2); edited=$(3); status=3; \
-	for try in 1 2 3 4; do \
+	for try in 1 2 3 4 5 6; do \
 	    log=build/$(1)/reroute_$(4)_$$try.log; \
 	    LEVEL=$(1) CORNERS="$(CORNERS)" THREADS=$(ROUTE_THREADS) REROUTE_BASE=$$base REROUTE_EDITED=$$edited \
 	        REROUTE_OUTPUT=$(4) REROUTE_LOG=$$log $(OPENROAD) -no_init -exit flow/reroute.tcl > $$log 2>&1; status=$$?; \

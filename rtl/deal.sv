@@ -38,12 +38,15 @@ module deal (
   assign hold_index = beat - 2'd1;
 
   // Holding register for beats 1 to 3
+  // It loads on every cycle with room, not only when a row lands: row_room
+  // is the inverse of hold_valid after reset, so a load with no row is never
+  // read, and the read channel's valid reaches none of its enables.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       hold_part  <= '0;
       hold_last  <= 1'b0;
       hold_pixel <= '0;
-    end else if (row_valid) begin
+    end else if (row_room) begin
       hold_part  <= row_part;
       hold_last  <= row_last;
       hold_pixel <= row_pixel;
@@ -52,7 +55,7 @@ module deal (
 
   // Store the row's data, which hold_valid qualifies, without a reset
   always_ff @(posedge clk) begin
-    if (row_valid) begin
+    if (row_room) begin
       hold_data <= row_data[511:128];
     end
   end

@@ -1,0 +1,26 @@
+// The frozen and the current deal as the read channel drives them: a row
+// lands only while the deal has room (axi_rd: row_valid is mem_rvalid and
+// row_room). MODULE is the current deal, or a broken copy for the proof's
+// self-test.
+`ifndef MODULE
+`define MODULE deal
+`endif
+module wrap_frozen (
+  input  logic clk, rst_n, rvalid,
+  input  logic [511:0] row_data, input logic [1:0] row_part,
+  input  logic row_last, input logic [9:0] row_pixel,
+  output logic row_room, output logic [3:0] stk_valid, output logic [127:0] stk_data,
+  output logic [3:0] stk_last, output logic [3:0][9:0] stk_pixel
+);
+  deal_frozen u (.row_valid(rvalid && row_room), .*);
+endmodule
+
+module wrap_current (
+  input  logic clk, rst_n, rvalid,
+  input  logic [511:0] row_data, input logic [1:0] row_part,
+  input  logic row_last, input logic [9:0] row_pixel,
+  output logic row_room, output logic [3:0] stk_valid, output logic [127:0] stk_data,
+  output logic [3:0] stk_last, output logic [3:0][9:0] stk_pixel
+);
+  `MODULE u (.row_valid(rvalid && row_room), .*);
+endmodule
