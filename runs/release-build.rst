@@ -118,5 +118,67 @@ pin's cell nor any cell in its row and the rows above and below within
 6 um moved, was added or was resized between the route stage's database
 and the repair's (``route.odb`` against ``eco_repaired.odb``, read by a
 probe script): the cause that ``flow/reroute.tcl`` names, neighbours moved
-by the repair, does not hold for these two pins. The third try started at
-16:18.
+by the repair, does not hold for these two pins. A ``pin_access`` run on
+the second retry's database (probe, 2 threads) found an access point for
+every one of the 198,835 standard-cell pins (``#stdCellPinNoAp = 0``), so
+the pins have access points before the route; why the router loses them
+during it is not known.
+
+The third try, started at 16:18, routed clean (0 violations at 17:23). The
+route of the repair stage read **WNS -71.8 ps, TNS -2,798.7 ps at SS**,
+worse than the route stage's -62.1 ps, where the repair had estimated
++3.95 ps. The check, one corner a session, in every mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Setup (ps)
+     - Hold (ps)
+     - Clock slew (ps)
+   * - SS
+     - -73.5, TNS -2,893.5 (``shift`` +121.8)
+     - -0.1
+     - 78.9, at a corner-turn SRAM
+   * - TT
+     - +26.0
+     - +1.6
+     - 50.4
+   * - FF
+     - +63.9
+     - -6.0
+     - 37.3
+
+Every endpoint under 5 ps of setup slack, 55 of them, was a bit of
+``u_deal/hold_data``, and every worst path ran from the input ``mem_rvalid``
+(its budget leaves 562.5 ps of the 937.5 ps period) through ``u_rd``'s
+AND with ``row_room`` and a buffer tree of four stages to the register's
+enable mux::
+
+   375.00 1007.09 v input external delay
+    17.46 1027.41 v port_buffer_816/Y (BUFx6f_ASAP7_75t_SL)
+    19.79 1047.20 v u_rd/_2163_/Y (AND2x4_ASAP7_75t_SL)
+    18.32 1065.52 v place11657/Y (BUFx12f_ASAP7_75t_SL)
+    45.34 1110.85 v place11654/Y (BUFx5_ASAP7_75t_SL)
+   101.01 1211.87 v u_deal/place11653/Y (BUFx16f_ASAP7_75t_SL)
+    88.03 1299.90 v u_deal/place11652/Y (BUFx10_ASAP7_75t_SL)
+    46.05 1345.95 v u_deal/wire27259/Y (BUFx24_ASAP7_75t_SL)
+   138.89 1484.84 v u_deal/_3064_/Y (AND2x2_ASAP7_75t_SL)
+    22.84 1507.68 v u_deal/_3065_/Y (AO21x1_ASAP7_75t_SL)
+           -41.87   slack (VIOLATED)
+
+(``trim_paths.rpt``, after the trim.) The trim swapped 164 cells to lower
+threshold voltages and left -41.9 ps, TNS -959.0 ps; its window through the
+hierarchy was 96.2 ps (586.8 to 682.9 ps), two BIST collar chains above its
+ceiling with no cell left to swap. The repair by mode repairs slew and hold
+only, so the build could not close setup; it was stopped at 17:38 in the
+repair of ``func``. The seventh layout, on the same RTL, had met this path
+by 18 ps: placement and routing moved it by 60 ps between two builds, too
+thin a margin for a path whose cause is in the RTL.
+
+The cause is in ``deal``: the read channel's valid enabled every bit of its
+holding register, 397 flops. Commit d4aa31e loads the register on every
+cycle with room instead, which a Yosys proof shows changes no output
+(README, section *RTL freeze*), and a new clean build was started from that
+commit at 17:52 (``runs/release-build-2.rst`` once written). This build's
+partition sign-off (SIGNOFF PASS) stands for commit ae6c8c8 only.
