@@ -314,3 +314,12 @@ routing it is sign-off's, with extracted parasitics and propagated clocks.
      - passed
      - 22,079 um2 core, 53.9%
      - ``release-build.rst``
+   * - Top, clean build of commit ae6c8c8, repair stage's route
+     - check after the repair stage's route; stopped in the repair by mode
+     - -73.5 (-41.9 after the trim)
+     - -2,893.5 (-959.0 after the trim)
+     - -0.1 SS, +1.6 TT, -6.0 FF before the repair by mode; clock slew at TT 50.4 ps
+     - 0
+     - 0 router violations on the third try
+     - 186,181 um2 core, 59.7%
+     - ``release-build.rst``
