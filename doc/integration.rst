@@ -492,17 +492,18 @@ involve an SRAM are estimates.
 Open items
 ----------
 
-The block is **not signed off**. The fifth layout's top ended SIGNOFF FAIL,
-and these misses stand in ``signoff/pending``:
+The block is **not signed off**: the partition signs off (SIGNOFF PASS in
+the clean build of commit ae6c8c8), and the top has no passing sign-off run
+yet (README, section *Sign-off status*). These items stand in
+``signoff/pending``:
 
-- Setup misses by 14.9 ps at SS on 21 endpoints behind the input
-  ``sts_tready`` (flat timing: 11.18 ps). The RTL of ``status_tx`` has since
-  been changed so that ``sts_tready`` reaches only the status output stage
-  (README, section *RTL freeze*), which the fifth layout does not have.
-- Hold misses by 8.5 ps at FF on 5 endpoints into
-  ``u_ingest/u_turn/octet_word``, and in ``shift`` by 13.2 ps at SS from
-  ``scan_in[1]``.
-- Clock slew at TT is 61.9 ps on 3 pins against the limit of 60 ps.
+- Flat timing of the whole design has passed only on a layout built by
+  hand (the seventh: setup +17.95 ps at SS, hold +6.53 ps at SS and
+  +3.71 ps at FF), not yet on a clean build.
+- The gate-level four-state run of the seventh layout's final netlists left
+  ``scan_out`` unknown in functional use. Scan insertion now gates each
+  ``scan_out`` with ``scan_en``, so that it stays low outside shift, as the
+  RTL ties it; no finished layout has it yet.
 
 The hand-off has these open items of its own:
 
