@@ -5,22 +5,16 @@
 `ifndef MODULE
 `define MODULE deal
 `endif
-module wrap_frozen (
-  input  logic clk, rst_n, rvalid,
-  input  logic [511:0] row_data, input logic [1:0] row_part,
-  input  logic row_last, input logic [9:0] row_pixel,
-  output logic row_room, output logic [3:0] stk_valid, output logic [127:0] stk_data,
-  output logic [3:0] stk_last, output logic [3:0][9:0] stk_pixel
-);
-  deal_frozen u (.row_valid(rvalid && row_room), .*);
+`define WRAP(NAME, INNER) \
+module NAME ( \
+  input  logic clk, rst_n, rvalid, \
+  input  logic [511:0] row_data, input logic [1:0] row_part, \
+  input  logic row_last, input logic [9:0] row_pixel, \
+  output logic row_room, output logic [3:0] stk_valid, output logic [127:0] stk_data, \
+  output logic [3:0] stk_last, output logic [3:0][9:0] stk_pixel \
+); \
+  INNER u (.row_valid(rvalid && row_room), .*); \
 endmodule
 
-module wrap_current (
-  input  logic clk, rst_n, rvalid,
-  input  logic [511:0] row_data, input logic [1:0] row_part,
-  input  logic row_last, input logic [9:0] row_pixel,
-  output logic row_room, output logic [3:0] stk_valid, output logic [127:0] stk_data,
-  output logic [3:0] stk_last, output logic [3:0][9:0] stk_pixel
-);
-  `MODULE u (.row_valid(rvalid && row_room), .*);
-endmodule
+`WRAP(wrap_frozen, deal_frozen)
+`WRAP(wrap_current, `MODULE)
