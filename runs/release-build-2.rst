@@ -26,9 +26,51 @@ Beside the build, a probe ran the top's stages from synthesis to global
 route on commit d4aa31e with the partition views of the build of commit
 ae6c8c8 (no scan_out gates, otherwise the same partition), at 4 threads, to
 judge the deal change before the build's top gets there. Its figures are
-not the build's.
+not the build's. Each stage's own report at SS, against the same stages of
+the build of commit ae6c8c8 (at 8 threads, with the old deal):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Probe, commit d4aa31e: WNS / TNS (ps)
+     - Build of ae6c8c8: WNS / TNS (ps)
+   * - Placement (ideal clocks)
+     - +20.2 / 0
+     - +11.1 / 0
+   * - Clock tree
+     - +21.1 / 0
+     - -31.1 / -782.9
+   * - Skew (pads, before repair)
+     - -81.6 / -17,540.2
+     - -99.1 / -15,257.5
+   * - Global route, after its repair
+     - **+11.0 / 0**, 2,929 hold buffers
+     - -37.5 / -1,093.5, 2,844 hold buffers
+
+The probe's global route has no overflow on any layer (9.43% of the
+resources used). The top's synthesis gives 41,094 logic cells, as before.
+The ae6c8c8 build's worst paths from the tree stage on all came from
+``mem_rvalid``; with the new deal the global route meets setup at SS with
+11 ps to spare before the detailed route. The probe did not go further.
 
 Status
 ------
 
 This record was written while the build ran; it is completed as stages end.
+
+Partition, stage by stage (each stage's own report at SS): placement
++17.6 ps, tree +19.8 ps, skew -11.6 ps (TNS -36.0 ps), global route
++20.4 ps, detailed route +28.2 ps with TNS 0, all by 18:49. The repair
+stage added 2 cells (18:57), and the route of its 2 changed nets stopped on
+a scan pin without an access point, on a net that the repair had not
+changed::
+
+   flow: carried over from eco_repaired: 2 cells added, 0 removed, 0 resized, 0 moved, 2 nets added; 2 pins disconnected, 6 connected, 2 nets' wires taken off
+   flow: pin u_acc/hold_q\[45\]$_SDFF_PN0_/SE without an access point; 19 nets of SE on SDFHx1_ASAP7_75t_R cells in u_acc/ cleared too
+   flow: 323 nets' wires taken off around 1 pins; route again from eco_retry
+
+The second try started at 19:04. With 2 nets changed this is the clearest
+case yet that these stops do not come from the repair's edits. The top's
+synthesis (41,094 logic cells) had ended; its floorplan waits for the
+partition's views.
