@@ -323,3 +323,12 @@ routing it is sign-off's, with extracted parasitics and propagated clocks.
      - 0 router violations on the third try
      - 186,181 um2 core, 59.7%
      - ``release-build.rst``
+   * - Top, probe of commit d4aa31e on the ae6c8c8 partition's views
+     - global route
+     - +11.0
+     - 0
+     - 2,929 hold buffers; hold not reported
+     - 0
+     - not run
+     - 186,181 um2 core, 59.7%
+     - ``release-build-2.rst``
