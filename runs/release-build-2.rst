@@ -70,7 +70,34 @@ changed::
    flow: pin u_acc/hold_q\[45\]$_SDFF_PN0_/SE without an access point; 19 nets of SE on SDFHx1_ASAP7_75t_R cells in u_acc/ cleared too
    flow: 323 nets' wires taken off around 1 pins; route again from eco_retry
 
-The second try started at 19:04. With 2 nets changed this is the clearest
-case yet that these stops do not come from the repair's edits. The top's
-synthesis (41,094 logic cells) had ended; its floorplan waits for the
-partition's views.
+The second try started at 19:04 and routed clean (0 violations, its sixth
+pass). With 2 nets changed this is the clearest case yet that these stops
+do not come from the repair's edits. The repair stage's check, one corner a
+session, in every mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Setup (ps)
+     - Hold (ps)
+     - Clock slew (ps)
+   * - SS
+     - +28.3 (``shift`` +3,202.7)
+     - +23.4
+     - 78.1, at an SRAM clock pin
+   * - TT
+     - +107.6
+     - +15.7
+     - 54.2 (limit 60 at TT)
+   * - FF
+     - +153.3
+     - +5.5
+     - 48.5
+
+Finish, GDS (``stream: wrote build/ssb_part/final.gds with 0 errors``) and
+the views followed by about 19:40, and the partition's sign-off and the
+top's floorplan, power grid and placement started beside each other. The
+top's synthesis gives 41,094 logic cells. The session's stop at about
+19:55 ends the partition's sign-off and the top's placement; the next start
+of the same command in a fresh clone of d4aa31e goes on from them.
