@@ -332,3 +332,12 @@ routing it is sign-off's, with extracted parasitics and propagated clocks.
      - not run
      - 186,181 um2 core, 59.7%
      - ``release-build-2.rst``
+   * - Partition, clean build of commit d4aa31e (``RECORD=1 make -j2 signoff``, the release build)
+     - sign-off: SIGNOFF PASS, 27 items
+     - +28.3
+     - 0
+     - +23.4 SS, +15.7 TT, +5.5 FF, every mode; clock slew at TT 54.2 ps
+     - 0
+     - passed
+     - 22,079 um2 core
+     - ``release-build-2.rst``

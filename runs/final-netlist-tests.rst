@@ -1,6 +1,119 @@
 Tests on the final netlists
 ===========================
 
+The release build of commit d4aa31e (``runs/release-build-2.rst``) signed
+off its partition at 21:56 UTC on 26 December (``SIGNOFF PASS ssb_part: 27
+passed``). Its section comes first. The sections after it give the earlier
+builds: the partition of commit 324cd18 and the seventh layout's top by
+hand. The release build's top had not reached its final netlist when this
+record was written, so its section stands as not run.
+
+Partition of the release build
+------------------------------
+
+Every figure comes from the clone of commit d4aa31e and its build folder:
+``build/signoff/ssb_part`` and ``build/ssb_part/final.v`` (SHA-256
+``33f3c46f…aed56d36``, the same as the hand-off netlist
+``build/handoff/ssb_part/ssb_part.v``), and ``build/ssb_part/scan_chains.txt``.
+
+BIST and TAP
+~~~~~~~~~~~~
+
+Sign-off's ``gatesim`` ran every bench run on the final netlist from three
+random starts and from all ones, with the netlist in place of all four
+partition copies (``PASS gatesim 22 of 22 items passed, 3898 s``).
+``python3 scripts/final_netlist_record.py build/signoff/ssb_part`` read its
+logs::
+
+   record: build/signoff/ssb_part: verdict PASS, gatesim pass
+   record: tap: 4 of 4 starts pass
+   record: mbist: 4 of 4 starts pass
+   record: mbist, stuck bit in u_part2, retention fault in every macro: 4 of 4 starts pass
+   record: mbist, stuck bit in every macro: 4 of 4 starts pass
+   record: gatesim items of the final netlist: 11 of 11 pass
+   PASS final-netlist runs build/signoff/ssb_part: 4 runs
+
+Every start programmed the same two retention pauses and read the same
+maps, now printed as the bench reads MBIST_STATUS through the TAP:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 22 22 14
+
+   * - Run
+     - Starts passed
+     - Pauses programmed (run length)
+     - Fail map read through the TAP
+     - Expected map
+   * - ``+test=tap``
+     - 4 of 4
+     - none
+     - none
+     - none
+   * - ``+test=mbist``
+     - 4 of 4
+     - 64 (2,734), 2,064 (6,734)
+     - ``00000000`` after both, ``fail 0``, ``done 1``
+     - ``00000000``
+   * - ``+test=mbist +sram_fault=u_part2. +sram_leak=u_mem``
+     - 4 of 4
+     - 64 (2,734), 2,064 (6,734)
+     - ``03f00000`` after 64, ``ffffffff`` after 2,064, ``fail 1``
+     - ``03f00000``, then ``ffffffff`` after a pause of 1,024 or more
+   * - ``+test=mbist +sram_fault=u_mem``
+     - 4 of 4
+     - 64 (2,734), 2,064 (6,734)
+     - ``ffffffff`` after both, ``fail 1``
+     - ``ffffffff``
+
+The lines of the fault run with the retention fault (``seed1``)::
+
+   -- build/signoff/ssb_part/gatesim/final/run.test=mbist,sram_fault=u_part2.,sram_leak=u_mem.seed1.log
+      (netlist in u_part0, u_part1, u_part2, u_part3)
+      (32 macro models: bit 5 of word 17 loses a 1 after 1024 edges without a write)
+      (6 macro models: bit 5 of word 17 stuck at 0)
+      0 [0] test mbist, core period 0.9375 ns
+      49245 [52] SRAM fault at u_part2., expected fail map 03f00000
+      49245 [52] SRAM retention fault at u_mem, expected fail map ffffffff after a pause of 1024 cycles or more
+      10437595 [11127] BIST done message, fail map 03f00000
+      10438533 [11128] BIST run with pause 64 took 2734 cycles
+      11431700 [12187] MBIST_STATUS through the TAP after the run with pause 64: fail map 03f00000, busy 0, fail 1, done 1
+      21709541 [23144] BIST done message, fail map ffffffff
+      21710479 [23145] BIST run with pause 2064 took 6734 cycles
+      22711700 [24213] MBIST_STATUS through the TAP after the run with pause 2064: fail map ffffffff, busy 0, fail 1, done 1
+      ...
+      BENCH PASS
+
+Scan flush and four-state run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``python3 scripts/scan_flush.py ssb_part --self-test`` (2 min 58 s)::
+
+   flush: chain 0 length 808 inversion 0: pass, 513 bits compared
+   ...
+   flush: chain 7 length 807 inversion 1: pass, 514 bits compared
+   PASS scan flush ssb_part: 8 of 8 chains shift
+   flush: chain 3 stops after 99 stages, reaching no further scan input or scan_out[3]
+   FAIL scan flush ssb_part: 7 of 8 chains shift
+   PASS scan flush self-test: the netlist passes, and the cut of chain 3 is caught by both the trace and the simulation, with every other chain passing
+
+The chains pass through the ``scan_out`` gates of this build.
+``python3 scripts/fourstate_run.py --part-netlist build/ssb_part/final.v``
+(6 min 39 s) kept the top's RTL and simulated the four partitions from the
+netlist::
+
+   fourstate: partitions from /var/cache/kiowa-rel3/build/ssb_part/final.v
+   fourstate: ok   scan_out    control          known in 5331 samples
+   fourstate: ok   sts_tdata   data while valid known in 1 samples
+   FOURSTATE PASS
+
+All 20 sampled outputs were known in every sample. The top's RTL ties
+``scan_out`` low, so this run does not show the top's gate; the run with
+both final netlists waits for the top.
+
+Partition, build of commit 324cd18
+----------------------------------
+
 The release build of commit 324cd18 signed off the partition at 13:49 UTC on
 25 December (``SIGNOFF PASS ssb_part: 27 passed``). This record takes from
 that build the partition's BIST and TAP runs on its final netlist, the scan
@@ -31,8 +144,6 @@ build). The scan flush and the four-state run read a copy of its
 ``build/ssb_part/final.v`` (SHA-256 ``ac36b3d6…c80f52a``) and
 ``build/ssb_part/scan_chains.txt``.
 
-Partition
----------
 
 BIST and TAP at gate level
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -331,7 +442,8 @@ Not checked
 
 - Everything at the top in the release build, as above.
 - The top's four-state run fails on ``scan_out`` (seventh layout, by hand).
-- The map read through the TAP is not printed in this build's logs.
+- The map read through the TAP is not printed in the logs of the build of
+  commit 324cd18; the release build's logs print it.
 - The gate-level four-state run reads the kit's RVT cell models under the
   LVT and SLVT names, so it shows the functions and unknowns of the cells
   and not their timing.

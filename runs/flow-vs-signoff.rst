@@ -9,6 +9,137 @@ moves the flow's hold at FF by 2.5 ps and sees the comparison fail (it did,
 on the partition below). Slack and clock slew are in ps; sign-off
 measures clock slew at TT only.
 
+Partition, clean build of d4aa31e
+---------------------------------
+
+The release build (``runs/release-build-2.rst``). ``python3
+scripts/flow_vs_signoff.py --level ssb_part --check eco`` in that build,
+after its sign-off (SIGNOFF PASS, 27 items), 12 of 12 mode and corner
+pairs within 0.04 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup, flow
+     - Setup, sign-off
+     - Hold, flow
+     - Hold, sign-off
+     - Clock slew, flow
+     - Clock slew, sign-off
+     - Largest difference
+   * - func
+     - SS
+     - +28.3
+     - +28.3
+     - +23.4
+     - +23.4
+     - 
+     - 
+     - 0.03
+   * - func
+     - TT
+     - +107.6
+     - +107.6
+     - +15.7
+     - +15.7
+     - 54.2
+     - 54.2
+     - 0.04
+   * - func
+     - FF
+     - +153.3
+     - +153.3
+     - +5.5
+     - +5.5
+     - 
+     - 
+     - 0.03
+   * - capture
+     - SS
+     - +28.3
+     - +28.3
+     - +23.4
+     - +23.4
+     - 
+     - 
+     - 0.03
+   * - capture
+     - TT
+     - +107.6
+     - +107.6
+     - +15.7
+     - +15.7
+     - 54.2
+     - 54.2
+     - 0.04
+   * - capture
+     - FF
+     - +153.3
+     - +153.3
+     - +5.5
+     - +5.5
+     - 
+     - 
+     - 0.03
+   * - bist
+     - SS
+     - +28.3
+     - +28.3
+     - +23.4
+     - +23.4
+     - 
+     - 
+     - 0.03
+   * - bist
+     - TT
+     - +107.6
+     - +107.6
+     - +15.7
+     - +15.7
+     - 54.2
+     - 54.2
+     - 0.04
+   * - bist
+     - FF
+     - +153.3
+     - +153.3
+     - +5.5
+     - +5.5
+     - 
+     - 
+     - 0.03
+   * - shift
+     - SS
+     - +3202.7
+     - +3202.7
+     - +23.4
+     - +23.4
+     - 
+     - 
+     - 0.04
+   * - shift
+     - TT
+     - +3279.4
+     - +3279.4
+     - +15.7
+     - +15.7
+     - 54.2
+     - 54.2
+     - 0.03
+   * - shift
+     - FF
+     - +3325.2
+     - +3325.2
+     - +5.5
+     - +5.5
+     - 
+     - 
+     - 0.01
+
+PASS 0 differences over 2.0 ps
+
 Partition, clean build of ae6c8c8
 ---------------------------------
 

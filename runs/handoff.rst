@@ -1,5 +1,81 @@
-Hand-off views of a build of commit 5276391
-===========================================
+Hand-off views
+==============
+
+Partition of the release build
+------------------------------
+
+``make part-handoff`` ran on the partition of the clean build of commit
+d4aa31e (``runs/release-build-2.rst``) in that clone, beside the build's
+own make, which was then placing the top; make took every partition stage
+as built (their content stamps unchanged) and ran only the hand-off rules,
+from 20:33 to 20:46 UTC on 26 December (``nice make part-handoff``, 8
+threads). It wrote into ``build/handoff/ssb_part``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Bytes
+   * - ``ssb_part.gds``
+     - 80,285,998
+   * - ``ssb_part.lef``
+     - 76,692
+   * - ``ssb_part.v``
+     - 9,760,226 (SHA-256 ``33f3c46f…aed56d36``, the same as ``build/ssb_part/final.v``)
+   * - ``ssb_part.spef``
+     - 81,495,393
+   * - ``ssb_part_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - 268,846, 268,626, 268,210; each byte for byte the build's view
+   * - ``ssb_part_slow_clocks.txt``, ``_typical``, ``_fast``
+     - 619, 652, 685
+   * - ``ssb_part_func.sdc``, ``_capture.sdc``, ``_bist.sdc``
+     - 182,255 each
+   * - ``ssb_part_shift.sdc``
+     - 182,606
+
+Each SDC read alone on the netlist and the SPEF at the three corners
+(``build/ssb_part/handoff_check_MODE.rpt``)::
+
+   func     slow     setup_ps     28.31  setup_tns_ps        0.00  hold_ps     23.37
+   func     typical  setup_ps    107.44  setup_tns_ps        0.00  hold_ps     15.72
+   func     fast     setup_ps    151.85  setup_tns_ps        0.00  hold_ps      5.50
+   check_setup clean
+   shift    slow     setup_ps   3203.02  setup_tns_ps        0.00  hold_ps     23.37
+   shift    typical  setup_ps   3279.31  setup_tns_ps        0.00  hold_ps     15.72
+   shift    fast     setup_ps   3323.72  setup_tns_ps        0.00  hold_ps      5.50
+   check_setup clean
+
+``capture`` and ``bist`` read as ``func``. The partition's sign-off of the
+same build (SIGNOFF PASS, 27 items) read setup +28.311 ps and hold
++5.501 ps, the same to 0.01 ps.
+
+Clock latency of ``clk`` from an ideal edge at the pin, rising edge, from
+``ssb_part_CORNER_clocks.txt``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Earliest, early (ps)
+     - Latest, late (ps)
+     - Mean (ps)
+   * - SS
+     - 271.08
+     - 388.03
+     - 325.28
+   * - TT
+     - 199.30
+     - 283.63
+     - 236.89
+   * - FF
+     - 158.77
+     - 227.31
+     - 187.83
+
+Build of commit 5276391
+-----------------------
+
+The sections below are of that earlier build.
 
 ``make handoff`` was first run on the partition of a build of commit
 5276391, a clone with its own build folder that ``make -j2 signoff`` was
@@ -11,7 +87,7 @@ every stage of the partition as built and ran only the hand-off rules.
 (``build/ssb_part/handoff_make.log``), and run again it did nothing.
 
 Partition
----------
+~~~~~~~~~
 
 Make wrote these files into ``build/handoff/ssb_part``:
 
@@ -110,7 +186,7 @@ inputs included, and hold arcs alone on ``scan_en`` and ``test_mode``, which
 the flow's constraints leave free with their setup false.
 
 Top
----
+~~~
 
 The same build had routed its top but not yet repaired it when the
 partition's hand-off was done. Its route stage's database

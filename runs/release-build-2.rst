@@ -99,5 +99,64 @@ Finish, GDS (``stream: wrote build/ssb_part/final.gds with 0 errors``) and
 the views followed by about 19:40, and the partition's sign-off and the
 top's floorplan, power grid and placement started beside each other. The
 top's synthesis gives 41,094 logic cells. The session's stop at about
-19:55 ends the partition's sign-off and the top's placement; the next start
-of the same command in a fresh clone of d4aa31e goes on from them.
+19:55 ended the partition's sign-off and the top's placement.
+
+The same command was started again at 20:32 in the same clone and build
+folder, still at commit d4aa31e. The content stamps kept every finished
+stage, so make ran again only the two that the stop had cut: the
+partition's sign-off and the top's placement.
+
+Partition sign-off
+------------------
+
+``SIGNOFF PASS ssb_part: 27 passed; not applicable: lock, frozen, antenna,
+rebuilt, levels, faults, record`` at 21:56 (4,349 s, 6 jobs). The clone has
+no locked limits beside it, hence ``lock`` not applicable; its limits are
+the repository's. Figures (``build/signoff/ssb_part.log``, and
+``runs/signoff.csv``, whose partition rows this run wrote)::
+
+   figures: bench_power_from_ns=30015 bench_power_to_ns=30839 bench_tile_cycles=5.256e+05 bench_stack_cycles=2049 synth_cells=57103 die_area_um2=22768 core_area_um2=22079 cell_area_um2=7612.6 wire_length_um=2.4776e+05 power_mw=45.607 period_ns=0.9375 setup_slack_ns=0.028311 hold_slack_ns=0.005501 timed_endpoints=53722 exceptions=8 excepted_endpoints=0
+
+Setup +28.3 ps at SS, hold +5.5 ps at FF; ``gatesim 22 of 22`` (3,898 s),
+``mutants 2 of 2``, ``drc 3 of 3`` (49 of 242 windows), ``ir 2 of 2`` for
+the virus at 45.61 mW. The sustained run beside it: ``ir 2 of 2``,
+``power_mw=39.443``. The flow's check agrees with sign-off within 0.04 ps
+in all 12 mode and corner pairs (``runs/flow-vs-signoff.rst``). The tests on
+the final netlist (tap, mbist and both fault runs, scan flush, four-state)
+passed and are in ``runs/final-netlist-tests.rst``; the hand-off views in
+``runs/handoff.rst``.
+
+Top, stage by stage
+-------------------
+
+Each stage's own report at SS, against the probe (``Probe of the top to
+global route`` above):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Build: WNS / TNS (ps)
+     - Probe: WNS / TNS (ps)
+   * - Placement (ideal clocks)
+     - +14.9 / 0
+     - +20.2 / 0
+   * - Clock tree
+     - +21.4 / 0
+     - +21.1 / 0
+   * - Skew (pads, before repair)
+     - -75.4 / -14,311.1
+     - -81.6 / -17,540.2
+   * - Global route, after its repair
+     - -13.4 / -49.0, 2,394 hold buffers
+     - +11.0 / 0, 2,929 hold buffers
+
+The global route has no overflow (9.46% of the resources used). Its setup
+repair reached +8.1 ps, and the hold repair that followed took it to
+-13.4 ps::
+
+   final |       0 |     403 |       16 |      6 |    14 |    +0.0% |    8.081 |   -45606.7 |        0.0 |      9 | u_status/out_data\[23\]$_SDFFE_PN0P_/D
+   [INFO RSZ-0032] Inserted 2394 hold buffers.
+
+The detailed route started at about 21:50. The record goes on as stages
+end.
