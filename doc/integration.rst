@@ -131,19 +131,19 @@ each clock pin. The table below gives the rising edge.
      - Mean (ps)
    * - ``ssb_part``, ``clk``
      - SS
-     - 269.2
-     - 385.3
-     - 323.0
+     - 271.1
+     - 388.0
+     - 325.3
    * - ``ssb_part``, ``clk``
      - TT
-     - 197.5
-     - 281.4
-     - 234.8
+     - 199.3
+     - 283.6
+     - 236.9
    * - ``ssb_part``, ``clk``
      - FF
-     - 156.3
-     - 223.7
-     - 185.7
+     - 158.8
+     - 227.3
+     - 187.8
    * - ``ssb_top``, ``clk``, ``ingest_clk``, ``jtag_tck``
      - SS, TT, FF
      - from ``ssb_top_CORNER_clocks.txt``
@@ -151,9 +151,10 @@ each clock pin. The table below gives the rising edge.
      - from ``ssb_top_CORNER_clocks.txt``
 
 The partition's figures come from ``make part-handoff`` on the final
-partition of a build of commit 5276391 (``runs/handoff.rst``). The top's
-rows are to be filled from its own files once ``make top-handoff`` has run
-on a final top, which that build had not reached.
+partition of the release build of commit d4aa31e (``runs/handoff.rst``),
+which signed off. The top's rows are to be filled from its own files once
+``make top-handoff`` has run on a final top, which that build had not
+reached when this was written.
 
 Memory channel
 --------------
@@ -493,7 +494,8 @@ Open items
 ----------
 
 The block is **not signed off**: the partition signs off (SIGNOFF PASS in
-the clean build of commit ae6c8c8), and the top has no passing sign-off run
+the release build of commit d4aa31e, as in the clean build of commit
+ae6c8c8), and the top has no passing sign-off run
 yet (README, section *Sign-off status*). These items stand in
 ``signoff/pending``:
 
