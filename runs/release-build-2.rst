@@ -150,6 +150,9 @@ global route`` above):
    * - Global route, after its repair
      - -13.4 / -49.0, 2,394 hold buffers
      - +11.0 / 0, 2,929 hold buffers
+   * - Detailed route
+     - **-0.6 / -0.6**, 0 violations
+     - not run
 
 The global route has no overflow (9.46% of the resources used). Its setup
 repair reached +8.1 ps, and the hold repair that followed took it to
@@ -158,5 +161,8 @@ repair reached +8.1 ps, and the hold repair that followed took it to
    final |       0 |     403 |       16 |      6 |    14 |    +0.0% |    8.081 |   -45606.7 |        0.0 |      9 | u_status/out_data\[23\]$_SDFFE_PN0P_/D
    [INFO RSZ-0032] Inserted 2394 hold buffers.
 
-The detailed route started at about 21:50. The record goes on as stages
-end.
+The detailed route ran from about 21:50 to 23:30 (14 threads) and ended
+with 0 violations; its timing at SS read WNS -0.6 ps, TNS -0.6 ps, against
+-71.8 ps and -2,798.7 ps at the same stage of the ae6c8c8 build. The
+repair stage on the routed database started at 23:31. The record goes on as
+stages end.
