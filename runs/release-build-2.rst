@@ -163,6 +163,62 @@ repair reached +8.1 ps, and the hold repair that followed took it to
 
 The detailed route ran from about 21:50 to 23:30 (14 threads) and ended
 with 0 violations; its timing at SS read WNS -0.6 ps, TNS -0.6 ps, against
--71.8 ps and -2,798.7 ps at the same stage of the ae6c8c8 build. The
-repair stage on the routed database started at 23:31. The record goes on as
-stages end.
+-71.8 ps and -2,798.7 ps at the same stage of the ae6c8c8 build.
+
+Top, repair stage and trim
+--------------------------
+
+The repair stage on the routed database (23:31 to about 00:02) centred the
+four partitions' clock pins, upsized one clock driver for slew at TT,
+delayed one capture leaf for setup, and repaired slew (52 buffers), hold
+(196 buffers, to +5.0 ps on its estimate) and setup (+20.0 ps on its
+estimate)::
+
+   flow: centre u_part0 from 687.9 to 644.6 ps against 646.2, -1 buffers of 33.0 ps, last one BUFx3_ASAP7_75t_R
+   flow: centre u_part3 from 719.9 to 647.6 ps against 646.2, -2 buffers of 34.2 ps, last one BUFx2_ASAP7_75t_R
+   flow: carried over from eco_repaired: 315 cells added, 62 removed, 9 resized, 0 moved, 315 nets added; 904 pins disconnected, 1534 connected, 380 nets' wires taken off
+
+Its route of the changed nets went through on the first try, with no pin
+without an access point, and the check, one corner a session, read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Setup, ``func`` (ps)
+     - Setup, ``shift`` (ps)
+     - Hold, every mode (ps)
+     - Clock slew (ps)
+   * - SS
+     - -7.9 (TNS -7.9)
+     - +92.6
+     - +1.9
+     - 79.2, at an SRAM clock pin
+   * - TT
+     - +104.4
+     - +263.2
+     - +3.7
+     - 50.7 (limit 60 at TT)
+   * - FF
+     - +144.8
+     - +359.8
+     - +0.2
+     - 40.7
+
+The one endpoint under 0 was the output ``mem_wdata[324]``, where the
+estimate had read the routed wire short by 28 ps (the ae6c8c8 build's miss
+at this point was 73.5 ps over 55 endpoints). The trim then read the window
+through the hierarchy and the setup endpoints::
+
+   flow: window through the hierarchy 603.2 to 690.8 ps, 87.6 ps
+   flow: trim leaf_clkbuf_leaf_165_clk_regs latest from 690.8 to 674.2 ps, 1 cells to lower threshold voltage
+   flow: setup mem_wdata[324] from -8.0 to 34.9 ps, 2 cells of 6 to lower threshold voltage
+   flow: window through the hierarchy 603.2 to 686.8 ps, 83.6 ps
+
+So the window reaches **83.6 ps**, under the 85 ps aim, on the trim's own
+reading through the partitions' views. The trim's closing stage report read
+-1,184.2 ps, the stale report listed in the README; the repair by mode that
+follows read its database again: setup +11.0 ps at SS, +106.7 ps at TT and
++146.2 ps at FF before it repaired anything. Its ``func`` repair then took
+hold to +6.3 / +9.6 / +6.0 ps at SS / TT / FF on its estimate, and the
+other three modes followed. The record goes on as stages end.
