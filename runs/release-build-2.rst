@@ -205,9 +205,10 @@ without an access point, and the check, one corner a session, read:
      - +0.2
      - 40.7
 
-The one endpoint under 0 was the output ``mem_wdata[324]``, where the
-estimate had read the routed wire short by 28 ps (the ae6c8c8 build's miss
-at this point was 73.5 ps over 55 endpoints). The trim then read the window
+The one endpoint under 0 was the output ``mem_wdata[324]``; the repair's
+estimate had read +20.0 ps as the worst setup slack of the whole level, so
+the routed wires came out at least 28 ps slower on that path (the ae6c8c8
+build's miss at this point was 73.5 ps, with 55 endpoints under 5 ps). The trim then read the window
 through the hierarchy and the setup endpoints::
 
    flow: window through the hierarchy 603.2 to 690.8 ps, 87.6 ps
