@@ -222,4 +222,21 @@ reading through the partitions' views. The trim's closing stage report read
 follows read its database again: setup +11.0 ps at SS, +106.7 ps at TT and
 +146.2 ps at FF before it repaired anything. Its ``func`` repair then took
 hold to +6.3 / +9.6 / +6.0 ps at SS / TT / FF on its estimate, and the
-other three modes followed. The record goes on as stages end.
+other three modes followed, each with its own constraints and with no
+clock edit after them; 76 cells were added in all (58 hold buffers in
+``func``), and their route started at about 01:10::
+
+   flow: carried over from repair_shift: 76 cells added, 0 removed, 0 resized, 0 moved, 76 nets added; 80 pins disconnected, 232 connected, 75 nets' wires taken off
+
+Not yet run
+-----------
+
+When this record was last written (about 02:15 UTC on 27 December) the
+route of the repair by mode was in its second pass, with no pin found
+without an access point. Its check of every mode, the top's finish and GDS,
+the top's sign-off, the checks phase (flat timing, the window through the
+hierarchy, the IR budget of both levels), the top's final-netlist tests and
+its hand-off views have not run on this build. The session's stop ends the
+route; the same command in the same clone and build folder starts again at
+the repair by mode (its four repairs and their route, one make rule, about
+1.2 hours), since every stage before it is stamped.
