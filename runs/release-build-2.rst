@@ -232,7 +232,8 @@ Not yet run
 -----------
 
 When this record was last written (about 02:15 UTC on 27 December) the
-route of the repair by mode was in its second pass, with no pin found
+route of the repair by mode was in its third pass (optimization
+iteration 2, 79 violations left at 80%), with no pin found
 without an access point. Its check of every mode, the top's finish and GDS,
 the top's sign-off, the checks phase (flat timing, the window through the
 hierarchy, the IR budget of both levels), the top's final-netlist tests and
