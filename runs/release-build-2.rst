@@ -208,8 +208,8 @@ without an access point, and the check, one corner a session, read:
 The one endpoint under 0 was the output ``mem_wdata[324]``; the repair's
 estimate had read +20.0 ps as the worst setup slack of the whole level, so
 the routed wires came out at least 28 ps slower on that path (the ae6c8c8
-build's miss at this point was 73.5 ps, with 55 endpoints under 5 ps). The trim then read the window
-through the hierarchy and the setup endpoints::
+build's miss at this point was 73.5 ps, with 55 endpoints under 5 ps). The
+trim then read the window through the hierarchy and the setup endpoints::
 
    flow: window through the hierarchy 603.2 to 690.8 ps, 87.6 ps
    flow: trim leaf_clkbuf_leaf_165_clk_regs latest from 690.8 to 674.2 ps, 1 cells to lower threshold voltage
@@ -233,8 +233,8 @@ Not yet run
 
 When this record was last written (about 02:15 UTC on 27 December) the
 route of the repair by mode was in its third pass (optimization
-iteration 2, 79 violations left at 80%), with no pin found
-without an access point. Its check of every mode, the top's finish and GDS,
+iteration 2, 79 violations left at 80%), with no pin found without an
+access point. Its check of every mode, the top's finish and GDS,
 the top's sign-off, the checks phase (flat timing, the window through the
 hierarchy, the IR budget of both levels), the top's final-netlist tests and
 its hand-off views have not run on this build. The session's stop ends the
