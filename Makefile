@@ -27,13 +27,17 @@ top: top-gds
 # fresh checkout with new file dates rebuilds only what changed.
 KIT := build/kit/fakeram_256x64.lib build/kit/fakeram_256x128.lib \
 	$(foreach vt,R L SL,$(foreach corner,SS TT FF,build/kit/asap7sc7p5t_SEQ_$(vt)VT_$(corner)_nldm_220123.lib))
-RTL := $(sort $(wildcard rtl/*.sv rtl/*.svh))
+# A level's synthesis reads only the RTL files that its settings list, and
+# any include file, so a change to the top's RTL leaves the partition's
+# layout standing.
+rtl_of = $(shell sed -n '/^set rtl_files {/,/}/p' flow/$(1).cfg | grep -o 'rtl/[A-Za-z0-9_]*\.sv') \
+	$(sort $(wildcard rtl/*.svh))
 STAMP := scripts/stamp.sh
 
 # A stage stamps only its own sections of the level's settings, so that a
 # changed setting reruns its stage and those after it.
 settings = $(foreach section,$(2),flow/$(1).cfg@$(section))
-inputs_synth = $(RTL) flow/synth.tcl $(call settings,$(1),Synthesis) FFT_WIDTH=$(FFT_WIDTH)
+inputs_synth = $(call rtl_of,$(1)) flow/synth.tcl $(call settings,$(1),Synthesis) FFT_WIDTH=$(FFT_WIDTH)
 inputs_floorplan = $(call settings,$(1),Floorplan) flow/open.tcl flow/floorplan.tcl flow/floorplan_$(1).tcl constraints/$(1).sdc
 inputs_pdn = $(call settings,$(1),Power_grid) flow/open.tcl flow/pdn.tcl $(if $(filter ssb_top,$(1)),flow/pdn_ssb_top.tcl)
 inputs_place = $(call settings,$(1),Placement) flow/open.tcl flow/place.tcl flow/scan_swap.tcl $(wildcard flow/scan_stitch.tcl) constraints/$(1).sdc
