@@ -19,7 +19,8 @@ create_clock -name clk -period [expr {$shift ? 10000.0 : 937.5}] [get_ports clk]
 create_clock -name ingest_clk -period [expr {$shift ? 10000.0 : 1600.0}] [get_ports ingest_clk]
 
 # Test clock
-create_clock -name tck -period 20000.0 [get_ports jtag_tck]
+# In shift every clock, TCK too, runs at the 100 MHz shift rate.
+create_clock -name tck -period [expr {$shift ? 10000.0 : 20000.0}] [get_ports jtag_tck]
 
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -147,9 +148,10 @@ set_output_delay {*}$core -max $budget [get_ports {sts_tdata[*] sts_tvalid sts_t
 set_output_delay {*}$core -min 0 [get_ports {sts_tdata[*] sts_tvalid sts_tlast}]
 
 # TAP
-set_input_delay {*}$test -max 8000 [get_ports {jtag_tms jtag_tdi}]
+set test_budget [expr {0.4 * ($shift ? 10000.0 : 20000.0)}]
+set_input_delay {*}$test -max $test_budget [get_ports {jtag_tms jtag_tdi}]
 set_input_delay {*}$test -min 0 [get_ports {jtag_tms jtag_tdi}]
-set_output_delay {*}$test -max 8000 [get_ports jtag_tdo]
+set_output_delay {*}$test -max $test_budget [get_ports jtag_tdo]
 set_output_delay {*}$test -min 0 [get_ports jtag_tdo]
 
 # Test ports
@@ -164,7 +166,7 @@ for {set chain 0} {$chain < 40} {incr chain} {
         set budget [expr {0.4 * ($shift ? 10000.0 : 1600.0)}]
     } elseif {$chain == 7} {
         set arrival $test
-        set budget 8000.0
+        set budget $test_budget
     } else {
         set arrival $core
         set budget $core_budget

@@ -26,7 +26,7 @@ Clocks and resets
      - 625 MHz (1.6 ns)
      - The camera interface, asynchronous to ``clk``
    * - ``jtag_tck``
-     - 50 MHz (20 ns) at most
+     - 50 MHz (20 ns) at most, 100 MHz (10 ns) in scan shift
      - The chip's JTAG controller, asynchronous to both
 
 The three resets, ``rst_n``, ``ingest_rst_n`` and ``jtag_trst_n``, are active
@@ -333,7 +333,7 @@ as zero.
    * - ``jtag_tms``, ``jtag_tdi`` in, ``jtag_tdo`` out
      - ``tck``
      - 8,000
-     - 8,000
+     - 4,000
    * - ``scan_en``, ``test_mode``
      - ``clk``
      - held constant
@@ -349,7 +349,7 @@ as zero.
    * - ``scan_in`` and ``scan_out`` of chain 7
      - ``tck``
      - not timed
-     - 8,000
+     - 4,000
 
 Every input, the clocks included, is timed as driven by a BUFx4_ASAP7_75t_R
 and every output with a 10 fF load, except ``det_tready`` with 20 fF. The

@@ -34,7 +34,8 @@ Clocks and resets
        ``ingest_clk`` cycles and 8 ``clk`` cycles.
    * - ``jtag_tck``
      - in
-     - Test clock, 20 ns (50 MHz), asynchronous to both.
+     - Test clock, 20 ns (50 MHz), and 10 ns (100 MHz) in scan shift,
+       asynchronous to both.
    * - ``jtag_trst_n``
      - in
      - TAP reset, active low, asynchronous. Minimum length 1 ``jtag_tck``

@@ -110,7 +110,7 @@ Clocking
      - Detector stream, ``ingest_rx``, write side of ``ingest_fifo``
    * - ``tck``
      - ``jtag_tck``
-     - 20 ns
+     - 20 ns (10 ns in shift)
      - TAP
 
 The core period is the memory channel's rate divided by the port width:
@@ -882,7 +882,7 @@ Both levels have four timing modes, each with its own constraints.
      - 0
      - Normal operation
    * - ``shift``
-     - Every clock 10 ns, TCK 20 ns
+     - Every clock 10 ns, TCK included
      - 1
      - 1
      - Scan shift

@@ -19,6 +19,7 @@ max_delay_ns = 0.9375
 
 [[timing.clock]]
 name = "tck"
+modes = ["func", "capture", "bist"]
 period_ns = 20.0
 uncertainty_ns = [0.008, 0.030]
 
