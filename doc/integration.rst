@@ -63,7 +63,9 @@ synchronizer, so you may release it at any time.
 Either reset may be asserted alone, with the outcome given in the interface
 description, section *Resets*. The first ``det_tready`` high comes at most 6
 ``ingest_clk`` cycles after the later of ``rst_n`` and ``ingest_rst_n`` is
-released, and a transfer may be presented in the first cycle after that.
+released, unless a configuration packet is held (interface description,
+section *Tile flow*), and a transfer may be presented in the first cycle after
+that.
 No reset alone starts a BIST run. In test mode (``test_mode`` high) the
 synchronizers are bypassed and ``rst_n`` and ``ingest_rst_n`` act directly on
 the flops, so the tester controls them.
@@ -208,8 +210,8 @@ Status stream
 -------------
 
 The status stream carries one message for each finished tile, one for each
-BIST run and one for each error, with the tile's cycle count in its tile done
-message. Up to 4 messages queue while ``sts_tready`` is low. A message that
+BIST run and one for the errors that wait for the same send cycle, one bit
+each, with the tile's cycle count in its tile done message. Up to 4 messages queue while ``sts_tready`` is low. A message that
 finds the queue full is dropped, and the next message sent is marked, so a
 consumer that keeps ``sts_tready`` high, or stalls only briefly, loses
 nothing. The format is in the interface description, section *Status

@@ -79,7 +79,8 @@ the synchronizer in the slower domain that it reaches, plus two cycles for the
 registered reset that is distributed to the partitions. A transfer may be
 presented in the first cycle after the synchronized reset releases; the first
 ``det_tready`` high after a reset is at most 6 ``ingest_clk`` cycles after the
-later of the two resets is released.
+later of the two resets is released, unless a configuration packet is held
+(section *Tile flow*).
 
 The memory port has no reset of its own, so ``rst_n`` is also the reset of
 the memory subordinate's port for this block. While ``rst_n`` is asserted,
@@ -134,7 +135,10 @@ A configuration packet is exactly 2 beats. A frame is exactly
 ``ceil(rx * ry / 16)`` beats, where ``rx`` and ``ry`` are the region size of
 the tile being ingested. Pixel ``p = py * rx + px`` of the region (``px`` is the
 fast index) is in lane ``p mod 16`` of beat ``p / 16``. Only the low 12 bits
-of a lane are used. Lanes beyond the region in the last beat are ignored.
+of a lane are used. Lanes beyond the region in the last beat are ignored. A
+frame that no tile expects (before any packet, after a tile's last frame or
+after a reset) is measured with the region of the last configuration packet
+that was not dropped since either reset, which is 1 x 1 before any.
 
 A tile is a configuration packet followed by 1,024 frames, one for each scan
 position in raster order (scan ``x`` fast, 32 by 32).
@@ -153,7 +157,8 @@ Ingest errors
    * - A frame before any configuration packet since reset, or after the
        last expected frame of a tile
      - The frame is accepted and dropped. Status error bit 1 is reported once
-       for each run of dropped frames.
+       for each run of dropped frames. A configuration packet or a reset ends
+       a run.
    * - Ingest reset while frames of a tile are expected
      - The tile is closed with the frames received so far; missing pieces are
        not written, so the stacks in memory keep their old contents at those
@@ -199,8 +204,8 @@ IDs and ordering
      - Burst
    * - Piece write (ingest)
      - 0
-     - 1 beat, 32 bytes valid (``wstrb`` has 32 ones in the half that holds
-       the piece)
+     - 1 beat at the piece's address, ``piece_base + 2048 p + 32 g``, 32
+       bytes valid (``wstrb`` has 32 ones in the half that holds the piece)
    * - Spectrum write (reduction)
      - 1
      - 1 beat of 8 spectrum words, all strobes set, issued as soon as its
@@ -258,8 +263,14 @@ which it is free (``sts_tvalid`` low, or high with ``sts_tready`` high). A
 message that finds the queue and the output register empty therefore raises
 ``sts_tvalid`` one edge after it enters the queue, two cycles after it is
 sent. For a tile done message, that is the second edge after the edge that
-takes the last spectrum write response. While ``sts_tready`` stays high,
-messages that have queued up leave in consecutive beats.
+takes the last spectrum write response. An error message for a write or read
+error response taken at edge E is sent in the cycle that ends at edge E + 2,
+so ``sts_tvalid`` rises at E + 3 when the queue is empty, unless a tile done
+or BIST done message takes that cycle. Errors of the ingest side (bits 0, 1
+and 4) cross from the ingest clock and have no fixed latency to the ports. At
+most one message is sent a cycle: tile done first, then BIST done, then
+error. While ``sts_tready`` stays high, messages that have queued up leave in
+consecutive beats.
 
 Up to 4 messages queue while ``sts_tready`` is low, 3 in the queue and one
 in the output register. A message finds the queue full when the queue holds
@@ -301,7 +312,8 @@ no message, since the queue then holds at most one.
      - 0
 
 Error bits: 0 configuration packet dropped, 1 frames dropped, 2 write error
-response, 3 read error response, 4 tile closed by an ingest reset.
+response, 3 read error response, 4 tile closed by an ingest reset. Errors
+that wait for the same send cycle share one error message, one bit each.
 
 Tile flow
 ---------
@@ -451,12 +463,13 @@ Capture-IR loads ``0001``.
    * - 1
      - ``start``
      - Update-DR with this bit set starts a run if ``enable`` is set in the
-       same update. Otherwise it is ignored.
+       same update and no run is in progress. Otherwise it is ignored.
    * - 33:2
      - ``pause``
      - Retention pause, core cycles
 
-Capture-DR of MBIST_CTRL loads its current value.
+Capture-DR of MBIST_CTRL loads the 34 bits of its last update, ``start``
+included.
 
 .. list-table::
    :header-rows: 1
