@@ -213,9 +213,11 @@ set_false_path -hold -from [get_clocks ingest_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ingest_clk]
 
 # TCK and core crossings
-# MBIST_CTRL fields are static while a start toggle crosses a synchronizer,
-# and MBIST_STATUS is stable while done crosses back, so the bound is one
-# core period and hold is the synchronizer's.
+# The BIST enable and the start toggle each cross into a synchronizer. The
+# pause is copied into the core only when the synchronized toggle is
+# accepted, at least three core cycles after the update that wrote both, and
+# MBIST_STATUS is stable while done crosses back. So the bound is one core
+# period and hold is left to the synchronizers.
 set_max_delay 937.5 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk]
 set_max_delay 937.5 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck]
 set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]

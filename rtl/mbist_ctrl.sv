@@ -35,6 +35,7 @@ module mbist_ctrl (
   logic [2:0]  element;
   logic        second;
   logic [7:0]  step;
+  logic [31:0] pause_length;
   logic [31:0] pause_count;
   logic [3:0]  drain_count;
   logic        start_sync;
@@ -77,6 +78,16 @@ module mbist_ctrl (
   end
 
   assign accept = start_request & ctrl_enable & ~busy;
+
+  // Copy the pause on an accepted start
+  // A TAP reset clears MBIST_CTRL and a later update may rewrite it, so the
+  // run reads only this copy. The field is written in the same update as the
+  // toggle, at least three core cycles before the toggle's edge is accepted.
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      pause_length <= pause_cycles;
+    end
+  end
 
   // Decode the current step of the march
   assign single     = (element == 3'd0) | (element == 3'd5);
@@ -121,9 +132,9 @@ module mbist_ctrl (
             if (element == 3'd5) begin
               state       <= DRAIN;
               drain_count <= 4'd0;
-            end else if (pause_next && pause_cycles != 32'd0) begin
+            end else if (pause_next && pause_length != 32'd0) begin
               state       <= PAUSE;
-              pause_count <= pause_cycles;
+              pause_count <= pause_length;
             end else begin
               element <= element + 3'd1;
             end

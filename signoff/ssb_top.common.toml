@@ -162,8 +162,8 @@ reason = "the static BIST enable of MBIST_CTRL passes a sync_2ff wrapper into th
 [[crossing]]
 scheme = "qualified"
 from = ["u_tap.ctrl"]
-to = ["u_mbist.element", "u_mbist.pause_count", "u_mbist.state"]
-reason = "MBIST_CTRL is static while a run starts, and the core loads it only on the synchronized start toggle"
+to = ["u_mbist.pause_length"]
+reason = "the pause of MBIST_CTRL is written in the same update as the start toggle and is copied only in the cycle that accepts the synchronized toggle, at least three core cycles later, and the run reads only that copy"
 
 [[crossing]]
 scheme = "qualified"
