@@ -47,6 +47,12 @@ design and one for each level. The IR limits are read from the locked
      - The voltage tables and final DEFs of both levels, for each workload
      - Every table parses, and the worst drops of the two levels added and
        taken at 1.25 times the power are at most 3% on each rail
+   * - ``reset_data``
+     - The RTL that ``design.json`` lists
+     - No output of a reset synchronizer and no asynchronous reset reaches
+       a flop, macro or clock gate through logic unless it resets that
+       flop, and each flop that a synchronizer resets is on the
+       synchronizer's clock
 
 Running the checks
 ------------------
@@ -83,7 +89,13 @@ they time the netlists without parasitics and say so in their verdict, which
 is then no sign-off result. The scripts that read a database run themselves
 again in OpenROAD's Python. The maps are written to ``build/checks/ir``.
 
-``make checks`` (``scripts/checks/run_all.sh``) runs all of them, the scan
+The reset check needs no sign-off run and takes about 10 seconds. CI runs
+it, and its self-test, on every landing::
+
+   python3 scripts/checks/reset_data.py
+   python3 scripts/checks/reset_data.py --self-test
+
+``make checks`` (``scripts/checks/run_all.sh``) runs all of the others, the scan
 flush of each level, and ``scripts/final_netlist_record.py`` on each level's
 run folder. That script prints the ``tap``, ``mbist`` and both faulted
 ``mbist`` runs of the final netlist from sign-off's ``gatesim/final`` logs,
@@ -238,11 +250,44 @@ partition's west edge and the transpose macros along its east edge, so the
 partition's region spans almost its whole core. A layout in which fewer or
 more macros of a region are found than listed fails the check.
 
+Resets used as data
+~~~~~~~~~~~~~~~~~~~
+
+The sign-off command does not judge reset-domain crossings. Every
+``reset_sync`` asserts its output asynchronously, so the output can fall at
+any point of a clock cycle. A flop that the output resets is cleared at the
+next edge, whatever it loaded at the edge during which the output fell. A
+flop that takes the output as data or as an enable, but is not reset by it,
+can load the old or the new decision at that edge, and two such flops can
+load different ones in the same cycle. Give such a consumer a copy that changes only on its clock's edges,
+for example one more flop without an asynchronous clear.
+
+The check reads the RTL as synthesis does (Yosys with the slang front end),
+keeps each ``reset_sync`` instance whole and flattens the rest. It takes as a
+reset the output of each ``reset_sync`` and each signal that drives an
+asynchronous reset of a flop elsewhere, followed back through inverters
+(this finds the TAP's ``jtag_trst_n``). From each reset it follows every path through logic
+to the pins of flops, memories, macros and clock gates. A flop counts as
+reset by the signal when its next state is a constant with the signal
+asserted and every other signal unknown. This is decided by evaluating the
+flop's reset, enable and data logic in three values (0, 1 and unknown). A
+macro or clock gate is never reset by it. The check prints, for each reset,
+how many flops it reaches and how many of them it resets, and names each
+offending flop with the input that the reset reaches and the path to it.
+It also fails a flop that a synchronizer's output resets on another clock
+than the synchronizer's, since the release then crosses clocks. RTL that
+Yosys cannot read, or a design without a ``reset_sync`` instance, fails the
+check.
+
 Self-test
 ---------
 
 ``scripts/checks/self_test.sh`` runs every check on the hand-made inputs in
 ``tests/cases/checks`` and expects a failure on each bad input and a pass on
-each good one (34 cases, about three minutes). It needs ``make kit`` first.
+each good one (40 cases, about three minutes). It needs ``make kit`` first.
+``reset_data.py --self-test`` runs the reset check alone on the same two
+small designs, ``reset_data_bad.sv``, in which three flops take a reset as
+data or are reset from another clock's synchronizer, and
+``reset_data_good.sv``, which passes.
 
 The results on the routed levels are in the run records under ``runs/``.

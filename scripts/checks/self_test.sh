@@ -77,6 +77,12 @@ expect FAIL channels_not_a_top python3 scripts/checks/channels.py "$out/utilizat
 expect PASS slvt_24_pct python3 scripts/checks/slvt_share.py --top "$out/slvt_top.odb" --part "$out/slvt_part_30.odb"
 expect FAIL slvt_32_pct python3 scripts/checks/slvt_share.py --top "$out/slvt_top.odb" --part "$out/slvt_part_40.odb"
 
+# Resets used as data, on two small designs
+expect FAIL reset_data_bad python3 scripts/checks/reset_data.py --top reset_data_bad --out "$out/reset_data_bad" \
+    rtl/reset_sync.sv $cases/reset_data_bad.sv
+expect PASS reset_data_good python3 scripts/checks/reset_data.py --top reset_data_good --out "$out/reset_data_good" \
+    rtl/reset_sync.sv $cases/reset_data_good.sv
+
 # Power and IR on the hand-made run folders
 expect PASS power_good python3 scripts/checks/power_compare.py --virus $cases/power/virus --sustained $cases/power/sustained
 expect FAIL power_swapped python3 scripts/checks/power_compare.py --virus $cases/power/sustained --sustained $cases/power/virus
