@@ -19,12 +19,16 @@ module cfg_parse (
   output logic                tile_open,
   output logic [9:0]          tile_pixel_last,
   output logic [11:0]         tile_beat_step,
+  output logic                ingest_cut,
   // error events, bit 0 configuration dropped, bit 1 frames dropped
   output logic [1:0]          ing_error
 );
   logic               is_frame;
   logic               is_config;
   logic               is_error;
+  logic               is_marker;
+  logic               marker_take;
+  logic               entry_held;
   logic               config_take;
   logic               second_beat;
   logic               config_full;
@@ -50,6 +54,7 @@ module cfg_parse (
   assign is_frame = !entry[193];
   assign is_config = (entry[193:192] == 2'd2);
   assign is_error = (entry[193:192] == 2'd3);
+  assign is_marker = is_error & entry[2];
 
   assign beat_valid = entry_valid & is_frame;
   assign beat_last = entry[192];
@@ -65,10 +70,15 @@ module cfg_parse (
   end
 
   // Hold further packets while a decoded configuration waits for room
+  // An ingest reset marker also waits, so that a packet taken before the reset
+  // opens its tile first and the marker then closes it.
   assign config_take = entry_valid & is_config & !config_full;
-  assign entry_pop = is_frame ? (entry_valid & beat_ready) : (is_config ? config_take : entry_valid);
+  assign marker_take = entry_valid & is_marker & !config_full;
+  assign entry_held = (is_config | is_marker) & config_full;
+  assign entry_pop = is_frame ? (entry_valid & beat_ready) : (entry_valid & !entry_held);
 
   // Assemble the two beats
+  // A marker drops a packet whose second beat the ingest reset cut off.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       second_beat <= 1'b0;
@@ -79,6 +89,9 @@ module cfg_parse (
         config_full <= second_beat;
       end else if (push_go) begin
         config_full <= 1'b0;
+      end
+      if (marker_take) begin
+        second_beat <= 1'b0;
       end
     end
   end
@@ -116,14 +129,18 @@ module cfg_parse (
   assign push_go = config_full & cfg_room & (fields.skip_ingest | tile_room);
   assign cfg_fields = fields;
 
+  // Tell the corner turn of the marker one cycle later, when a tile that the
+  // last push opened is already active there.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cfg_push <= 1'b0;
       tile_open <= 1'b0;
+      ingest_cut <= 1'b0;
       ing_error <= '0;
     end else begin
       cfg_push <= push_go;
       tile_open <= push_go & !fields.skip_ingest;
+      ingest_cut <= marker_take;
       ing_error <= (entry_valid && is_error) ? entry[1:0] : 2'b00;
     end
   end

@@ -3,7 +3,7 @@ module corner_turn (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         test_mode,
-  input  logic         ingest_run,
+  input  logic         ingest_cut,
   // tile opening
   output logic         tile_room,
   input  logic         tile_open,
@@ -163,10 +163,10 @@ module corner_turn (
   // Decide a write one cycle ahead of the banks, in a cycle whose next cycle
   // holds no read. A read pair only starts in a cycle without a write decision.
   assign read_cycle = read_h0 | read_h1;
-  assign beat_ready = (write_state == WRITE_ACTIVE) & ingest_run & write_allowed & !read_h0 & !bist_en;
+  assign beat_ready = (write_state == WRITE_ACTIVE) & !ingest_cut & write_allowed & !read_h0 & !bist_en;
   assign write = beat_valid & beat_ready;
   assign group_done = write & beat_last & (write_frame == 4'd15);
-  assign abandon = (write_state == WRITE_ACTIVE) & !ingest_run;
+  assign abandon = (write_state == WRITE_ACTIVE) & ingest_cut;
   assign shift_next = (write_shift >= 4'd7) ? (write_shift - 4'd7) : (write_shift + 4'd4);
   assign tile_room = (write_state == WRITE_IDLE);
 
@@ -230,7 +230,7 @@ module corner_turn (
   assign read_last_octet = (read_octet[6:0] == read_pixel_last[9:3]);
   assign read_position = read_finished ? 8'd128 : {1'b0, read_spread[11:6], read_octet[0]};
   assign pickup = !read_busy & ((write_state == WRITE_CLOSE) |
-                                ((write_state == WRITE_ACTIVE) & ingest_run & (write_frame == 4'd15)));
+                                ((write_state == WRITE_ACTIVE) & !ingest_cut & (write_frame == 4'd15)));
   assign read_done = read_busy & !read_cycle & !close_pending & (read_null | read_finished);
   assign pair_start = read_busy & !read_null & !close_pending & !stage_busy & prep_ok & !read_finished &
                       (!read_same | (read_octet[6:1] < write_beat)) & !write & !bist_en;

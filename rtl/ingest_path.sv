@@ -1,9 +1,8 @@
 // Ingest path
 module ingest_path (
-  // core clock and its resets
+  // core clock and its reset
   input  logic               clk,
   input  logic               rst_n,
-  input  logic               ingest_rst_core_n,
   // ingest clock and its resets
   input  logic               ingest_clk,
   input  logic               ingest_rst_n,
@@ -18,6 +17,7 @@ module ingest_path (
   output logic               cfg_push,
   output ssb_pkg::tile_cfg_t cfg_fields,
   input  logic               cfg_room,
+  input  logic               tile_start_toggle,
   // ingest progress
   output logic               ing_tile_issued,
   output logic [4:0]         ing_error,
@@ -36,8 +36,8 @@ module ingest_path (
   output logic [7:0]         bist_fail
 );
   logic         receive_rst_n;
-  logic         drain_rst_n;
   logic         functional_ingest;
+  logic         start_toggle_sync;
   logic         push;
   logic [193:0] push_entry;
   logic [3:0]   fifo_level;
@@ -54,10 +54,13 @@ module ingest_path (
   logic [11:0]  tile_beat_step;
   logic [1:0]   stream_error;
   logic         tile_closed;
+  logic         ingest_cut;
 
-  // Hold both FIFO sides while either reset is seen in either domain
+  // Stop the receiver on either reset
+  // Only the core reset clears the FIFO and the parser. After an ingest reset
+  // the receiver pushes a marker, which closes the tile being ingested once
+  // every entry ahead of it has been taken.
   assign receive_rst_n = ingest_rst_n & core_rst_ingest_n;
-  assign drain_rst_n = rst_n & ingest_rst_core_n;
 
   // Ingest clock domain
   // Carry the functional mode across rather than the BIST enable, so that the
@@ -70,28 +73,38 @@ module ingest_path (
     .q     (functional_ingest)
   );
 
+  // Carry the tile start toggle across for the configuration hold
+  sync_2ff #(.WIDTH(1)) u_start_sync (
+    .clk   (ingest_clk),
+    .rst_n (core_rst_ingest_n),
+    .d     (tile_start_toggle),
+    .q     (start_toggle_sync)
+  );
+
   ingest_rx u_rx (
-    .clk        (ingest_clk),
-    .rst_n      (receive_rst_n),
-    .bist_en    (!functional_ingest),
-    .det_tdata  (det_tdata),
-    .det_tvalid (det_tvalid),
-    .det_tready (det_tready),
-    .det_tuser  (det_tuser),
-    .push       (push),
-    .push_entry (push_entry),
-    .fifo_level (fifo_level)
+    .clk               (ingest_clk),
+    .rst_n             (receive_rst_n),
+    .core_rst_n        (core_rst_ingest_n),
+    .bist_en           (!functional_ingest),
+    .tile_start_toggle (start_toggle_sync),
+    .det_tdata         (det_tdata),
+    .det_tvalid        (det_tvalid),
+    .det_tready        (det_tready),
+    .det_tuser         (det_tuser),
+    .push              (push),
+    .push_entry        (push_entry),
+    .fifo_level        (fifo_level)
   );
 
   ingest_fifo u_fifo (
     .wr_clk    (ingest_clk),
-    .wr_rst_n  (receive_rst_n),
+    .wr_rst_n  (core_rst_ingest_n),
     .wr_push   (push),
     .wr_entry  (push_entry),
     .wr_level  (fifo_level),
     .test_mode (test_mode),
     .rd_clk    (clk),
-    .rd_rst_n  (drain_rst_n),
+    .rd_rst_n  (rst_n),
     .rd_valid  (entry_valid),
     .rd_entry  (entry),
     .rd_pop    (entry_pop)
@@ -100,7 +113,7 @@ module ingest_path (
   // Core clock domain
   cfg_parse u_cfg (
     .clk             (clk),
-    .rst_n           (drain_rst_n),
+    .rst_n           (rst_n),
     .entry_valid     (entry_valid),
     .entry           (entry),
     .entry_pop       (entry_pop),
@@ -115,6 +128,7 @@ module ingest_path (
     .tile_open       (tile_open),
     .tile_pixel_last (tile_pixel_last),
     .tile_beat_step  (tile_beat_step),
+    .ingest_cut      (ingest_cut),
     .ing_error       (stream_error)
   );
 
@@ -122,7 +136,7 @@ module ingest_path (
     .clk             (clk),
     .rst_n           (rst_n),
     .test_mode       (test_mode),
-    .ingest_run      (ingest_rst_core_n),
+    .ingest_cut      (ingest_cut),
     .tile_room       (tile_room),
     .tile_open       (tile_open),
     .tile_pixel_last (tile_pixel_last),

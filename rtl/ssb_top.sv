@@ -76,7 +76,6 @@ module ssb_top (
   logic               core_rst_n;
   logic               ingest_rst_sync_n;
   logic               core_rst_ingest_n;
-  logic               ingest_rst_core_n;
   logic [1:0]         part_rst_q;
 
   // ingest path to the core
@@ -95,6 +94,7 @@ module ssb_top (
 
   // tile control
   logic               tile_start;
+  logic               tile_start_toggle;
   logic [3:0][8:0]    tile_stacks;
   logic [5:0]         cfg_center_x;
   logic [5:0]         cfg_center_y;
@@ -160,7 +160,9 @@ module ssb_top (
   logic [31:0]        bist_fail_map;
   logic               bist_done_event;
 
-  // Synchronize each reset in its own domain and in the other one
+  // Synchronize the resets
+  // The core reset is also synchronized into the ingest domain. The ingest
+  // reset stops only the receiver, so the core domain needs no copy of it.
   reset_sync u_core_reset (
     .clk       (clk),
     .rst_n_in  (rst_n),
@@ -182,13 +184,6 @@ module ssb_top (
     .rst_n_out (core_rst_ingest_n)
   );
 
-  reset_sync u_ingest_reset_core (
-    .clk       (clk),
-    .rst_n_in  (ingest_rst_n),
-    .test_mode (test_mode),
-    .rst_n_out (ingest_rst_core_n)
-  );
-
   // Register the partition reset twice, so it crosses the top in its own cycle
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
@@ -202,7 +197,6 @@ module ssb_top (
   ingest_path u_ingest (
     .clk               (clk),
     .rst_n             (core_rst_n),
-    .ingest_rst_core_n (ingest_rst_core_n),
     .ingest_clk        (ingest_clk),
     .ingest_rst_n      (ingest_rst_sync_n),
     .core_rst_ingest_n (core_rst_ingest_n),
@@ -214,6 +208,7 @@ module ssb_top (
     .cfg_push          (cfg_push),
     .cfg_fields        (cfg_fields),
     .cfg_room          (cfg_room),
+    .tile_start_toggle (tile_start_toggle),
     .ing_tile_issued   (ing_tile_issued),
     .ing_error         (ing_error),
     .pc_valid          (pc_valid),
@@ -242,6 +237,7 @@ module ssb_top (
     .piece_accept    (pc_valid && pc_ready),
     .piece_bresp     (piece_bresp),
     .tile_start      (tile_start),
+    .start_toggle    (tile_start_toggle),
     .tile_stacks     (tile_stacks),
     .cfg_center_x    (cfg_center_x),
     .cfg_center_y    (cfg_center_y),

@@ -17,6 +17,7 @@ module tile_ctrl (
 
   // partitions
   output logic                tile_start,
+  output logic                start_toggle,
   output logic [3:0][8:0]     tile_stacks,
   output logic [5:0]          cfg_center_x,
   output logic [5:0]          cfg_center_y,
@@ -161,9 +162,11 @@ module tile_ctrl (
   assign read_page     = pend.stack_base[39:11];
 
   // Start processing; the read engine's region and the spectrum base are held for the tile
+  // The toggle tells the ingest side that the waiting tile has started.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tile_start     <= 1'b0;
+      start_toggle   <= 1'b0;
       read_start     <= 1'b0;
       read_region_x  <= '0;
       read_region_y  <= '0;
@@ -172,6 +175,7 @@ module tile_ctrl (
       tile_start <= start_now;
       read_start <= start_now;
       if (start_now) begin
+        start_toggle   <= !start_toggle;
         read_region_x  <= pend.region_x;
         read_region_y  <= pend.region_y;
         proc_spec_base <= pend.spectrum_base[39:6];
