@@ -204,9 +204,9 @@ set_max_delay 937.5 -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
 
 # Ingest and core crossings
-# Only the Gray pointers of ingest_fifo, the reset handshakes and the static
-# BIST enable cross, each into a two-stage synchronizer, so the bound is one
-# core period and hold is the synchronizer's.
+# Only the Gray pointers of ingest_fifo, the reset handshakes, the tile start
+# toggle and the static BIST enable cross, each into a two-stage synchronizer,
+# so the bound is one core period and hold is the synchronizer's.
 set_max_delay 937.5 -ignore_clock_latency -from [get_clocks ingest_clk] -to [get_clocks clk]
 set_max_delay 937.5 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ingest_clk]
 set_false_path -hold -from [get_clocks ingest_clk] -to [get_clocks clk]

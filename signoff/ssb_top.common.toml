@@ -126,14 +126,14 @@ reason = "capture patterns hold both resets and the FIFO words static, with the 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["ingest_bist_en", "u_ingest.u_fifo.read_code", "u_ingest.u_fifo.write_code", "u_mbist.busy", "u_mbist.done", "u_mbist.fail", "u_mbist.fail_map_q", "u_tap.start_toggle"]
-reason = "Gray FIFO pointers, the BIST enable, the start toggle and the BIST status each pass two flip-flops of the sync_2ff wrapper"
+from = ["ingest_bist_en", "u_ingest.u_fifo.read_code", "u_ingest.u_fifo.write_code", "u_mbist.busy", "u_mbist.done", "u_mbist.fail", "u_mbist.fail_map_q", "u_tap.start_toggle", "u_tile.start_toggle"]
+reason = "Gray FIFO pointers, the BIST enable, the BIST and tile start toggles and the BIST status each pass two flip-flops of the sync_2ff wrapper"
 
 [[crossing]]
 scheme = "reset"
 from = ["ingest_rst_n"]
-to = ["u_ingest_reset.stage1_q", "u_ingest_reset.stage2_q", "u_ingest_reset_core.stage1_q", "u_ingest_reset_core.stage2_q"]
-reason = "the ingest reset is synchronized in its own domain and into the core domain"
+to = ["u_ingest_reset.stage1_q", "u_ingest_reset.stage2_q"]
+reason = "the ingest reset is synchronized in its own domain only, because it stops only the receiver"
 
 [[crossing]]
 scheme = "reset"
