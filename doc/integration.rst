@@ -63,7 +63,10 @@ synchronizer, so you may release it at any time.
 Either reset may be asserted alone, with the outcome given in the interface
 description, section *Resets*. The first ``det_tready`` high comes at most 6
 ``ingest_clk`` cycles after the later of ``rst_n`` and ``ingest_rst_n`` is
-released, and a transfer may be presented in the first cycle after that.
+released, and a transfer may be presented in the first cycle after that. An
+ingest reset keeps a configuration packet that was accepted before it, so if
+that packet's tile has not started processing, ``det_tready`` stays low until
+it does.
 No reset alone starts a BIST run. In test mode (``test_mode`` high) the
 synchronizers are bypassed and ``rst_n`` and ``ingest_rst_n`` act directly on
 the flops, so the tester controls them.

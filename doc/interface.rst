@@ -44,10 +44,10 @@ Resets
 ------
 
 Each reset is synchronized in its own domain (two stages, asynchronous
-assertion, synchronous release). The core and ingest resets are also
-synchronized into each other's domain. ``ingest_rx`` and both sides of
-``ingest_fifo`` are held in reset while either the core or the ingest reset is
-asserted in either domain, and ``det_tready`` is low throughout.
+assertion, synchronous release). The core reset is also synchronized into the
+ingest domain. ``ingest_rx`` is held in reset while either the core or the
+ingest reset is asserted, and ``det_tready`` is low throughout. Only the core
+reset clears ``ingest_fifo``, on both sides.
 
 .. list-table::
    :header-rows: 1
@@ -63,11 +63,13 @@ asserted in either domain, and ``det_tready`` is low throughout.
        registers keep their values, and no BIST run starts (the MBIST start
        edge detector loads from its synchronizer during reset).
    * - ``ingest_rst_n``
-     - The ingest receiver and ``ingest_fifo`` are cleared, and the partly
-       received packet is lost. The core side of the FIFO is held in reset
-       too, so the core sees no stale entry. The tile being ingested is closed
-       as described under *Ingest errors*. Every other core register keeps its
-       value, and tile processing goes on.
+     - The ingest receiver is cleared, and the partly received packet is lost.
+       A beat transferred at the edge at which ``det_tready`` falls for the
+       reset still counts as received. Every beat received before the reset is
+       still processed, so a configuration packet that was accepted still
+       opens its tile. A tile that expected more frames is then closed as
+       described under *Ingest errors*. Every core register keeps its value,
+       and tile processing goes on.
    * - ``jtag_trst_n``
      - The TAP controller goes to Test-Logic-Reset, the instruction becomes
        IDCODE and MBIST_CTRL is cleared. A BIST run in progress continues,
@@ -78,7 +80,8 @@ the synchronizer in the slower domain that it reaches, plus two cycles for the
 registered reset that is distributed to the partitions. A transfer may be
 presented in the first cycle after the synchronized reset releases; the first
 ``det_tready`` high after a reset is at most 6 ``ingest_clk`` cycles after the
-later of the two resets is released.
+later of the two resets is released, unless an accepted configuration packet
+still waits for its tile's processing start (see *Tile flow*).
 
 The memory port has no reset of its own, so ``rst_n`` is also the reset of
 the memory subordinate's port for this block. While ``rst_n`` is asserted,
@@ -116,8 +119,9 @@ AXI4-Stream subordinate on ``ingest_clk``. Input and output budget 0.80 ns.
      - 1
      - out
      - Beat accepted when high with ``det_tvalid``. Low while either reset is
-       asserted, while MBIST_CTRL.enable is set, and while the ingest side has
-       no room.
+       asserted, while MBIST_CTRL.enable is set, while the ingest side has no
+       room, and while an accepted configuration packet waits (see *Tile
+       flow*).
    * - ``det_tlast``
      - 1
      - in
