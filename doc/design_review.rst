@@ -5,9 +5,11 @@ The plan was reviewed once before design work, against the requirements and
 the plan alone, by working concrete cases through it. This table keeps each
 finding, its severity, the fix that the plan and this specification carry, and
 the test or run that covers it. A covering item that has not yet run is marked
-as open. The last six rows come from cases worked through the plan once the
-design existed. Most of them were already handled by this specification, and
-the table names the test that now shows it.
+as open. The rows from the fourteenth on come from cases worked through the
+design once it existed. Of these, the six ahead of the last five were already
+handled by this specification, and the table names the test that now shows
+it. The last five were found by directed simulation at the top's ports and by
+reading the crossings, and were mended in the RTL and the constraints.
 
 .. list-table::
    :header-rows: 1
@@ -39,9 +41,11 @@ the table names the test that now shows it.
        write pointer at 22 moves four Gray bits at once, and the read side then
        sees 16 stale entries. ``det_tready`` stayed high during a core reset.
      - serious
-     - Each of the core and ingest resets is also synchronized into the other
-       domain. Both FIFO sides and ``ingest_rx`` stay in reset until both
-       domains leave it, and ``det_tready`` is low meanwhile.
+     - The core reset is also synchronized into the ingest domain, and both
+       FIFO sides and ``ingest_rx`` stay in reset until both domains leave it,
+       with ``det_tready`` low meanwhile. The ingest reset clears only
+       ``ingest_rx`` and leaves the FIFO's pointers alone (see the rows on lost
+       packets below).
      - Bench runs ``test=reset_ingest`` (each reset alone in mid-frame, an
        access in the first cycle after it) and ``test=reset_minimum`` (minimum
        lengths in each cycle of a FIFO transfer).
@@ -200,3 +204,61 @@ the table names the test that now shows it.
      - Bench run ``test=config``: regions of 3, 2 and 1 pixels first after
        power-up, each checked against the model. ``test=reset_core``: small
        tiles after a core reset in mid-tile.
+   * - Three configuration packets back to back, with the engine idle, were
+       all taken at once, because ``det_tready`` followed only the ingest
+       FIFO's level and the hold waited behind the FIFO. An ingest reset 50
+       cycles later then cleared the FIFO, and the third tile got neither a
+       tile done nor an error message.
+     - serious
+     - ``ingest_rx`` holds ``det_tready`` low at a packet boundary while an
+       accepted packet's tile has not started processing. A flag set by the
+       packet's second beat is cleared by the tile start toggle of
+       ``tile_ctrl``, which crosses a synchronizer, and ``det_tready`` is
+       computed one beat ahead, so it falls exactly at the end of the packet
+       or of a tile's last frame.
+     - Bench run ``test=config``: three preloaded tiles back to back, and a
+       packet right after an ingested tile's last frame. ``test=reset_ingest``:
+       an ingest reset while a packet is held, every accepted packet finished.
+   * - An ingest reset 0 or 1 ingest cycles after a configuration packet's
+       second beat cleared the packet from ``ingest_rx`` and the FIFO, so its
+       tile vanished without a message.
+     - serious
+     - The ingest reset clears only ``ingest_rx``, whose tracking state
+       follows it one cycle after ``det_tready``. Once released,
+       ``ingest_rx`` pushes a marker entry behind every beat it took.
+       ``cfg_parse`` lets a complete packet open its tile first, and the
+       corner turn then closes the tile with error bit 4.
+     - Bench run ``test=reset_minimum``: an ingest reset 0 to 3 ingest cycles
+       after an ingest tile's packet, error bit 4 and the tile done message.
+   * - A TAP reset during a BIST run cleared MBIST_CTRL, and the run then read
+       a pause of 0 at both pauses, because ``mbist_ctrl`` read the pause
+       from the TCK domain during the run. The same read was an
+       unsynchronized multi-bit crossing that could leave ``state`` and
+       ``element`` out of step.
+     - serious
+     - ``mbist_ctrl`` copies the pause into a core register when it accepts
+       the synchronized start, and the run reads only that copy.
+     - Bench runs ``test=mbist``: TRST and a TAP reset by TMS during a run
+       with a pause of 4,000 cycles, and TRST during a run with the
+       retention fault and a pause of 2,064 cycles, which still reports
+       every macro.
+   * - The ingest reset's core-domain synchronizer, cleared asynchronously,
+       fed the corner turn's ``pickup`` and ``abandon`` as data. With the two
+       cones of unequal delay, an assertion at an edge could load both in one
+       cycle, after which the write side never closed and only a core reset
+       recovered the block.
+     - serious
+     - The ingest reset no longer reaches the core domain. The corner turn
+       takes the marker of the row above, one synchronous pulse, in place of
+       the reset.
+     - ``scripts/checks/reset_data.py`` in CI, which fails on the earlier RTL
+       with 24 corner-turn flops. Bench run ``test=reset_ingest``: an ingest
+       reset as frame 15 of a group starts, which zero-delay simulation
+       passes with either RTL.
+   * - Scan chain 7 and the ``jtag_`` ports were timed with TCK at 20 ns in
+       shift, so the TCK flops were never timed at the 100 MHz shift rate.
+     - moderate
+     - TCK is 10 ns in shift, with 40% budgets (4,000 ps) on chain 7 and the
+       ``jtag_`` ports.
+     - Sign-off timing of the top in ``shift`` (open until the layout of the
+       mended RTL is signed off).

@@ -292,10 +292,17 @@ never seen. The MBIST start synchronizer and its edge register are also
 free of the core reset, so that a core reset cannot fake a start.
 
 The minimum lengths and the outcome of each reset alone are in the interface
-description. A reset of one domain reaches the other through a second
+description. The core reset reaches the ingest domain through a second
 synchronizer, and both sides of ``ingest_fifo`` and ``ingest_rx`` stay in
-reset until both domains have left it, so a reset of one side can never leave
-stale entries on the other. The partitions get the core reset from the
+reset until both domains have left it, so the core reset never leaves stale
+entries on either side. The ingest reset clears only ``ingest_rx``, whose
+tracking state follows it one cycle after ``det_tready`` so that a beat taken
+at that edge is still pushed. Once released, ``ingest_rx`` pushes a marker
+entry behind every beat it took before the reset. ``cfg_parse`` drops a
+half-received configuration packet when the marker reaches it, lets a complete
+one open its tile first, and then has the corner turn close the tile being
+ingested. No core flop therefore takes the ingest reset as data, and no packet
+that the port accepted is lost. The partitions get the core reset from the
 top's synchronizer through two register stages and their own input flop.
 
 Memory BIST
