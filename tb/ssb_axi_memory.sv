@@ -64,6 +64,8 @@ module ssb_axi_memory (
   logic [39:0] row_return_addr [$];
   longint piece_write_time [$];
   logic [39:0] piece_write_addr [$];
+  realtime piece_response_ns [$];
+  logic [39:0] piece_response_addr [$];
   longint stall_ends [$];
   longint write_error_times [$];
   longint read_error_times [$];
@@ -408,6 +410,10 @@ module ssb_axi_memory (
         done = write_responses.pop_front();
         if (bresp != 2'b00)
           write_error_times.push_back(cycle);
+        if (done.id == 4'd0) begin
+          piece_response_ns.push_back($realtime);
+          piece_response_addr.push_back(done.addr);
+        end
         if (done.id == 4'd1)
           spectrum_acknowledged[longint'(done.addr >> 6)] = cycle;
       end

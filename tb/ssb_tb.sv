@@ -136,6 +136,7 @@ module ssb_tb;
   logic [31:0] model_re [MAX_TILES][1024];
   logic [31:0] model_im [MAX_TILES][1024];
   longint      accept_cycle [MAX_TILES];
+  realtime     packet_ns [MAX_TILES];
   longint      first_read_cycle [MAX_TILES];
   longint      done_cycle [MAX_TILES];
   longint      done_field [MAX_TILES];
@@ -374,6 +375,11 @@ module ssb_tb;
   // because values driven at the rising edge from a task can reach the design in that same edge
   realtime idle_edge_time = -1.0;
 
+  // Time and core cycle of the last beat handshake, and of the last packet's first beat
+  realtime beat_taken_ns = 0;
+  longint  beat_taken_cycle = 0;
+  realtime packet_start_ns = 0;
+
   task automatic send_beat(input logic [255:0] data, input bit user, input bit last, input bit is_frame,
                            output bit taken);
     bit ready;
@@ -419,6 +425,8 @@ module ssb_tb;
       end
     end
     taken = 1;
+    beat_taken_ns = $realtime;
+    beat_taken_cycle = cycle;
     @(negedge ingest_clk);
     det_tvalid = 0;
     idle_edge_time = $realtime;
@@ -452,6 +460,7 @@ module ssb_tb;
     taken = 0;
     if (!first)
       return;
+    packet_start_ns = beat_taken_ns;
     send_beat(beat1, random_side_bits ? 1'($urandom) : 1'b0, random_side_bits ? 1'($urandom) : 1'b1, 1'b0, taken);
   endtask
 
@@ -507,6 +516,7 @@ module ssb_tb;
     if (taken) begin
       pending_tiles.push_back(t);
       accept_cycle[t] = cycle;
+      packet_ns[t] = packet_start_ns;
       note($sformatf("tile %0d accepted: region %0dx%0d, %0s", t, tile_cfg[t].rx, tile_cfg[t].ry,
                      tile_cfg[t].skip_ingest ? "stacks preloaded" : "frames follow"));
       if (!tile_cfg[t].skip_ingest) begin
@@ -663,6 +673,30 @@ module ssb_tb;
       if (in_stacks(t, memory.row_return_addr[i]))
         return memory.row_return_time[i];
     return -1;
+  endfunction
+
+  function automatic bit in_pieces(int t, logic [39:0] addr);
+    return addr >= tile_cfg[t].piece_base && addr - tile_cfg[t].piece_base < 40'(2048 * tile_cfg[t].rx * tile_cfg[t].ry);
+  endfunction
+
+  // Time of a tile's first or last stack row read since its packet, -1 if none
+  function automatic realtime stack_read_ns_of(int t, bit last);
+    realtime found;
+    found = -1;
+    foreach (memory.stack_read_ns[i])
+      if (memory.stack_read_ns[i] >= packet_ns[t] && in_stacks(t, memory.stack_read_addr[i]) && (last || found < 0))
+        found = memory.stack_read_ns[i];
+    return found;
+  endfunction
+
+  // Time of a tile's last piece write response, -1 if none
+  function automatic realtime last_piece_response_ns(int t);
+    realtime found;
+    found = -1;
+    foreach (memory.piece_response_ns[i])
+      if (memory.piece_response_ns[i] >= packet_ns[t] && in_pieces(t, memory.piece_response_addr[i]))
+        found = memory.piece_response_ns[i];
+    return found;
   endfunction
 
   // Check that no piece write reached a tile's stacks while the tile was reading them,
@@ -1393,6 +1427,50 @@ module ssb_tb;
     require_errors(5'b10000);
   endtask
 
+  // Configuration hold at the port. A packet is taken only once every earlier tile has
+  // started processing, and tile t + 1 starts only after tile t's last stack row read.
+  task automatic config_hold_cases();
+    int held [3];
+    int ingested, next;
+    realtime last_read, acknowledged, first_read;
+
+    // Send three preloaded tiles back to back, det_tvalid high on all six beats
+    for (int i = 0; i < 3; i++)
+      held[i] = make_tile(i == 0 ? 4 : 1, i == 0 ? 4 : 1, 8 + i, 1, 0);
+    note("three preloaded tiles back to back with the engine idle");
+    for (int i = 0; i < 3; i++)
+      send_tile(held[i], 0);
+    wait_tiles(tiles_done + pending_tiles.size(), 40_000);
+
+    // Check that tile 2 waited at the port for tile 1's start, and no longer
+    last_read = stack_read_ns_of(held[0], 1);
+    note($sformatf("tile %0d's packet taken at %0.1f ns, tile %0d's last stack row read at %0.1f ns",
+                   held[2], packet_ns[held[2]], held[0], last_read));
+    if (last_read < 0 || packet_ns[held[2]] <= last_read)
+      fail($sformatf("tile %0d's configuration packet was taken at %0.1f ns, before tile %0d's last stack row read at %0.1f ns, so before tile %0d had started processing: det_tready must stay low until every earlier tile's processing has started (interface description, Tile flow)",
+                     held[2], packet_ns[held[2]], held[0], last_read, held[1]));
+    if (accept_cycle[held[2]] >= done_cycle[held[1]])
+      fail($sformatf("tile %0d's configuration packet was taken at cycle %0d, after tile %0d's done message at cycle %0d",
+                     held[2], accept_cycle[held[2]], held[1], done_cycle[held[1]]));
+
+    // Send a preloaded tile right after the last frame of an ingested one
+    ingested = make_tile(2, 2, 11, 0, 0);
+    next = make_tile(1, 1, 12, 1, 0);
+    note("a packet right after the last frame of an ingested tile");
+    send_tile(ingested, 1024);
+    send_tile(next, 0);
+    wait_tiles(tiles_done + pending_tiles.size(), 40_000);
+
+    // Check that the packet waited for the ingested tile's last piece write response
+    acknowledged = last_piece_response_ns(ingested);
+    first_read = stack_read_ns_of(ingested, 0);
+    note($sformatf("tile %0d's packet taken at %0.1f ns, tile %0d's last piece write response at %0.1f ns and first stack row read at %0.1f ns",
+                   next, packet_ns[next], ingested, acknowledged, first_read));
+    if (acknowledged < 0 || packet_ns[next] <= acknowledged)
+      fail($sformatf("tile %0d's configuration packet was taken at %0.1f ns, before tile %0d's last piece write response at %0.1f ns, so before tile %0d's ingest was complete and its processing had started: det_tready must stay low until then (interface description, Tile flow)",
+                     next, packet_ns[next], ingested, acknowledged, ingested));
+  endtask
+
   task automatic test_config();
     int regions, extremes, first_regions, first_extremes, skip, last, beats, target, messages, drops;
     error_allowed = 5'b00011;
@@ -1466,6 +1544,8 @@ module ssb_tb;
     send_dropped_frames(2, beats);
     wait_tiles(3 + regions + extremes + 1, 400_000);
     require_errors(5'b00010);
+
+    config_hold_cases();
   endtask
 
   task automatic test_axi();
