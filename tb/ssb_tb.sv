@@ -886,13 +886,14 @@ module ssb_tb;
     rst_n = 1;
     ingest_rst_n = 1;
 
-    // Check that the detector port opens within 6 ingest cycles
+    // Check that the detector port opens within 6 ingest cycles. With two tiles in flight the
+    // later one may not have started processing, so the next packet is held and the port stays closed.
     edges_after = 0;
     do begin
       @(negedge ingest_clk);
       edges_after++;
     end while (!det_tready && edges_after <= 7);
-    if (!det_tready && !bist_enabled)
+    if (!det_tready && !bist_enabled && pending_tiles.size() < 2)
       fail($sformatf("det_tready still low %0d ingest cycles after the reset", edges_after));
   endtask
 
@@ -1379,6 +1380,39 @@ module ssb_tb;
     note($sformatf("%0d whole pieces of the closed group written, %0d piece writes", written, memory.piece_writes - writes));
     if (memory.piece_writes - writes != written)
       fail($sformatf("%0d piece writes for %0d whole pieces of the closed group", memory.piece_writes - writes, written));
+
+    reset_after_held_packets();
+  endtask
+
+  // Ingest reset 50 core cycles after the last beat taken from three preloaded tiles' packets.
+  // The reset loses only a partly received packet, so every packet taken gives its tile done message.
+  task automatic reset_after_held_packets();
+    int held [3];
+    longint start;
+    for (int i = 0; i < 3; i++)
+      held[i] = make_tile(i == 0 ? 4 : 1, i == 0 ? 4 : 1, 13 + i, 1, 0);
+    note("three preloaded tiles back to back, then an ingest reset");
+    fork
+      begin
+        for (int i = 0; i < 3; i++)
+          send_tile(held[i], 0);
+      end
+    join_none
+    while (pending_tiles.size() < 2)
+      @(posedge clk);
+    while (cycle - beat_taken_cycle < 50)
+      @(posedge clk);
+    note($sformatf("ingest reset 50 core cycles after the last beat taken, %0d packets taken", pending_tiles.size()));
+    reset_and_send(1'b0, 1'b1, 8, 4, -1);
+
+    // Check that every packet taken is accounted for
+    start = cycle;
+    while (pending_tiles.size() > 0 && cycle - start < 25_000)
+      @(posedge clk);
+    foreach (pending_tiles[i])
+      fail($sformatf("tile %0d's configuration packet was taken before the ingest reset, and no tile done message came in 25000 cycles: an ingest reset loses only the partly received packet (interface description, Resets)",
+                     pending_tiles[i]));
+    pending_tiles.delete();
   endtask
 
   // Minimum-length resets, swept across the phases of a transfer into the core.
