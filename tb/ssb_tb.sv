@@ -1415,6 +1415,53 @@ module ssb_tb;
     pending_tiles.delete();
   endtask
 
+  // Ingest reset at the falling edge 0 to 3 ingest cycles after the last beat of an ingest tile's
+  // packet, with no frame sent. The tile's ingest starts when its packet is taken, so the reset closes it.
+  task automatic reset_after_packet();
+    for (int delay = 0; delay < 4; delay++) begin
+      int t, first_message, closed_at, done_at;
+      bit taken;
+      longint start;
+      t = make_tile(2, 1, 8 + delay, 0, 0);
+      preload_old(tile_cfg[t].stack_base, 2);
+      tile_from_memory[t] = 1;
+      error_seen = 0;
+      first_message = sts_log.size();
+      send_config(tile_beat0[t], tile_beat1[t], taken);
+      if (!taken) begin
+        fail($sformatf("tile %0d's configuration packet was not taken with the engine idle", t));
+        continue;
+      end
+      pending_tiles.push_back(t);
+      accept_cycle[t] = cycle;
+      packet_ns[t] = packet_start_ns;
+      repeat (delay) @(negedge ingest_clk);
+      note($sformatf("tile %0d accepted: region 2x1, no frame; ingest reset %0d ingest cycles after its last beat", t, delay));
+      minimum_reset(1'b0, 1'b1);
+
+      // Check for error bit 4 and then the tile done message
+      start = cycle;
+      while (pending_tiles.size() > 0 && cycle - start < 10_000)
+        @(posedge clk);
+      closed_at = -1;
+      done_at = -1;
+      for (int i = first_message; i < sts_log.size(); i++) begin
+        if (sts_log[i][63:60] == 4'd3 && sts_log[i][36] && closed_at < 0)
+          closed_at = i;
+        if (sts_log[i][63:60] == 4'd1 && done_at < 0)
+          done_at = i;
+      end
+      if (pending_tiles.size() > 0) begin
+        fail($sformatf("tile %0d, whose packet was taken %0d ingest cycles before an ingest reset, gave %0s and no tile done message in 10000 cycles: its ingest started with the packet, so the reset must close it, report error bit 4 and process it (interface description, Tile flow and Ingest errors)",
+                       t, delay, closed_at < 0 ? "no error bit 4" : "error bit 4"));
+        pending_tiles.delete();
+      end else if (closed_at < 0 || closed_at > done_at) begin
+        fail($sformatf("tile %0d, closed by an ingest reset %0d ingest cycles after its packet, gave no error bit 4 before its tile done message (interface description, Ingest errors)",
+                       t, delay));
+      end
+    end
+  endtask
+
   // Minimum-length resets, swept across the phases of a transfer into the core.
   // The next tile's first beat waits on the port through every reset.
   task automatic test_reset_minimum();
@@ -1459,6 +1506,8 @@ module ssb_tb;
                      kind == 0 ? "ingest" : (kind == 1 ? "core" : "both"), steps));
     end
     require_errors(5'b10000);
+
+    reset_after_packet();
   endtask
 
   // Configuration hold at the port. A packet is taken only once every earlier tile has
