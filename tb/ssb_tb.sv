@@ -1987,6 +1987,48 @@ module ssb_tb;
   // a pause of 1,024 cycles shows the loss and one of 64 cycles does not.
   localparam int LEAK_PAUSE = 1024;
 
+  // Start a run, reset the TAP some cycles later by TRST or by TMS, and check that the run
+  // keeps the pause that it was started with, although the reset clears MBIST_CTRL
+  task automatic bist_run_with_tap_reset(input int pause, input int delay, input bit by_tms, input logic [31:0] run_map);
+    logic [33:0] previous;
+    logic [34:0] status;
+    longint started, duration;
+    int messages;
+    string how;
+    how = by_tms ? "a TMS reset" : "TRST";
+    messages = bist_messages;
+    mbist_write(32'(pause), 1'b0, 1'b1, previous);
+    mbist_write(32'(pause), 1'b1, 1'b1, previous);
+    started = update_cycle;
+    while (cycle - started < delay)
+      @(posedge clk);
+    note($sformatf("BIST run with pause %0d: %0s %0d cycles after its start", pause, how, cycle - started));
+    if (by_tms) begin
+      tap_reset_by_tms();
+    end else begin
+      tap_reset_by_trst();
+      tap_move("0");
+    end
+
+    // Check the run's length and result
+    while (bist_messages == messages && cycle - started < 2560 + 2 * pause + 3000)
+      @(posedge clk);
+    if (bist_messages == messages) begin
+      fail($sformatf("no BIST done message for the run with pause %0d and %0s", pause, how));
+      return;
+    end
+    duration = bist_last_cycle - started;
+    note($sformatf("BIST run with pause %0d and %0s took %0d cycles, fail map %h", pause, how, duration, bist_last_map));
+    if (duration < 2560 + 2 * pause || duration > 2560 + 2 * pause + 200)
+      fail($sformatf("BIST run with pause %0d and %0s %0d cycles after its start took %0d cycles, expected %0d to %0d: a run in progress goes on through a TAP reset with the pause that it was started with (interface description, Resets; specification, Memory BIST)",
+                     pause, how, delay, duration, 2560 + 2 * pause, 2560 + 2 * pause + 200));
+    if (bist_last_map != run_map)
+      fail($sformatf("BIST run with pause %0d and %0s: fail map %h, expected %h", pause, how, bist_last_map, run_map));
+    mbist_status(status);
+    if (status[0] != 1 || status[2] != 0 || status[34:3] != run_map)
+      fail($sformatf("MBIST_STATUS after the run with pause %0d and %0s is %h", pause, how, status));
+  endtask
+
   task automatic test_mbist(bit faulty);
     logic [34:0] status;
     logic [33:0] previous;
@@ -2109,6 +2151,13 @@ module ssb_tb;
     mbist_status(status);
     if (status[0] != 1 || status[2] != 0 || status[34:3] != expected_map)
       fail($sformatf("MBIST_STATUS after the last run is %h", status));
+
+    // TAP resets during runs with a pause of 4,000 cycles, and with the leak's pause of 2,064
+    // cycles a TRST before the first pause
+    bist_run_with_tap_reset(4000, 100 + int'(draw() % 3300), 1'b0, expected_map | leak_map);
+    bist_run_with_tap_reset(4000, 100 + int'(draw() % 3300), 1'b1, expected_map | leak_map);
+    if (leak_map != 0)
+      bist_run_with_tap_reset(2064, 200 + int'(draw() % 380), 1'b0, expected_map | leak_map);
 
     // Back to functional use
     mbist_write(32'd0, 1'b0, 1'b0, previous);
