@@ -1382,6 +1382,7 @@ module ssb_tb;
       fail($sformatf("%0d piece writes for %0d whole pieces of the closed group", memory.piece_writes - writes, written));
 
     reset_after_held_packets();
+    reset_at_group_pickup();
   endtask
 
   // Ingest reset 50 core cycles after the last beat taken from three preloaded tiles' packets.
@@ -1413,6 +1414,29 @@ module ssb_tb;
       fail($sformatf("tile %0d's configuration packet was taken before the ingest reset, and no tile done message came in 25000 cycles: an ingest reset loses only the partly received packet (interface description, Resets)",
                      pending_tiles[i]));
     pending_tiles.delete();
+  endtask
+
+  // Ingest reset as frame 15 of a group starts, a pickup cycle of the corner turn, then a new tile.
+  // The hazard of a reset used as data there needs the assertion to reach the write and read sides
+  // in one cycle, which takes gate delays. Zero-delay simulation always orders the two, so this case
+  // passes whether or not the corner turn takes the synchronized reset as data.
+  task automatic reset_at_group_pickup();
+    int closed, next;
+    error_seen = 0;
+    closed = make_tile(2, 2, 16, 0, 0);
+    next = make_tile(2, 2, 17, 0, 0);
+    preload_old(tile_cfg[closed].stack_base, 4);
+    mark_frame = 31;
+    mark_beat = 0;
+    fork
+      send_tile(closed, 1024);
+    join_none
+    @(frame_mark);
+    mark_frame = -1;
+    note("ingest reset as frame 15 of the second group starts");
+    reset_and_send(1'b0, 1'b1, 8, 4, next);
+    wait_tiles(tiles_done + pending_tiles.size(), 20_000);
+    require_errors(5'b10000);
   endtask
 
   // Ingest reset at the falling edge 0 to 3 ingest cycles after the last beat of an ingest tile's
