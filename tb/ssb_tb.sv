@@ -699,6 +699,14 @@ module ssb_tb;
     return found;
   endfunction
 
+  // Tell whether a tile in flight has read no stack row since its packet
+  function automatic bit tile_before_start();
+    foreach (pending_tiles[i])
+      if (stack_read_ns_of(pending_tiles[i], 0) < 0)
+        return 1;
+    return 0;
+  endfunction
+
   // Check that no piece write reached a tile's stacks while the tile was reading them,
   // as the next tile that reuses the buffer would if its ingest were not held back
   function automatic void check_stack_reuse(int t);
@@ -886,14 +894,14 @@ module ssb_tb;
     rst_n = 1;
     ingest_rst_n = 1;
 
-    // Check that the detector port opens within 6 ingest cycles. With two tiles in flight the
-    // later one may not have started processing, so the next packet is held and the port stays closed.
+    // Check that the detector port opens within 6 ingest cycles, unless a tile in flight has read
+    // no stack row yet. That tile may not have started processing, and the next packet is then held.
     edges_after = 0;
     do begin
       @(negedge ingest_clk);
       edges_after++;
     end while (!det_tready && edges_after <= 7);
-    if (!det_tready && !bist_enabled && pending_tiles.size() < 2)
+    if (!det_tready && !bist_enabled && !tile_before_start())
       fail($sformatf("det_tready still low %0d ingest cycles after the reset", edges_after));
   endtask
 
