@@ -2024,7 +2024,7 @@ module ssb_tb;
   task automatic bist_run_with_tap_reset(input int pause, input int delay, input bit by_tms, input logic [31:0] run_map);
     logic [33:0] previous;
     logic [34:0] status;
-    longint started, duration;
+    longint started, duration, reset_at;
     int messages;
     string how;
     how = by_tms ? "a TMS reset" : "TRST";
@@ -2034,7 +2034,8 @@ module ssb_tb;
     started = update_cycle;
     while (cycle - started < delay)
       @(posedge clk);
-    note($sformatf("BIST run with pause %0d: %0s %0d cycles after its start", pause, how, cycle - started));
+    reset_at = cycle - started;
+    note($sformatf("BIST run with pause %0d: %0s %0d cycles after its start", pause, how, reset_at));
     if (by_tms) begin
       tap_reset_by_tms();
     end else begin
@@ -2053,7 +2054,7 @@ module ssb_tb;
     note($sformatf("BIST run with pause %0d and %0s took %0d cycles, fail map %h", pause, how, duration, bist_last_map));
     if (duration < 2560 + 2 * pause || duration > 2560 + 2 * pause + 200)
       fail($sformatf("BIST run with pause %0d and %0s %0d cycles after its start took %0d cycles, expected %0d to %0d: a run in progress goes on through a TAP reset with the pause that it was started with (interface description, Resets; specification, Memory BIST)",
-                     pause, how, delay, duration, 2560 + 2 * pause, 2560 + 2 * pause + 200));
+                     pause, how, reset_at, duration, 2560 + 2 * pause, 2560 + 2 * pause + 200));
     if (bist_last_map != run_map)
       fail($sformatf("BIST run with pause %0d and %0s: fail map %h, expected %h", pause, how, bist_last_map, run_map));
     mbist_status(status);
