@@ -363,7 +363,9 @@ module ssb_tb;
   longint last_stall_cycle = 0;
   longint window_end_cycle = 0;
   int     frames_sent = 0;
+  int     frame_beats_sent = 0;
   int     ingesting_tile = -1;
+  int     closed_tile = -1;
   int     mark_frame = -1;
   int     mark_beat = 0;
   event   frame_mark;
@@ -382,7 +384,7 @@ module ssb_tb;
 
   task automatic send_beat(input logic [255:0] data, input bit user, input bit last, input bit is_frame,
                            output bit taken);
-    bit ready;
+    bit sent;
     taken = 0;
     if (ingest_abort)
       return;
@@ -396,11 +398,14 @@ module ssb_tb;
     det_tuser = user;
     det_tlast = last;
     det_tvalid = 1;
+    // Count the beat as sent exactly when det_tvalid and det_tready are both high at the rising edge.
+    // det_tready falls for a reset only at a rising edge, so a beat presented as a reset is asserted
+    // is still sent at the next edge if det_tready is high there, and the driver stops after it.
     forever begin
       #0.7;
-      ready = det_tready;
+      sent = det_tvalid && det_tready;
       @(posedge ingest_clk);
-      if (ready)
+      if (sent)
         break;
       if (boundary_open) begin
         if (is_frame)
@@ -468,6 +473,7 @@ module ssb_tb;
     int pixels, beats;
     pixels = tile_cfg[t].rx * tile_cfg[t].ry;
     beats = (pixels + 15) / 16;
+    frame_beats_sent = 0;
     for (int b = 0; b < beats; b++) begin
       logic [255:0] data;
       bit taken, user, last;
@@ -483,6 +489,7 @@ module ssb_tb;
       send_beat(data, user, last, 1'b1, taken);
       if (!taken)
         return;
+      frame_beats_sent++;
       if (boundary_open) begin
         boundary_beats++;
         if (boundary_beats >= 256)
@@ -492,6 +499,7 @@ module ssb_tb;
         ->frame_mark;
     end
     frames_sent++;
+    frame_beats_sent = 0;
   endtask
 
   // Hand a tile to the engine: expectations, configuration packet, frames
@@ -549,12 +557,18 @@ module ssb_tb;
         send_beat({8{$urandom}}, 1'b0, b == beats - 1, 1'b1, taken);
   endtask
 
-  // Stop the stream driver at once, as a reset does to the frame in flight
+  // Stop the stream driver once the beat that it presents is sent or refused
   task automatic abort_ingest();
     ingest_abort = 1;
     while (ingest_threads > 0)
       @(posedge ingest_clk);
     ingest_abort = 0;
+
+    // Report what a tile closed by an ingest reset received, the beat in flight included
+    if (closed_tile >= 0)
+      note($sformatf("tile %0d closed by the ingest reset after %0d whole frames and %0d beats of the next",
+                     closed_tile, frames_sent, frame_beats_sent));
+    closed_tile = -1;
   endtask
 
   // Status stream
@@ -868,7 +882,7 @@ module ssb_tb;
       t = ingesting_tile;
       tile_from_memory[t] = 1;
       memory.tolerate_piece_area(tile_cfg[t].piece_base, tile_cfg[t].rx * tile_cfg[t].ry);
-      note($sformatf("tile %0d closed by the ingest reset after %0d frames", t, frames_sent));
+      closed_tile = t;
     end
     ingesting_tile = -1;
   endfunction
@@ -1424,10 +1438,12 @@ module ssb_tb;
     pending_tiles.delete();
   endtask
 
-  // Ingest reset as frame 15 of a group starts, a pickup cycle of the corner turn, then a new tile.
-  // The hazard of a reset used as data there needs the assertion to reach the write and read sides
-  // in one cycle, which takes gate delays. Zero-delay simulation always orders the two, so this case
-  // passes whether or not the corner turn takes the synchronized reset as data.
+  // Ingest reset just after the one beat of frame 15 of the second group is sent, as that frame starts
+  // in the corner turn, a pickup cycle, then a new tile. The next frame, presented at the falling edge
+  // of the reset, is sent too, because det_tready falls only at the next rising edge. The hazard of a
+  // reset used as data there needs the assertion to reach the write and read sides in one cycle, which
+  // takes gate delays. Zero-delay simulation always orders the two, so this case passes whether or not
+  // the corner turn takes the synchronized reset as data.
   task automatic reset_at_group_pickup();
     int closed, next;
     error_seen = 0;
@@ -1441,7 +1457,7 @@ module ssb_tb;
     join_none
     @(frame_mark);
     mark_frame = -1;
-    note("ingest reset as frame 15 of the second group starts");
+    note("ingest reset just after frame 15 of the second group is sent");
     reset_and_send(1'b0, 1'b1, 8, 4, next);
     wait_tiles(tiles_done + pending_tiles.size(), 20_000);
     require_errors(5'b10000);
