@@ -1346,11 +1346,64 @@ module ssb_tb;
     wait_tiles(tiles_done + pending_tiles.size(), 60_000);
   endtask
 
+  // Ingest reset in frame 15 of a tile's first group, after the corner turn has taken the group for
+  // reading, at the falling edge at which the driver presents the given beat of that frame.
+  // det_tready falls only at the next rising edge, so that beat is still sent and the driver stops
+  // after it. What the pixels must hold follows from the beats sent, as the driver counted them.
+  task automatic reset_in_last_frame(input int rx, input int ry, input int area_index, input int presented);
+    int closed, pixels, writes, written, whole_frames, partial_beats;
+    logic [511:0] row;
+    logic [255:0] old_piece [1024];
+    error_seen = 0;
+    pixels = rx * ry;
+    closed = make_tile(rx, ry, area_index, 0, 0);
+    preload_old(tile_cfg[closed].stack_base, pixels);
+    for (int p = 0; p < pixels; p++) begin
+      row = memory.read_beat(tile_cfg[closed].stack_base + 40'(2048 * p));
+      old_piece[p] = row[255:0];
+    end
+    writes = memory.piece_writes;
+    mark_frame = 15;
+    mark_beat = presented - 1;
+    fork
+      send_tile(closed, 1024);
+    join_none
+    @(frame_mark);
+    mark_frame = -1;
+    note($sformatf("ingest reset in frame 15 of the first group as its beat %0d is presented", presented));
+    reset_and_send(1'b0, 1'b1, 12, 10, -1);
+    whole_frames = frames_sent;
+    partial_beats = frame_beats_sent;
+    wait_tiles(tiles_done + pending_tiles.size(), 80_000);
+    require_errors(5'b10000);
+
+    // Check each pixel's first piece. A group whose 16 frames were all sent is written whole. In a
+    // cut frame 15, a pixel whose beat was not sent keeps its old row. One whose beat was sent may
+    // hold either, since the cut frame is a partly received packet whose beats were received.
+    written = 0;
+    for (int p = 0; p < pixels; p++) begin
+      logic [255:0] piece;
+      bit group_whole, pixel_sent;
+      row = memory.read_beat(tile_cfg[closed].stack_base + 40'(2048 * p));
+      piece = 256'(pixel_frames(p, pixels, 0, lanes));
+      group_whole = whole_frames >= 16;
+      pixel_sent = group_whole || (whole_frames == 15 && p / 16 < partial_beats);
+      if (pixel_sent && row[255:0] == piece)
+        written++;
+      else if (group_whole)
+        fail($sformatf("pixel %0d holds %h after the ingest reset, not its piece, although all 16 frames of its group were sent before the reset: every beat received before the reset is processed (interface description, Resets)",
+                       p, row[255:0]));
+      else if (row[255:0] != old_piece[p])
+        fail($sformatf("pixel %0d holds %h after the ingest reset, neither its old row nor its piece, and its beat of frame 15 was %0s",
+                       p, row[255:0], pixel_sent ? "sent" : "never sent"));
+    end
+    note($sformatf("%0d whole pieces of the closed group written, %0d piece writes", written, memory.piece_writes - writes));
+    if (memory.piece_writes - writes != written)
+      fail($sformatf("%0d piece writes for %0d whole pieces of the closed group", memory.piece_writes - writes, written));
+  endtask
+
   task automatic test_reset_ingest();
     int first;
-    int closed, writes, written;
-    logic [511:0] row;
-    logic [255:0] old_piece [96];
     error_allowed = 5'b10000;
     if (load_case("reset", first) != 3)
       finish_run();
@@ -1367,41 +1420,11 @@ module ssb_tb;
     wait_tiles(3, 40_000);
     require_errors(5'b10000);
 
-    // Ingest reset in frame 15 of a tile's first group, after the corner turn has taken the group
-    // for reading. Beat 5 of that frame is never sent, so pixels 80 to 95 must keep their old rows.
-    error_seen = 0;
-    closed = make_tile(12, 8, 7, 0, 0);
-    preload_old(tile_cfg[closed].stack_base, 96);
-    for (int p = 0; p < 96; p++) begin
-      row = memory.read_beat(tile_cfg[closed].stack_base + 40'(2048 * p));
-      old_piece[p] = row[255:0];
-    end
-    writes = memory.piece_writes;
-    mark_frame = 15;
-    mark_beat = 4;
-    fork
-      send_tile(closed, 1024);
-    join_none
-    @(frame_mark);
-    note("ingest reset in the last frame of the first group");
-    reset_and_send(1'b0, 1'b1, 12, 10, -1);
-    wait_tiles(4, 80_000);
-    require_errors(5'b10000);
-
-    // Check that each pixel holds its old row or its whole piece
-    written = 0;
-    for (int p = 0; p < 96; p++) begin
-      logic [255:0] piece;
-      row = memory.read_beat(tile_cfg[closed].stack_base + 40'(2048 * p));
-      piece = 256'(pixel_frames(p, 96, 0, lanes));
-      if (row[255:0] == piece && p < 80)
-        written++;
-      else if (row[255:0] != old_piece[p])
-        fail($sformatf("pixel %0d holds %h after the ingest reset, neither its old row nor its piece", p, row[255:0]));
-    end
-    note($sformatf("%0d whole pieces of the closed group written, %0d piece writes", written, memory.piece_writes - writes));
-    if (memory.piece_writes - writes != written)
-      fail($sformatf("%0d piece writes for %0d whole pieces of the closed group", memory.piece_writes - writes, written));
+    // Reset as the last beat of a 12x8 tile's frame 15 is presented, which completes the group, then
+    // as beat 1 of a 12x3 tile's frame 15 is presented, which cuts the frame and leaves pixels 32 to 35
+    // without it. The smaller region keeps the run short.
+    reset_in_last_frame(12, 8, 7, 5);
+    reset_in_last_frame(12, 3, 18, 1);
 
     reset_after_held_packets();
     reset_at_group_pickup();
