@@ -1030,11 +1030,15 @@ with two cycles of margin at each end. You select a run with
        its first stack overwrote the old sums
    * - ``reset_ingest``
      - An ingest reset at frame 300 of a tile while the previous tile is
-       processed, then a new tile, then an ingest reset in frame 15 of a
-       12x8 tile after 5 of its 6 beats
+       processed, then a new tile, then ingest resets in frame 15 of a 12x8
+       tile as its last beat is presented and of a 12x3 tile as its second
+       beat is presented. The beat presented is sent, because ``det_tready``
+       is still high at the next edge.
      - Error bit 4, every spectrum, the closed tiles' from the old stack
-       contents. In the 12x8 tile every pixel holds either its old row or its
-       whole first piece, pixels 80 to 95 their old row.
+       contents. In the 12x8 tile, whose first group is whole, every pixel
+       holds its whole first piece. In the 12x3 tile pixels 32 to 35 hold
+       their old row, and the others either their old row or their whole
+       first piece.
    * - ``reset_minimum``
      - Ingest, core and both resets at their minimum length, in 12 phases
        across a transfer, the first from a random point
