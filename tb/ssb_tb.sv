@@ -1393,9 +1393,11 @@ module ssb_tb;
       else if (group_whole)
         fail($sformatf("pixel %0d holds %h after the ingest reset, not its piece, although all 16 frames of its group were sent before the reset: every beat received before the reset is processed (interface description, Resets)",
                        p, row[255:0]));
+      else if (!pixel_sent && row[255:0] != old_piece[p])
+        fail($sformatf("pixel %0d holds %h after the ingest reset, not its old row, although its beat of frame 15 was never sent: a missing piece is not written (interface description, Ingest errors)",
+                       p, row[255:0]));
       else if (row[255:0] != old_piece[p])
-        fail($sformatf("pixel %0d holds %h after the ingest reset, neither its old row nor its piece, and its beat of frame 15 was %0s",
-                       p, row[255:0], pixel_sent ? "sent" : "never sent"));
+        fail($sformatf("pixel %0d holds %h after the ingest reset, neither its old row nor its piece", p, row[255:0]));
     end
     note($sformatf("%0d whole pieces of the closed group written, %0d piece writes", written, memory.piece_writes - writes));
     if (memory.piece_writes - writes != written)
