@@ -1351,7 +1351,7 @@ module ssb_tb;
   // det_tready falls only at the next rising edge, so that beat is still sent and the driver stops
   // after it. What the pixels must hold follows from the beats sent, as the driver counted them.
   task automatic reset_in_last_frame(input int rx, input int ry, input int area_index, input int presented);
-    int closed, pixels, writes, written, whole_frames, partial_beats;
+    int closed, pixels, writes, written, wrong, whole_frames, partial_beats;
     logic [511:0] row;
     logic [255:0] old_piece [1024];
     error_seen = 0;
@@ -1381,25 +1381,34 @@ module ssb_tb;
     // cut frame 15, a pixel whose beat was not sent keeps its old row. One whose beat was sent may
     // hold either, since the cut frame is a partly received packet whose beats were received.
     written = 0;
+    wrong = 0;
     for (int p = 0; p < pixels; p++) begin
       logic [255:0] piece;
       bit group_whole, pixel_sent;
+      string problem;
       row = memory.read_beat(tile_cfg[closed].stack_base + 40'(2048 * p));
       piece = 256'(pixel_frames(p, pixels, 0, lanes));
       group_whole = whole_frames >= 16;
       pixel_sent = group_whole || (whole_frames == 15 && p / 16 < partial_beats);
+      problem = "";
       if (pixel_sent && row[255:0] == piece)
         written++;
       else if (group_whole)
-        fail($sformatf("pixel %0d holds %h after the ingest reset, not its piece, although all 16 frames of its group were sent before the reset: every beat received before the reset is processed (interface description, Resets)",
-                       p, row[255:0]));
+        problem = "not its piece, although all 16 frames of its group were sent before the reset: every beat received before the reset is processed (interface description, Resets)";
       else if (!pixel_sent && row[255:0] != old_piece[p])
-        fail($sformatf("pixel %0d holds %h after the ingest reset, not its old row, although its beat of frame 15 was never sent: a missing piece is not written (interface description, Ingest errors)",
-                       p, row[255:0]));
+        problem = "not its old row, although its beat of frame 15 was never sent: a missing piece is not written (interface description, Ingest errors)";
       else if (row[255:0] != old_piece[p])
-        fail($sformatf("pixel %0d holds %h after the ingest reset, neither its old row nor its piece", p, row[255:0]));
+        problem = "neither its old row nor its piece";
+
+      // Report the first few pixels in full and count the rest
+      if (problem != "") begin
+        wrong++;
+        if (wrong <= 4)
+          fail($sformatf("pixel %0d holds %h after the ingest reset, %s", p, row[255:0], problem));
+      end
     end
-    note($sformatf("%0d whole pieces of the closed group written, %0d piece writes", written, memory.piece_writes - writes));
+    note($sformatf("%0d whole pieces of the closed group written, %0d piece writes, %0d pixels wrong",
+                   written, memory.piece_writes - writes, wrong));
     if (memory.piece_writes - writes != written)
       fail($sformatf("%0d piece writes for %0d whole pieces of the closed group", memory.piece_writes - writes, written));
   endtask
