@@ -136,6 +136,7 @@ module ssb_tb;
   logic [31:0] model_re [MAX_TILES][1024];
   logic [31:0] model_im [MAX_TILES][1024];
   longint      accept_cycle [MAX_TILES];
+  realtime     packet_ns [MAX_TILES];
   longint      first_read_cycle [MAX_TILES];
   longint      done_cycle [MAX_TILES];
   longint      done_field [MAX_TILES];
@@ -362,7 +363,9 @@ module ssb_tb;
   longint last_stall_cycle = 0;
   longint window_end_cycle = 0;
   int     frames_sent = 0;
+  int     frame_beats_sent = 0;
   int     ingesting_tile = -1;
+  int     closed_tile = -1;
   int     mark_frame = -1;
   int     mark_beat = 0;
   event   frame_mark;
@@ -374,9 +377,14 @@ module ssb_tb;
   // because values driven at the rising edge from a task can reach the design in that same edge
   realtime idle_edge_time = -1.0;
 
+  // Time and core cycle of the last beat handshake, and of the last packet's first beat
+  realtime beat_taken_ns = 0;
+  longint  beat_taken_cycle = 0;
+  realtime packet_start_ns = 0;
+
   task automatic send_beat(input logic [255:0] data, input bit user, input bit last, input bit is_frame,
                            output bit taken);
-    bit ready;
+    bit sent;
     taken = 0;
     if (ingest_abort)
       return;
@@ -390,11 +398,14 @@ module ssb_tb;
     det_tuser = user;
     det_tlast = last;
     det_tvalid = 1;
+    // Count the beat as sent exactly when det_tvalid and det_tready are both high at the rising edge.
+    // det_tready falls for a reset only at a rising edge, so a beat presented as a reset is asserted
+    // is still sent at the next edge if det_tready is high there, and the driver stops after it.
     forever begin
       #0.7;
-      ready = det_tready;
+      sent = det_tvalid && det_tready;
       @(posedge ingest_clk);
-      if (ready)
+      if (sent)
         break;
       if (boundary_open) begin
         if (is_frame)
@@ -419,6 +430,8 @@ module ssb_tb;
       end
     end
     taken = 1;
+    beat_taken_ns = $realtime;
+    beat_taken_cycle = cycle;
     @(negedge ingest_clk);
     det_tvalid = 0;
     idle_edge_time = $realtime;
@@ -452,6 +465,7 @@ module ssb_tb;
     taken = 0;
     if (!first)
       return;
+    packet_start_ns = beat_taken_ns;
     send_beat(beat1, random_side_bits ? 1'($urandom) : 1'b0, random_side_bits ? 1'($urandom) : 1'b1, 1'b0, taken);
   endtask
 
@@ -459,6 +473,7 @@ module ssb_tb;
     int pixels, beats;
     pixels = tile_cfg[t].rx * tile_cfg[t].ry;
     beats = (pixels + 15) / 16;
+    frame_beats_sent = 0;
     for (int b = 0; b < beats; b++) begin
       logic [255:0] data;
       bit taken, user, last;
@@ -474,6 +489,7 @@ module ssb_tb;
       send_beat(data, user, last, 1'b1, taken);
       if (!taken)
         return;
+      frame_beats_sent++;
       if (boundary_open) begin
         boundary_beats++;
         if (boundary_beats >= 256)
@@ -483,6 +499,7 @@ module ssb_tb;
         ->frame_mark;
     end
     frames_sent++;
+    frame_beats_sent = 0;
   endtask
 
   // Hand a tile to the engine: expectations, configuration packet, frames
@@ -507,6 +524,7 @@ module ssb_tb;
     if (taken) begin
       pending_tiles.push_back(t);
       accept_cycle[t] = cycle;
+      packet_ns[t] = packet_start_ns;
       note($sformatf("tile %0d accepted: region %0dx%0d, %0s", t, tile_cfg[t].rx, tile_cfg[t].ry,
                      tile_cfg[t].skip_ingest ? "stacks preloaded" : "frames follow"));
       if (!tile_cfg[t].skip_ingest) begin
@@ -539,12 +557,18 @@ module ssb_tb;
         send_beat({8{$urandom}}, 1'b0, b == beats - 1, 1'b1, taken);
   endtask
 
-  // Stop the stream driver at once, as a reset does to the frame in flight
+  // Stop the stream driver once the beat that it presents is sent or refused
   task automatic abort_ingest();
     ingest_abort = 1;
     while (ingest_threads > 0)
       @(posedge ingest_clk);
     ingest_abort = 0;
+
+    // Report what a tile closed by an ingest reset received, the beat in flight included
+    if (closed_tile >= 0)
+      note($sformatf("tile %0d closed by the ingest reset after %0d whole frames and %0d beats of the next",
+                     closed_tile, frames_sent, frame_beats_sent));
+    closed_tile = -1;
   endtask
 
   // Status stream
@@ -663,6 +687,38 @@ module ssb_tb;
       if (in_stacks(t, memory.row_return_addr[i]))
         return memory.row_return_time[i];
     return -1;
+  endfunction
+
+  function automatic bit in_pieces(int t, logic [39:0] addr);
+    return addr >= tile_cfg[t].piece_base && addr - tile_cfg[t].piece_base < 40'(2048 * tile_cfg[t].rx * tile_cfg[t].ry);
+  endfunction
+
+  // Time of a tile's first or last stack row read since its packet, -1 if none
+  function automatic realtime stack_read_ns_of(int t, bit last);
+    realtime found;
+    found = -1;
+    foreach (memory.stack_read_ns[i])
+      if (memory.stack_read_ns[i] >= packet_ns[t] && in_stacks(t, memory.stack_read_addr[i]) && (last || found < 0))
+        found = memory.stack_read_ns[i];
+    return found;
+  endfunction
+
+  // Time of a tile's last piece write response, -1 if none
+  function automatic realtime last_piece_response_ns(int t);
+    realtime found;
+    found = -1;
+    foreach (memory.piece_response_ns[i])
+      if (memory.piece_response_ns[i] >= packet_ns[t] && in_pieces(t, memory.piece_response_addr[i]))
+        found = memory.piece_response_ns[i];
+    return found;
+  endfunction
+
+  // Tell whether a tile in flight has read no stack row since its packet
+  function automatic bit tile_before_start();
+    foreach (pending_tiles[i])
+      if (stack_read_ns_of(pending_tiles[i], 0) < 0)
+        return 1;
+    return 0;
   endfunction
 
   // Check that no piece write reached a tile's stacks while the tile was reading them,
@@ -826,7 +882,7 @@ module ssb_tb;
       t = ingesting_tile;
       tile_from_memory[t] = 1;
       memory.tolerate_piece_area(tile_cfg[t].piece_base, tile_cfg[t].rx * tile_cfg[t].ry);
-      note($sformatf("tile %0d closed by the ingest reset after %0d frames", t, frames_sent));
+      closed_tile = t;
     end
     ingesting_tile = -1;
   endfunction
@@ -852,13 +908,14 @@ module ssb_tb;
     rst_n = 1;
     ingest_rst_n = 1;
 
-    // Check that the detector port opens within 6 ingest cycles
+    // Check that the detector port opens within 6 ingest cycles, unless a tile in flight has read
+    // no stack row yet. That tile may not have started processing, and the next packet is then held.
     edges_after = 0;
     do begin
       @(negedge ingest_clk);
       edges_after++;
     end while (!det_tready && edges_after <= 7);
-    if (!det_tready && !bist_enabled)
+    if (!det_tready && !bist_enabled && !tile_before_start())
       fail($sformatf("det_tready still low %0d ingest cycles after the reset", edges_after));
   endtask
 
@@ -1289,11 +1346,75 @@ module ssb_tb;
     wait_tiles(tiles_done + pending_tiles.size(), 60_000);
   endtask
 
+  // Ingest reset in frame 15 of a tile's first group, after the corner turn has taken the group for
+  // reading, at the falling edge at which the driver presents the given beat of that frame.
+  // det_tready falls only at the next rising edge, so that beat is still sent and the driver stops
+  // after it. What the pixels must hold follows from the beats sent, as the driver counted them.
+  task automatic reset_in_last_frame(input int rx, input int ry, input int area_index, input int presented);
+    int closed, pixels, writes, written, wrong, whole_frames, partial_beats;
+    logic [511:0] row;
+    logic [255:0] old_piece [1024];
+    error_seen = 0;
+    pixels = rx * ry;
+    closed = make_tile(rx, ry, area_index, 0, 0);
+    preload_old(tile_cfg[closed].stack_base, pixels);
+    for (int p = 0; p < pixels; p++) begin
+      row = memory.read_beat(tile_cfg[closed].stack_base + 40'(2048 * p));
+      old_piece[p] = row[255:0];
+    end
+    writes = memory.piece_writes;
+    mark_frame = 15;
+    mark_beat = presented - 1;
+    fork
+      send_tile(closed, 1024);
+    join_none
+    @(frame_mark);
+    mark_frame = -1;
+    note($sformatf("ingest reset in frame 15 of the first group as its beat %0d is presented", presented));
+    reset_and_send(1'b0, 1'b1, 12, 10, -1);
+    whole_frames = frames_sent;
+    partial_beats = frame_beats_sent;
+    wait_tiles(tiles_done + pending_tiles.size(), 80_000);
+    require_errors(5'b10000);
+
+    // Check each pixel's first piece. A group whose 16 frames were all sent is written whole. In a
+    // cut frame 15, a pixel whose beat was not sent keeps its old row. One whose beat was sent may
+    // hold either, since the cut frame is a partly received packet whose beats were received.
+    written = 0;
+    wrong = 0;
+    for (int p = 0; p < pixels; p++) begin
+      logic [255:0] piece;
+      bit group_whole, pixel_sent;
+      string problem;
+      row = memory.read_beat(tile_cfg[closed].stack_base + 40'(2048 * p));
+      piece = 256'(pixel_frames(p, pixels, 0, lanes));
+      group_whole = whole_frames >= 16;
+      pixel_sent = group_whole || (whole_frames == 15 && p / 16 < partial_beats);
+      problem = "";
+      if (pixel_sent && row[255:0] == piece)
+        written++;
+      else if (group_whole)
+        problem = "not its piece, although all 16 frames of its group were sent before the reset: every beat received before the reset is processed (interface description, Resets)";
+      else if (!pixel_sent && row[255:0] != old_piece[p])
+        problem = "not its old row, although its beat of frame 15 was never sent: a missing piece is not written (interface description, Ingest errors)";
+      else if (row[255:0] != old_piece[p])
+        problem = "neither its old row nor its piece";
+
+      // Report the first few pixels in full and count the rest
+      if (problem != "") begin
+        wrong++;
+        if (wrong <= 4)
+          fail($sformatf("pixel %0d holds %h after the ingest reset, %s", p, row[255:0], problem));
+      end
+    end
+    note($sformatf("%0d whole pieces of the closed group written, %0d piece writes, %0d pixels wrong",
+                   written, memory.piece_writes - writes, wrong));
+    if (memory.piece_writes - writes != written)
+      fail($sformatf("%0d piece writes for %0d whole pieces of the closed group", memory.piece_writes - writes, written));
+  endtask
+
   task automatic test_reset_ingest();
     int first;
-    int closed, writes, written;
-    logic [511:0] row;
-    logic [255:0] old_piece [96];
     error_allowed = 5'b10000;
     if (load_case("reset", first) != 3)
       finish_run();
@@ -1310,41 +1431,117 @@ module ssb_tb;
     wait_tiles(3, 40_000);
     require_errors(5'b10000);
 
-    // Ingest reset in frame 15 of a tile's first group, after the corner turn has taken the group
-    // for reading. Beat 5 of that frame is never sent, so pixels 80 to 95 must keep their old rows.
+    // Reset as the last beat of a 12x8 tile's frame 15 is presented, which completes the group, then
+    // as beat 1 of a 12x3 tile's frame 15 is presented, which cuts the frame and leaves pixels 32 to 35
+    // without it. The smaller region keeps the run short.
+    reset_in_last_frame(12, 8, 7, 5);
+    reset_in_last_frame(12, 3, 18, 1);
+
+    reset_after_held_packets();
+    reset_at_group_pickup();
+  endtask
+
+  // Ingest reset 50 core cycles after the last beat taken from three preloaded tiles' packets.
+  // The reset loses only a partly received packet, so every packet taken gives its tile done message.
+  task automatic reset_after_held_packets();
+    int held [3];
+    longint start;
+    for (int i = 0; i < 3; i++)
+      held[i] = make_tile(i == 0 ? 4 : 1, i == 0 ? 4 : 1, 13 + i, 1, 0);
+    note("three preloaded tiles back to back, then an ingest reset");
+    fork
+      begin
+        for (int i = 0; i < 3; i++)
+          send_tile(held[i], 0);
+      end
+    join_none
+    while (pending_tiles.size() < 2)
+      @(posedge clk);
+    while (cycle - beat_taken_cycle < 50)
+      @(posedge clk);
+    note($sformatf("ingest reset 50 core cycles after the last beat taken, %0d packets taken", pending_tiles.size()));
+    reset_and_send(1'b0, 1'b1, 8, 4, -1);
+
+    // Check that every packet taken is accounted for
+    start = cycle;
+    while (pending_tiles.size() > 0 && cycle - start < 25_000)
+      @(posedge clk);
+    foreach (pending_tiles[i])
+      fail($sformatf("tile %0d's configuration packet was taken before the ingest reset, and no tile done message came in 25000 cycles: an ingest reset loses only the partly received packet (interface description, Resets)",
+                     pending_tiles[i]));
+    pending_tiles.delete();
+  endtask
+
+  // Ingest reset just after the one beat of frame 15 of the second group is sent, as that frame starts
+  // in the corner turn, a pickup cycle, then a new tile. The next frame, presented at the falling edge
+  // of the reset, is sent too, because det_tready falls only at the next rising edge. The hazard of a
+  // reset used as data there needs the assertion to reach the write and read sides in one cycle, which
+  // takes gate delays. Zero-delay simulation always orders the two, so this case passes whether or not
+  // the corner turn takes the synchronized reset as data.
+  task automatic reset_at_group_pickup();
+    int closed, next;
     error_seen = 0;
-    closed = make_tile(12, 8, 7, 0, 0);
-    preload_old(tile_cfg[closed].stack_base, 96);
-    for (int p = 0; p < 96; p++) begin
-      row = memory.read_beat(tile_cfg[closed].stack_base + 40'(2048 * p));
-      old_piece[p] = row[255:0];
-    end
-    writes = memory.piece_writes;
-    mark_frame = 15;
-    mark_beat = 4;
+    closed = make_tile(2, 2, 16, 0, 0);
+    next = make_tile(2, 2, 17, 0, 0);
+    preload_old(tile_cfg[closed].stack_base, 4);
+    mark_frame = 31;
+    mark_beat = 0;
     fork
       send_tile(closed, 1024);
     join_none
     @(frame_mark);
-    note("ingest reset in the last frame of the first group");
-    reset_and_send(1'b0, 1'b1, 12, 10, -1);
-    wait_tiles(4, 80_000);
+    mark_frame = -1;
+    note("ingest reset just after frame 15 of the second group is sent");
+    reset_and_send(1'b0, 1'b1, 8, 4, next);
+    wait_tiles(tiles_done + pending_tiles.size(), 20_000);
     require_errors(5'b10000);
+  endtask
 
-    // Check that each pixel holds its old row or its whole piece
-    written = 0;
-    for (int p = 0; p < 96; p++) begin
-      logic [255:0] piece;
-      row = memory.read_beat(tile_cfg[closed].stack_base + 40'(2048 * p));
-      piece = 256'(pixel_frames(p, 96, 0, lanes));
-      if (row[255:0] == piece && p < 80)
-        written++;
-      else if (row[255:0] != old_piece[p])
-        fail($sformatf("pixel %0d holds %h after the ingest reset, neither its old row nor its piece", p, row[255:0]));
+  // Ingest reset at the falling edge 0 to 3 ingest cycles after the last beat of an ingest tile's
+  // packet, with no frame sent. The tile's ingest starts when its packet is taken, so the reset closes it.
+  task automatic reset_after_packet();
+    for (int delay = 0; delay < 4; delay++) begin
+      int t, first_message, closed_at, done_at;
+      bit taken;
+      longint start;
+      t = make_tile(2, 1, 8 + delay, 0, 0);
+      preload_old(tile_cfg[t].stack_base, 2);
+      tile_from_memory[t] = 1;
+      error_seen = 0;
+      first_message = sts_log.size();
+      send_config(tile_beat0[t], tile_beat1[t], taken);
+      if (!taken) begin
+        fail($sformatf("tile %0d's configuration packet was not taken with the engine idle", t));
+        continue;
+      end
+      pending_tiles.push_back(t);
+      accept_cycle[t] = cycle;
+      packet_ns[t] = packet_start_ns;
+      repeat (delay) @(negedge ingest_clk);
+      note($sformatf("tile %0d accepted: region 2x1, no frame; ingest reset %0d ingest cycles after its last beat", t, delay));
+      minimum_reset(1'b0, 1'b1);
+
+      // Check for error bit 4 and then the tile done message
+      start = cycle;
+      while (pending_tiles.size() > 0 && cycle - start < 10_000)
+        @(posedge clk);
+      closed_at = -1;
+      done_at = -1;
+      for (int i = first_message; i < sts_log.size(); i++) begin
+        if (sts_log[i][63:60] == 4'd3 && sts_log[i][36] && closed_at < 0)
+          closed_at = i;
+        if (sts_log[i][63:60] == 4'd1 && done_at < 0)
+          done_at = i;
+      end
+      if (pending_tiles.size() > 0) begin
+        fail($sformatf("tile %0d, whose packet was taken %0d ingest cycles before an ingest reset, gave %0s and no tile done message in 10000 cycles: its ingest started with the packet, so the reset must close it, report error bit 4 and process it (interface description, Tile flow and Ingest errors)",
+                       t, delay, closed_at < 0 ? "no error bit 4" : "error bit 4"));
+        pending_tiles.delete();
+      end else if (closed_at < 0 || closed_at > done_at) begin
+        fail($sformatf("tile %0d, closed by an ingest reset %0d ingest cycles after its packet, gave no error bit 4 before its tile done message (interface description, Ingest errors)",
+                       t, delay));
+      end
     end
-    note($sformatf("%0d whole pieces of the closed group written, %0d piece writes", written, memory.piece_writes - writes));
-    if (memory.piece_writes - writes != written)
-      fail($sformatf("%0d piece writes for %0d whole pieces of the closed group", memory.piece_writes - writes, written));
   endtask
 
   // Minimum-length resets, swept across the phases of a transfer into the core.
@@ -1391,6 +1588,52 @@ module ssb_tb;
                      kind == 0 ? "ingest" : (kind == 1 ? "core" : "both"), steps));
     end
     require_errors(5'b10000);
+
+    reset_after_packet();
+  endtask
+
+  // Configuration hold at the port. A packet is taken only once every earlier tile has
+  // started processing, and tile t + 1 starts only after tile t's last stack row read.
+  task automatic config_hold_cases();
+    int held [3];
+    int ingested, next;
+    realtime last_read, acknowledged, first_read;
+
+    // Send three preloaded tiles back to back, det_tvalid high on all six beats
+    for (int i = 0; i < 3; i++)
+      held[i] = make_tile(i == 0 ? 4 : 1, i == 0 ? 4 : 1, 8 + i, 1, 0);
+    note("three preloaded tiles back to back with the engine idle");
+    for (int i = 0; i < 3; i++)
+      send_tile(held[i], 0);
+    wait_tiles(tiles_done + pending_tiles.size(), 40_000);
+
+    // Check that tile 2 waited at the port for tile 1's start, and no longer
+    last_read = stack_read_ns_of(held[0], 1);
+    note($sformatf("tile %0d's packet taken at %0.1f ns, tile %0d's last stack row read at %0.1f ns",
+                   held[2], packet_ns[held[2]], held[0], last_read));
+    if (last_read < 0 || packet_ns[held[2]] <= last_read)
+      fail($sformatf("tile %0d's configuration packet was taken at %0.1f ns, before tile %0d's last stack row read at %0.1f ns, so before tile %0d had started processing: det_tready must stay low until every earlier tile's processing has started (interface description, Tile flow)",
+                     held[2], packet_ns[held[2]], held[0], last_read, held[1]));
+    if (accept_cycle[held[2]] >= done_cycle[held[1]])
+      fail($sformatf("tile %0d's configuration packet was taken at cycle %0d, after tile %0d's done message at cycle %0d",
+                     held[2], accept_cycle[held[2]], held[1], done_cycle[held[1]]));
+
+    // Send a preloaded tile right after the last frame of an ingested one
+    ingested = make_tile(2, 2, 11, 0, 0);
+    next = make_tile(1, 1, 12, 1, 0);
+    note("a packet right after the last frame of an ingested tile");
+    send_tile(ingested, 1024);
+    send_tile(next, 0);
+    wait_tiles(tiles_done + pending_tiles.size(), 40_000);
+
+    // Check that the packet waited for the ingested tile's last piece write response
+    acknowledged = last_piece_response_ns(ingested);
+    first_read = stack_read_ns_of(ingested, 0);
+    note($sformatf("tile %0d's packet taken at %0.1f ns, tile %0d's last piece write response at %0.1f ns and first stack row read at %0.1f ns",
+                   next, packet_ns[next], ingested, acknowledged, first_read));
+    if (acknowledged < 0 || packet_ns[next] <= acknowledged)
+      fail($sformatf("tile %0d's configuration packet was taken at %0.1f ns, before tile %0d's last piece write response at %0.1f ns, so before tile %0d's ingest was complete and its processing had started: det_tready must stay low until then (interface description, Tile flow)",
+                     next, packet_ns[next], ingested, acknowledged, ingested));
   endtask
 
   task automatic test_config();
@@ -1466,6 +1709,8 @@ module ssb_tb;
     send_dropped_frames(2, beats);
     wait_tiles(3 + regions + extremes + 1, 400_000);
     require_errors(5'b00010);
+
+    config_hold_cases();
   endtask
 
   task automatic test_axi();
@@ -1824,6 +2069,49 @@ module ssb_tb;
   // a pause of 1,024 cycles shows the loss and one of 64 cycles does not.
   localparam int LEAK_PAUSE = 1024;
 
+  // Start a run, reset the TAP some cycles later by TRST or by TMS, and check that the run
+  // keeps the pause that it was started with, although the reset clears MBIST_CTRL
+  task automatic bist_run_with_tap_reset(input int pause, input int delay, input bit by_tms, input logic [31:0] run_map);
+    logic [33:0] previous;
+    logic [34:0] status;
+    longint started, duration, reset_at;
+    int messages;
+    string how;
+    how = by_tms ? "a TMS reset" : "TRST";
+    messages = bist_messages;
+    mbist_write(32'(pause), 1'b0, 1'b1, previous);
+    mbist_write(32'(pause), 1'b1, 1'b1, previous);
+    started = update_cycle;
+    while (cycle - started < delay)
+      @(posedge clk);
+    reset_at = cycle - started;
+    note($sformatf("BIST run with pause %0d: %0s %0d cycles after its start", pause, how, reset_at));
+    if (by_tms) begin
+      tap_reset_by_tms();
+    end else begin
+      tap_reset_by_trst();
+      tap_move("0");
+    end
+
+    // Check the run's length and result
+    while (bist_messages == messages && cycle - started < 2560 + 2 * pause + 3000)
+      @(posedge clk);
+    if (bist_messages == messages) begin
+      fail($sformatf("no BIST done message for the run with pause %0d and %0s", pause, how));
+      return;
+    end
+    duration = bist_last_cycle - started;
+    note($sformatf("BIST run with pause %0d and %0s took %0d cycles, fail map %h", pause, how, duration, bist_last_map));
+    if (duration < 2560 + 2 * pause || duration > 2560 + 2 * pause + 200)
+      fail($sformatf("BIST run with pause %0d and %0s %0d cycles after its start took %0d cycles, expected %0d to %0d: a run in progress goes on through a TAP reset with the pause that it was started with (interface description, Resets; specification, Memory BIST)",
+                     pause, how, reset_at, duration, 2560 + 2 * pause, 2560 + 2 * pause + 200));
+    if (bist_last_map != run_map)
+      fail($sformatf("BIST run with pause %0d and %0s: fail map %h, expected %h", pause, how, bist_last_map, run_map));
+    mbist_status(status);
+    if (status[0] != 1 || status[2] != 0 || status[34:3] != run_map)
+      fail($sformatf("MBIST_STATUS after the run with pause %0d and %0s is %h", pause, how, status));
+  endtask
+
   task automatic test_mbist(bit faulty);
     logic [34:0] status;
     logic [33:0] previous;
@@ -1946,6 +2234,13 @@ module ssb_tb;
     mbist_status(status);
     if (status[0] != 1 || status[2] != 0 || status[34:3] != expected_map)
       fail($sformatf("MBIST_STATUS after the last run is %h", status));
+
+    // TAP resets during runs with a pause of 4,000 cycles, and with the leak's pause of 2,064
+    // cycles a TRST before the first pause
+    bist_run_with_tap_reset(4000, 100 + int'(draw() % 3300), 1'b0, expected_map | leak_map);
+    bist_run_with_tap_reset(4000, 100 + int'(draw() % 3300), 1'b1, expected_map | leak_map);
+    if (leak_map != 0)
+      bist_run_with_tap_reset(2064, 200 + int'(draw() % 380), 1'b0, expected_map | leak_map);
 
     // Back to functional use
     mbist_write(32'd0, 1'b0, 1'b0, previous);
