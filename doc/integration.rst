@@ -259,8 +259,8 @@ core cycles, so it reaches about 4.0 s. For example, a pause of 100 ms is
 3 ``0x196E6AAF``. A start is ignored unless ``enable`` is set, and no reset
 alone starts a run. The testbench's ``test=mbist`` run drives exactly these
 steps (tasks ``tap_shift_ir``, ``tap_shift_dr``, ``mbist_write`` and
-``mbist_status`` in ``tb/ssb_tb.sv``), with pauses of 64 and 2,064 cycles,
-and checks each run's length and result.
+``mbist_status`` in ``tb/ssb_tb.sv``), with pauses of 64, 2,064 and 4,000
+cycles, and checks each run's length and result.
 
 ``jtag_tdo`` changes on the falling edge of ``jtag_tck``, is driven in
 Shift-IR and Shift-DR and is low otherwise, with no tri-state output, so

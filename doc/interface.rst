@@ -64,13 +64,13 @@ reset clears ``ingest_fifo``, on both sides.
        registers keep their values, and no BIST run starts (the MBIST start
        edge detector loads from its synchronizer during reset).
    * - ``ingest_rst_n``
-     - The ingest receiver is cleared, and the partly received packet is lost.
-       A beat transferred at the edge at which ``det_tready`` falls for the
-       reset still counts as received. Every beat received before the reset is
-       still processed, so a configuration packet that was accepted still
-       opens its tile. A tile that expected more frames is then closed as
-       described under *Ingest errors*. Every core register keeps its value,
-       and tile processing goes on.
+     - The ingest receiver is cleared. Every beat transferred before the
+       reset is processed, including one transferred at the edge at which
+       ``det_tready`` falls for it. A configuration packet cut by the reset
+       is dropped, and one that was accepted still opens its tile. A tile
+       that expected more frames is then closed as described under *Ingest
+       errors*. Every core register keeps its value, and tile processing
+       goes on.
    * - ``jtag_trst_n``
      - The TAP controller goes to Test-Logic-Reset, the instruction becomes
        IDCODE and MBIST_CTRL is cleared. A BIST run in progress continues,
@@ -163,9 +163,10 @@ Ingest errors
        for each run of dropped frames. A configuration packet or a reset ends
        a run.
    * - Ingest reset while frames of a tile are expected
-     - The tile is closed with the frames received so far; missing pieces are
-       not written, so the stacks in memory keep their old contents at those
-       scan positions. Status error bit 4 is reported. The next packet after
+     - The tile is closed with the beats received so far. A piece is written
+       only for a pixel whose 16 frames of the group all arrived, so the
+       stacks in memory keep their old contents at the other scan positions.
+       Status error bit 4 is reported. The next packet after
        the reset is read as a new packet.
 
 Memory port (``mem_``)

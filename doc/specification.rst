@@ -1040,22 +1040,32 @@ with two cycles of margin at each end. You select a run with
        processed, then a new tile, then ingest resets in frame 15 of a 12x8
        tile as its last beat is presented and of a 12x3 tile as its second
        beat is presented. The beat presented is sent, because ``det_tready``
-       is still high at the next edge.
+       is still high at the next edge. Then an ingest reset 50 core cycles
+       after three preloaded tiles' packets, and one as frame 15 of a group
+       starts, followed by a new tile.
      - Error bit 4, every spectrum, the closed tiles' from the old stack
        contents. In the 12x8 tile, whose first group is whole, every pixel
        holds its whole first piece. In the 12x3 tile pixels 32 to 35 hold
-       their old row, and the others either their old row or their whole
-       first piece.
+       their old row and the others their whole first piece. Every tile
+       whose packet was taken ends with its tile done message, and the
+       packet after the reset at frame 15 opens a new tile.
    * - ``reset_minimum``
      - Ingest, core and both resets at their minimum length, in 12 phases
-       across a transfer, the first from a random point
-     - Recovery of each, and the spectrum of the tile that follows
+       across a transfer, the first from a random point, then an ingest reset
+       0 to 3 ingest cycles after an ingest tile's packet, with no frame
+     - Recovery of each, and the spectrum of the tile that follows. The
+       packet's tile gives error bit 4 and its tile done message.
    * - ``config``
      - Frames before any configuration, regions of 3, 2 and 1 pixels first
        after power-up, a packet inside a tile, consecutive tiles with their
        own regions and aberrations in two buffers used in turn, a
-       ``skip_ingest`` tile with every reserved bit set
-     - Error bits 0 and 1, every spectrum
+       ``skip_ingest`` tile with every reserved bit set, three preloaded
+       tiles' packets back to back, and a packet right after an ingested
+       tile's last frame
+     - Error bits 0 and 1, every spectrum. The third preloaded tile's packet
+       is taken only after the first tile's last stack row read and before
+       the second tile's done message, and the packet after the ingested
+       tile only after that tile's last piece write response.
    * - ``axi``
      - Random gaps on 30% of the cycles of every channel and of
        ``sts_tready``, one write and one read error response, a read latency
@@ -1085,8 +1095,9 @@ with two cycles of margin at each end. You select a run with
        messages carry bit 59.
    * - ``mbist``
      - A start without enable, two runs with pauses of 64 and 2,064 cycles,
-       a TAP reset and a core reset alone after a run, and a return to
-       functional use
+       a TAP reset and a core reset alone after a run, runs with a pause of
+       4,000 cycles cut by TRST and by a TAP reset through TMS, and a return
+       to functional use
      - Run length of 2,560 + 2 ``pause`` cycles plus at most 200, no run
        started by a reset, MBIST_STATUS and the BIST done message
    * - ``mbist`` with ``+sram_fault=u_partK.``
@@ -1095,7 +1106,8 @@ with two cycles of margin at each end. You select a run with
    * - ``mbist`` with ``+sram_leak=u_mem`` as well
      - A cell that loses a stored 1 in every macro
      - Every fail map bit set after the run with the pause of 2,064 cycles,
-       and only partition ``K``'s after the runs with pauses of 64 and 0
+       also when TRST comes during it, and only partition ``K``'s after the
+       runs with pauses of 64 and 0
    * - ``tap``
      - IDCODE, Capture-IR, BYPASS for its own and unused codes, MBIST_CTRL
        read-back, resets by TMS and by ``jtag_trst_n``, shifts through

@@ -1377,9 +1377,8 @@ module ssb_tb;
     wait_tiles(tiles_done + pending_tiles.size(), 80_000);
     require_errors(5'b10000);
 
-    // Check each pixel's first piece. A group whose 16 frames were all sent is written whole. In a
-    // cut frame 15, a pixel whose beat was not sent keeps its old row. One whose beat was sent may
-    // hold either, since the cut frame is a partly received packet whose beats were received.
+    // Check each pixel's first piece. A pixel whose 16 frames of the group were all sent holds its
+    // whole piece, also in a cut frame 15, and one whose beat of frame 15 was not sent keeps its old row.
     written = 0;
     wrong = 0;
     for (int p = 0; p < pixels; p++) begin
@@ -1393,12 +1392,10 @@ module ssb_tb;
       problem = "";
       if (pixel_sent && row[255:0] == piece)
         written++;
-      else if (group_whole)
-        problem = "not its piece, although all 16 frames of its group were sent before the reset: every beat received before the reset is processed (interface description, Resets)";
-      else if (!pixel_sent && row[255:0] != old_piece[p])
-        problem = "not its old row, although its beat of frame 15 was never sent: a missing piece is not written (interface description, Ingest errors)";
+      else if (pixel_sent)
+        problem = "not its piece, although all 16 of its frames in the group were sent before the reset: a piece is written for every pixel whose frames of the group all arrived (interface description, Ingest errors)";
       else if (row[255:0] != old_piece[p])
-        problem = "neither its old row nor its piece";
+        problem = "not its old row, although its beat of frame 15 was never sent: a missing piece is not written (interface description, Ingest errors)";
 
       // Report the first few pixels in full and count the rest
       if (problem != "") begin
@@ -1442,7 +1439,7 @@ module ssb_tb;
   endtask
 
   // Ingest reset 50 core cycles after the last beat taken from three preloaded tiles' packets.
-  // The reset loses only a partly received packet, so every packet taken gives its tile done message.
+  // The reset drops only a packet that it cuts, so every packet taken gives its tile done message.
   task automatic reset_after_held_packets();
     int held [3];
     longint start;
@@ -1467,7 +1464,7 @@ module ssb_tb;
     while (pending_tiles.size() > 0 && cycle - start < 25_000)
       @(posedge clk);
     foreach (pending_tiles[i])
-      fail($sformatf("tile %0d's configuration packet was taken before the ingest reset, and no tile done message came in 25000 cycles: an ingest reset loses only the partly received packet (interface description, Resets)",
+      fail($sformatf("tile %0d's configuration packet was taken before the ingest reset, and no tile done message came in 25000 cycles: an ingest reset drops only a configuration packet that it cuts (interface description, Resets)",
                      pending_tiles[i]));
     pending_tiles.delete();
   endtask
