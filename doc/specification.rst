@@ -413,7 +413,7 @@ the ingest FIFO more than half of the top.
 .. unit cells begin
 
 Written by ``python3 scripts/unit_cells.py`` from the synthesis of the RTL
-and the flow's synthesis settings as of commit 5276391, at ``FFT_WIDTH`` 14.
+and the flow's synthesis settings as of commit 32d425c, at ``FFT_WIDTH`` 14.
 
 .. list-table:: Partition (``ssb_part``)
    :header-rows: 1
@@ -494,19 +494,19 @@ and the flow's synthesis settings as of commit 5276391, at ``FFT_WIDTH`` 14.
      - Share
    * - ``corner_turn``
      - 1
-     - 15,606
+     - 15,512
      - 4,069
-     - 38.0%
+     - 37.6%
    * - ``ingest_fifo``
      - 1
-     - 6,584
+     - 6,573
      - 2,348
-     - 16.0%
+     - 15.9%
    * - ``reduce``
      - 1
      - 3,567
      - 907
-     - 8.7%
+     - 8.6%
    * - ``axi_wr``
      - 1
      - 2,752
@@ -521,37 +521,37 @@ and the flow's synthesis settings as of commit 5276391, at ``FFT_WIDTH`` 14.
      - 1
      - 2,203
      - 577
-     - 5.4%
+     - 5.3%
    * - ``tile_ctrl``
      - 1
-     - 1,948
-     - 419
+     - 1,953
+     - 420
      - 4.7%
    * - ``axi_rd``
      - 1
-     - 1,822
+     - 1,826
      - 342
      - 4.4%
    * - ``cfg_parse``
      - 1
-     - 1,361
-     - 257
-     - 3.3%
+     - 1,330
+     - 258
+     - 3.2%
+   * - ``ingest_rx``
+     - 1
+     - 937
+     - 269
+     - 2.3%
    * - ``status_tx``
      - 1
      - 863
      - 212
      - 2.1%
-   * - ``ingest_rx``
-     - 1
-     - 843
-     - 265
-     - 2.1%
    * - ``mbist_ctrl``
      - 1
-     - 568
-     - 102
-     - 1.4%
+     - 752
+     - 134
+     - 1.8%
    * - ``jtag_tap``
      - 1
      - 406
@@ -559,7 +559,7 @@ and the flow's synthesis settings as of commit 5276391, at ``FFT_WIDTH`` 14.
      - 1.0%
    * - Clock gates and synchronizers
      - 28
-     - 326
+     - 327
      - 104
      - 0.8%
    * - ``ssb_top`` itself
@@ -569,13 +569,13 @@ and the flow's synthesis settings as of commit 5276391, at ``FFT_WIDTH`` 14.
      - 0.0%
    * - ``ingest_path``
      - 1
-     - 4
+     - 3
      - 0
      - 0.0%
    * - Total
      -
-     - 41,094
-     - 10,222
+     - 41,245
+     - 10,260
      - 100%
    * - First estimate
      -
@@ -584,7 +584,7 @@ and the flow's synthesis settings as of commit 5276391, at ``FFT_WIDTH`` 14.
      -
 
 The partition's total is 1.91 times its first estimate, and the top's
-2.94 times.
+2.95 times.
 
 .. unit cells end
 
