@@ -127,6 +127,30 @@ the faulted BIST run and 104 by ``axi``. 24 and 106 survive as above.
            note: the runs took 81 s in all; over 40 s makes gatesim and mutants slow
    PASS  mutants      2 of 2 items passed, 1023 s
 
+The same draw was repeated on the RTL with the port repairs
+(``runs/port-repairs.rst``), from a clone of commit 5d26474 with an empty
+build folder:
+
+.. code-block:: text
+
+   signoff run signoff/ssb_top.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/top-function
+
+It took about 50 minutes on 4 cores beside the top's flow and ended SIGNOFF
+PARTIAL with design (14 of 14), bench (17 of 17), coverage (8 of 8) and
+mutants passed (lock had no locked copy to compare). It caught 29 of 30 over
+all modules and 19 of 20 in control logic. The survivors are the two
+answered above, under new numbers: 25 is the MBIST start synchronizer's
+first stage inverted (24 above) and 105 the corner turn's read-base update
+(106 above). The answer to 106 holds on the new RTL, where a packet is also
+held at the port until every earlier tile has started.
+
+.. code-block:: text
+
+   PASS  bench        17 of 17 items passed, 774 s
+           note: the runs took 100 s in all; over 40 s makes gatesim and mutants slow
+   PASS  coverage     8 of 8 items passed, 775 s
+   PASS  mutants      2 of 2 items passed, 1479 s
+
 The partition's bench
 ---------------------
 
