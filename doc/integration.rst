@@ -495,11 +495,11 @@ involve an SRAM are estimates.
 Open items
 ----------
 
-The block is **not signed off**: the partition signs off (SIGNOFF PASS in
-the release build of commit d4aa31e, as in the clean build of commit
-ae6c8c8), and the top has no passing sign-off run
-yet (README, section *Sign-off status*). These items stand in
-``signoff/pending``:
+The block is **not signed off**. The partition signs off (SIGNOFF PASS in
+the clean builds of commits ae6c8c8 and d4aa31e, whose partition RTL the
+current RTL keeps), and the top has no passing sign-off run; the layout of
+the current RTL is being built (README, section *Sign-off status*). These
+items stand in ``signoff/pending``:
 
 - Flat timing of the whole design has passed only on a layout built by
   hand (the seventh: setup +17.95 ps at SS, hold +6.53 ps at SS and
@@ -507,7 +507,7 @@ yet (README, section *Sign-off status*). These items stand in
 - The gate-level four-state run of the seventh layout's final netlists left
   ``scan_out`` unknown in functional use. Scan insertion now gates each
   ``scan_out`` with ``scan_en``, so that it stays low outside shift, as the
-  RTL ties it; no finished layout has it yet.
+  RTL ties it; no finished top has it yet.
 
 The hand-off has these open items of its own:
 

@@ -1,0 +1,130 @@
+Repairs at the ports: configuration hold, ingest reset, BIST pause, TCK in shift
+==================================================================================
+
+Directed simulation at the top's ports and a reading of the crossings found
+five faults against the interface description and the requirements on the
+RTL of commit d4aa31e. Four were in the RTL and one in the constraints. This
+record gives each cause, the mend, the bench test that failed before it, and
+the new layout built from the result.
+
+Faults and mends
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 24 24
+
+   * - Fault
+     - Cause and mend
+     - Test that failed before the mend
+     - Result on the mended RTL
+   * - Configuration packets taken while earlier tiles waited; an ingest reset
+       then lost one
+     - ``det_tready`` followed only the FIFO level, and the hold waited
+       behind the FIFO in ``cfg_parse``. Mended in ``ingest_rx`` (commit
+       65d21db): a packet is held at the port until every earlier tile has
+       started, from a flag cleared by ``tile_ctrl``'s start toggle, with
+       ``det_tready`` computed one beat ahead.
+     - ``test=config`` (commit 2c4ae70): ``tile 21's configuration packet
+       was taken at 170785.1 ns, before tile 19's last stack row read at
+       177453.2 ns``. ``test=reset_ingest`` (2704485): ``tile 6's
+       configuration packet was taken before the ingest reset, and no tile
+       done message came in 25000 cycles``
+     - Passes. ``tile 21's packet taken at 179740.3 ns, tile 19's last stack
+       row read at 177482.3 ns``, and ``tile 23's packet taken at 187669.9
+       ns, tile 22's last piece write response at 187662.4 ns``. After the
+       ingest reset behind three held packets every tile gives its tile done
+       message.
+   * - An ingest reset 0 or 1 ingest cycles after a packet made its tile
+       vanish
+     - The packet lay in ``ingest_rx``'s input register and the FIFO, which
+       the ingest reset cleared. Mended in the same commit: the ingest reset
+       clears only ``ingest_rx``, whose tracking state follows one cycle after
+       ``det_tready``, and a marker entry behind the taken beats closes the
+       tile in the core once its packet has opened it.
+     - ``test=reset_minimum`` (5cb812e): ``tile 39, whose packet was taken 0
+       ingest cycles before an ingest reset, gave no error bit 4 and no tile
+       done message in 10000 cycles``, and the same at 1 and 2 cycles
+     - Passes. At 0, 1, 2 and 3 ingest cycles: ``error message, bits
+       10000``, then ``tile 39 done, sequence 1 ... spectrum matches``, and
+       the same for tiles 40 to 42
+   * - The BIST retention pause read from the TCK domain during a run
+     - ``mbist_ctrl`` read MBIST_CTRL's pause at the end of M1 and M4, and a
+       TAP reset clears that register. Mended in ``mbist_ctrl`` (commit
+       fea178d): the pause is copied into a core register on the accepted
+       start, and the crossing entry of the top's sign-off configuration
+       names that register.
+     - ``test=mbist`` (e853352): ``BIST run with pause 4000 and TRST 646
+       cycles after its start took 2606 cycles, expected 10560 to 10760``;
+       with the retention fault ``fail map 03f00000, expected ffffffff``
+     - Passes. ``BIST run with pause 4000 and TRST took 10606 cycles, fail
+       map ffffffff``, 10607 cycles with a TMS reset, and with the retention
+       fault ``BIST run with pause 2064 and TRST took 6734 cycles, fail map
+       ffffffff``
+   * - The ingest reset's core-domain synchronizer used as data by the
+       corner turn
+     - ``corner_turn`` took ``ingest_rst_core_n``, cleared asynchronously, in
+       ``pickup`` and ``abandon``. Mended in commit 65d21db: the ingest reset
+       no longer reaches the core domain (``u_ingest_reset_core`` is removed),
+       and the corner turn takes the marker's registered pulse.
+     - ``scripts/checks/reset_data.py`` (commit ae815bf), on the RTL of
+       commit d4aa31e: ``check reset_data: FAIL (24 flops or macros take a
+       reset as data)``, every one in ``u_ingest.u_turn``. The bench case of
+       ``test=reset_ingest`` (93cea4c) passes on both RTLs, since zero-delay
+       simulation cannot show the fault.
+     - ``check reset_data: PASS``, 0 offending, 3 reset synchronizers and
+       ``jtag_trst_n`` followed
+   * - TCK timed at 20 ns in shift
+     - The constraints created ``tck`` at 20 ns in every mode. Mended in
+       commit 833a8f5: 10 ns in shift, with 4,000 ps budgets on chain 7 and
+       the ``jtag_`` ports, and the locked limits copied again.
+     - None (a constraint)
+     - Open until the top's sign-off in ``shift``
+
+Bench on the mended RTL
+-----------------------
+
+``signoff run signoff/ssb_top.toml --only lock,design,bench,coverage,mutants
+-j 4`` on commit 5d26474, in a clone with an empty build folder: design 14 of
+14, bench 17 of 17 (the runs took 100 s in all), coverage 8 of 8, mutants 29
+of 30 and 19 of 20 with the two survivors answered in ``runs/mutants.rst``,
+SIGNOFF PARTIAL. Each new case was also run on the RTL before the mends,
+where config, reset_ingest, reset_minimum and the three mbist runs failed
+with the lines above and every earlier check passed.
+
+A beat that the driver presents at the falling edge where it asserts the
+ingest reset is transferred at the next rising edge, because ``det_tready``
+is a register. The RTL before the mend took such a beat and dropped it, and
+one older case of ``test=reset_ingest`` expected that (80 whole pieces of a
+12x8 group). The driver now counts a beat as sent when ``det_tvalid`` and
+``det_tready`` are high at a rising edge, and the case checks both a whole
+group (``96 whole pieces of the closed group written, 96 piece writes, 0
+pixels wrong``) and a frame cut after two beats (``32 whole pieces ..., 0
+pixels wrong``).
+
+``python3 scripts/checks/reset_data.py`` passes, and its self-test sees its
+bad case fail. ``python3 scripts/fourstate_run.py`` passes on the RTL and
+with the partition's final netlist (``--part-netlist``), and its self-test
+fails on its bad case as it must.
+
+Sizes
+-----
+
+The top's synthesis of the mended RTL gives 41,245 logic cells (ceiling
+42,000), against 41,094 before (``build/ssb_top/synth_cells.txt`` of the new
+layout).
+The partition's RTL is unchanged.
+
+New layout
+----------
+
+The layout is built from a fresh clone with ``build`` linked to an empty
+folder. The partition's synthesis stamp now lists only the partition's own
+RTL files (commit f7d77b8), so its layout was started from commit f7d77b8 at
+09:08 UTC on 27 December while the top's RTL was mended, and the top's
+stages from the mended commit 994acab at 10:29. The partition's final
+netlist has the same SHA-256 as that of the release build of commit d4aa31e
+(``33f3c46f…aed56d36``), since its flow repeats at the pinned thread
+counts, and its stream was written with 0 errors at 10:24.
+
+RESULT_LAYOUT
