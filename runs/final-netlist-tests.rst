@@ -1,15 +1,47 @@
 Tests on the final netlists
 ===========================
 
-The release build of commit d4aa31e (``runs/release-build-2.rst``) signed
-off its partition at 21:56 UTC on 26 December (``SIGNOFF PASS ssb_part: 27
-passed``). Its section comes first. The sections after it give the earlier
-builds: the partition of commit 324cd18 and the seventh layout's top by
-hand. The release build's top had not reached its final netlist when this
-record was written, so its section stands as not run.
+The build of the RTL with the port repairs (``runs/port-repairs.rst``)
+signed off its partition at 12:35 UTC on 27 December (``SIGNOFF PASS
+ssb_part: 27 passed``), and its section comes first. Its top had not reached
+its final netlist when this record was written, so the top's tests stand as
+not run on it. The sections after it give the earlier builds: the release
+build of commit d4aa31e, the partition of commit 324cd18 and the seventh
+layout's top by hand.
 
-Partition of the release build
-------------------------------
+Partition of the build with the port repairs
+--------------------------------------------
+
+The partition's RTL did not change, and its final netlist
+(``build/ssb_part/final.v``) has the same SHA-256 as the release build's
+below (``33f3c46f…aed56d36``). Its sign-off ran from a clone of commit
+d65096f with the new bench, whose TAP and BIST cases now include runs cut by
+a TAP reset (``signoff run signoff/ssb_part.toml``, by ``RECORD=1 make
+signoff-part``, 11:30 to 12:35 UTC):
+
+.. code-block:: text
+
+   PASS  gatesim      22 of 22 items passed, 3516 s
+   PASS  mutants      2 of 2 items passed, 3866 s
+   SIGNOFF PASS ssb_part: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+``python3 scripts/final_netlist_record.py build/signoff/ssb_part`` read its
+gate-level logs: ``tap: 4 of 4 starts pass``, ``mbist: 4 of 4 starts pass``
+(fail map 00000000 after the pauses of 64 and 2,064 cycles, runs of 2,734
+and 6,734 cycles), the stuck bit in ``u_part2`` with the retention fault in
+every macro 4 of 4 (``03f00000`` after the pause of 64, ``ffffffff`` after
+the pause of 2,064), the stuck bit in every macro 4 of 4 (``ffffffff``), and
+``PASS final-netlist runs build/signoff/ssb_part: 4 runs``. The record
+script reads the pauses of 64 and 2,064 cycles only; the runs with a pause of
+4,000 cycles cut by a TAP reset passed within gatesim's items but are not
+listed by it.
+
+``python3 scripts/fourstate_run.py --part-netlist build/ssb_part/final.v``
+(the top's RTL of this build with the partition's final netlist in all four
+places) ended ``FOURSTATE PASS``.
+
+Partition of the release build of commit d4aa31e
+------------------------------------------------
 
 Every figure comes from the clone of commit d4aa31e and its build folder:
 ``build/signoff/ssb_part`` and ``build/ssb_part/final.v`` (SHA-256
