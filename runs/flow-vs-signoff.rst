@@ -9,6 +9,16 @@ moves the flow's hold at FF by 2.5 ps and sees the comparison fail (it did,
 on the partition below). Slack and clock slew are in ps; sign-off
 measures clock slew at TT only.
 
+Partition, build with the port repairs
+--------------------------------------
+
+The build of the RTL with the port repairs (``runs/port-repairs.rst``),
+whose partition has the same final netlist as the release build's below.
+``python3 scripts/flow_vs_signoff.py --level ssb_part --check eco`` after
+its sign-off (SIGNOFF PASS, 27 items, 12:35 UTC on 27 December) wrote a
+table equal in every figure to the one below and ended ``PASS 0
+differences over 2.0 ps``.
+
 Partition, clean build of d4aa31e
 ---------------------------------
 
