@@ -342,7 +342,7 @@ routing it is sign-off's, with extracted parasitics and propagated clocks.
      - 22,079 um2 core
      - ``release-build-2.rst``
    * - Top, clean build of commit d4aa31e (the release build), repair stage and trim
-     - check after the repair stage's route; trim; repair by mode, whose route was running at writing
+     - check after the repair stage's route; trim; repair by mode, stopped in its route when the port faults were found (``port-repairs.rst``)
      - -7.9 at the check (one output), +11.0 after the trim
      - -7.9 at the check, 0 after the trim
      - +1.9 SS, +3.7 TT, +0.2 FF, every mode, at the check; clock slew at TT 50.7 ps; window through the hierarchy 83.6 ps after the trim
@@ -350,3 +350,21 @@ routing it is sign-off's, with extracted parasitics and propagated clocks.
      - 0 router violations on the first try
      - 186,181 um2 core, 59.7%
      - ``release-build-2.rst``
+   * - Partition, build with the port repairs (layout from commit f7d77b8, sign-off from d65096f)
+     - sign-off: SIGNOFF PASS, 27 items
+     - +28.3
+     - 0
+     - +23.4 SS, +15.7 TT, +5.5 FF, every mode; clock slew at TT 54.2 ps
+     - 0
+     - passed
+     - 22,079 um2 core
+     - ``port-repairs.rst``
+   * - Top, build with the port repairs (commit 994acab)
+     - global route (detailed route running at writing)
+     - +15.2
+     - 0
+     - 904 hold buffers at global route; hold not reported
+     - 0
+     - not run
+     - 186,181 um2 core, 59.7%
+     - ``port-repairs.rst``

@@ -40,6 +40,11 @@ listed by it.
 (the top's RTL of this build with the partition's final netlist in all four
 places) ended ``FOURSTATE PASS``.
 
+``python3 scripts/scan_flush.py ssb_part --self-test`` on the same netlist:
+``PASS scan flush ssb_part: 8 of 8 chains shift`` (chains of 808 flops, the
+last of 807), and ``PASS scan flush self-test``, whose copy with chain 3 cut
+after flop 100 failed (``FAIL scan flush ssb_part: 7 of 8 chains shift``).
+
 Partition of the release build of commit d4aa31e
 ------------------------------------------------
 
