@@ -127,4 +127,44 @@ netlist has the same SHA-256 as that of the release build of commit d4aa31e
 (``33f3c46f…aed56d36``), since its flow repeats at the pinned thread
 counts, and its stream was written with 0 errors at 10:24.
 
-RESULT_LAYOUT
+Partition
+~~~~~~~~~
+
+``RECORD=1 make signoff-part`` from a clone of commit d65096f (11:30 to 12:35
+UTC) ended ``SIGNOFF PASS ssb_part: 27 passed``, with the figures of the
+release build: setup +28.311 ps at SS, hold +5.501 ps at FF, clock slew
+54.222 ps at TT, IR drop 0.199% on VSS (1.39 mV) at 45.61 mW of virus power
+and 0.199% at 39.44 mW sustained, gatesim 22 of 22 on the new bench.
+``scripts/flow_vs_signoff.py`` found the flow's check equal to sign-off in
+every mode and corner, and the scan flush and four-state runs passed
+(``runs/final-netlist-tests.rst``).
+
+Top
+~~~
+
+Each stage's own report at SS, with the release build of commit d4aa31e
+beside it (same flow, RTL before the repairs):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - This build: WNS / TNS (ps)
+     - Release build of d4aa31e: WNS / TNS (ps)
+   * - Placement (ideal clocks)
+     - +19.6 / 0
+     - +14.9 / 0
+   * - Clock tree
+     - +2.3 / 0
+     - +21.4 / 0
+   * - Skew (pads, before repair)
+     - -127.8 / -7,365.0
+     - -75.4 / -14,311.1
+   * - Global route, after its repair
+     - +15.2 / 0, 904 hold buffers, no overflow
+     - -13.4 / -49.0, 2,394 hold buffers, no overflow
+
+The tree stage's worst paths run from the input ``mem_wready`` into the
+write engine's skid and data registers (``u_wr/skid_counts``,
+``u_wr/w_counts``), +2.3 ps; the global route's repair closed them. The
+detailed route started at 11:37 UTC and was running when this was written.
