@@ -360,11 +360,11 @@ routing it is sign-off's, with extracted parasitics and propagated clocks.
      - 22,079 um2 core
      - ``port-repairs.rst``
    * - Top, build with the port repairs (commit 994acab)
-     - global route (detailed route running at writing)
-     - +15.2
+     - detailed route (repair stage running at writing)
+     - +2.5 (+15.2 at global route)
      - 0
-     - 904 hold buffers at global route; hold not reported
+     - -16.6 at SS before the repair stage; 904 hold buffers at global route
      - 0
-     - not run
+     - 0 router violations
      - 186,181 um2 core, 59.7%
      - ``port-repairs.rst``

@@ -163,8 +163,14 @@ beside it (same flow, RTL before the repairs):
    * - Global route, after its repair
      - +15.2 / 0, 904 hold buffers, no overflow
      - -13.4 / -49.0, 2,394 hold buffers, no overflow
+   * - Detailed route
+     - +2.5 / 0, 0 violations
+     - -0.6 / -0.6, 0 violations
 
 The tree stage's worst paths run from the input ``mem_wready`` into the
 write engine's skid and data registers (``u_wr/skid_counts``,
 ``u_wr/w_counts``), +2.3 ps; the global route's repair closed them. The
-detailed route started at 11:37 UTC and was running when this was written.
+detailed route ran from 11:37 to 13:02 UTC at 14 threads and ended with 0
+violations. Its own report reads hold -16.6 ps at SS on the input
+``mem_rdata[455]`` into ``u_deal/hold_data``, which the repair stage on the
+routed database mends; that stage had started when this was written.
