@@ -173,4 +173,34 @@ write engine's skid and data registers (``u_wr/skid_counts``,
 detailed route ran from 11:37 to 13:02 UTC at 14 threads and ended with 0
 violations. Its own report reads hold -16.6 ps at SS on the input
 ``mem_rdata[455]`` into ``u_deal/hold_data``, which the repair stage on the
-routed database mends; that stage had started when this was written.
+routed database mends; that stage had started when this was written. Its
+route of the changed nets (1,040 cells added, 3 removed, 274 resized) stopped
+on a scan pin of ``u_ingest/u_fifo`` without an access point (DRT-1231) and
+was routing again from its retry database, as in the earlier builds.
+
+TCK in shift on the detailed route
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``flow/check.tcl`` with ``CHECK_MODE=shift CHECK_INPUT=route``, one corner a
+session, on the detailed route before the repair stage, as a first reading
+of TCK at 10 ns. Sign-off in ``shift`` has not run on this layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Worst ``tck`` setup (ps)
+     - Worst ``tck`` hold (ps)
+     - Whole mode, setup / hold (ps)
+   * - SS
+     - +595.1, ``u_tap/tdo`` (launched on the falling edge) to ``jtag_tdo``
+     - not in the report's three worst
+     - +160.0 / -20.6
+   * - FF
+     - not in the report's three worst
+     - +17.9, in ``u_tap/u_status_sync``
+     - +409.2 / -9.7
+
+The mode's hold misses are on the inputs ``mem_rdata`` into
+``u_deal/hold_data`` at the core clock, which the repair stage and the
+repair of ``shift`` in the repair by mode are there for.
