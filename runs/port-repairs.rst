@@ -194,11 +194,11 @@ of TCK at 10 ns. Sign-off in ``shift`` has not run on this layout.
      - Whole mode, setup / hold (ps)
    * - SS
      - +595.1, ``u_tap/tdo`` (launched on the falling edge) to ``jtag_tdo``
-     - not in the report's three worst
+     - +56.2, in ``u_tap/u_status_sync``
      - +160.0 / -20.6
    * - FF
-     - not in the report's three worst
-     - +17.9, in ``u_tap/u_status_sync``
+     - +732.2, the same path
+     - +17.9, the same path
      - +409.2 / -9.7
 
 The mode's hold misses are on the inputs ``mem_rdata`` into
