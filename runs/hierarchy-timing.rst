@@ -187,9 +187,11 @@ stays (commit 01d354c): setup through a partition's outputs keeps the top's
 only the early derate passed both items::
 
     PASS  slack        84 of 84 items passed, 1196 s
-    PASS  sdc          44 of 44 items passed, 5650 s Flat timing with the written
-constraints of that run read the same figures as above (+17.95 ps setup,
-+6.53 ps hold at SS), with two derate lines left out at each corner.
+    PASS  sdc          44 of 44 items passed, 5650 s
+
+Flat timing with the written constraints of that run read the same figures
+as above (+17.95 ps setup, +6.53 ps hold at SS), with two derate lines left
+out at each corner.
 
 Skew through the hierarchy
 --------------------------
