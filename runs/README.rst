@@ -342,7 +342,7 @@ routing it is sign-off's, with extracted parasitics and propagated clocks.
      - 22,079 um2 core
      - ``release-build-2.rst``
    * - Top, clean build of commit d4aa31e (the release build), repair stage and trim
-     - check after the repair stage's route; trim; repair by mode, stopped in its route when the port faults were found (``port-repairs.rst``)
+     - check after the repair stage's route; trim; repair by mode, whose route was running when the build folder was lost with the machine; not resumed, since the RTL then changed (``port-repairs.rst``)
      - -7.9 at the check (one output), +11.0 after the trim
      - -7.9 at the check, 0 after the trim
      - +1.9 SS, +3.7 TT, +0.2 FF, every mode, at the check; clock slew at TT 50.7 ps; window through the hierarchy 83.6 ps after the trim

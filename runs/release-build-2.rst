@@ -241,3 +241,8 @@ its hand-off views have not run on this build. The session's stop ends the
 route; the same command in the same clone and build folder starts again at
 the repair by mode (its four repairs and their route, one make rule, about
 1.2 hours), since every stage before it is stamped.
+
+The machine was replaced before the build resumed, and its build folder
+went with it. The build was not started again, because the RTL changed for
+the faults in ``runs/port-repairs.rst``; the build of that RTL repeats this
+build's partition exactly (same final netlist) and signed it off again.
