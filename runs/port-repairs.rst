@@ -175,8 +175,10 @@ violations. Its own report reads hold -16.6 ps at SS on the input
 ``mem_rdata[455]`` into ``u_deal/hold_data``, which the repair stage on the
 routed database mends; that stage had started when this was written. Its
 route of the changed nets (1,040 cells added, 3 removed, 274 resized) stopped
-on a scan pin of ``u_ingest/u_fifo`` without an access point (DRT-1231) and
-was routing again from its retry database, as in the earlier builds.
+on a scan pin of ``u_ingest/u_fifo`` without an access point (DRT-1231),
+stopped again on ``u_deal/hold_data[278]``'s scan enable, and its third try
+was running when this was written, as in the earlier builds (README, *Open
+items*).
 
 TCK in shift on the detailed route
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
