@@ -112,14 +112,13 @@ Sizes
 
 The top's synthesis of the mended RTL gives 41,245 logic cells (ceiling
 42,000), against 41,094 before (``build/ssb_top/synth_cells.txt`` of the new
-layout).
-The partition's RTL is unchanged.
+layout). The partition's RTL is unchanged.
 
 New layout
 ----------
 
-The layout is built from a fresh clone with ``build`` linked to an empty
-folder. The partition's synthesis stamp now lists only the partition's own
+The layout is built from fresh clones with ``build`` linked to one folder
+that was empty at the start. The partition's synthesis stamp now lists only the partition's own
 RTL files (commit f7d77b8), so its layout was started from commit f7d77b8 at
 09:08 UTC on 27 December while the top's RTL was mended, and the top's
 stages from the mended commit 994acab at 10:29. The partition's final
