@@ -174,10 +174,12 @@ violations. Its own report reads hold -16.6 ps at SS on the input
 ``mem_rdata[455]`` into ``u_deal/hold_data``, which the repair stage on the
 routed database mends; that stage had started when this was written. Its
 route of the changed nets (1,040 cells added, 3 removed, 274 resized) stopped
-on a scan pin of ``u_ingest/u_fifo`` without an access point (DRT-1231),
-stopped again on ``u_deal/hold_data[278]``'s scan enable, and its third try
-was running when this was written, as in the earlier builds (README, *Open
-items*).
+on scan-enable pins without an access point (DRT-1231) three times, each
+within 5 to 13 minutes of its start: ``u_ingest/u_fifo/g_slot[7].entry_q[186]``,
+``u_deal/hold_data[278]`` and ``u_reduce/in_word[125]``. Each retry cleared
+that pin's net on every scan flop of its module, as the earlier builds' did
+(README, *Open items*). The fourth try was at 80% of its first pass, with
+5,104 violations, when this was written, and two tries are left to it.
 
 TCK in shift on the detailed route
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
