@@ -170,59 +170,33 @@ if {[llength $unguided]} {
 
 # Route in detail
 # On a routed block the router can stop on a pin without an access point
-# (DRT-1231) on a net that the repair did not change, whose wire ends at an
-# access point that the moved neighbours took away. Every net of the cells
-# within 5 um of such a pin then loses its wire, all but the neighbours'
-# clock nets, on which the clock was balanced, and so does the same pin's
-# net on every cell of its master in its module; the route starts again in
-# a new session from the database written here: a second route in one
-# session grew without end on this design (the seventh layout's record).
+# (DRT-1231) on a net that the repair did not change. Every build of this
+# design that stopped so stopped on a scan flop's SE or SI pin, each try on
+# another one, although every pin had an access point before the route: a
+# retry that cleared only the nets around the pin stopped again three times
+# in a row (the port repairs' record). The route that starts from global
+# routes alone, as the route stage's does, has not stopped so. A try that
+# stops therefore takes the wires off every signal and clock net, keeps their
+# global routes, and the route starts again in a new session from the
+# database written here: a second route in one session grew without end on
+# this design (the seventh layout's record). A try that stops with no wires
+# left to take off is an error.
 set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
 if {[catch {detailed_route -output_drc $build/${reroute_output}_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
     set channel [open $::env(REROUTE_LOG)]
     set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} [read $channel]]
     close $channel
     if {![llength $pins]} { error "flow: detailed route stopped: $message" }
-    set dbu [$block getDbUnitsPerMicron]
-    set cleared {}
-    foreach {line pin} $pins {
-        set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-        if {$inst eq "NULL"} { error "flow: no cell for pin $pin" }
-        lassign [$inst getLocation] x y
-        foreach other [$block getInsts] {
-            lassign [$other getLocation] ox oy
-            if {abs($ox - $x) + abs($oy - $y) > 5 * $dbu} continue
-            foreach iterm [$other getITerms] {
-                set net [$iterm getNet]
-                if {$net eq "NULL" || [$net isSpecial] || ($other ne $inst && [$net getSigType] eq "CLOCK")} continue
-                set wire [$net getWire]
-                if {$wire ne "NULL"} {
-                    odb::dbWire_destroy $wire
-                    lappend cleared [$net getName]
-                }
-            }
-        }
-        # The same pin of every cell of that master in the same module,
-        # whose rows repeat the pin's surroundings: in the seventh layout's
-        # top the router stopped on u_ingest/u_fifo/g_slot[6].entry_q[178]/SE
-        # and, a try later and an hour into the route, on g_slot[5]'s SI.
-        set slash [string last / [$inst getName]]
-        set module [string range [$inst getName] 0 $slash]
-        set master [$inst getMaster]
-        set term [string range $pin [expr {[string last / $pin] + 1}] end]
-        set peers 0
-        foreach other [$block getInsts] {
-            if {[$other getMaster] ne $master || [string first $module [$other getName]] != 0} continue
-            set net [[$other findITerm $term] getNet]
-            if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
-            odb::dbWire_destroy [$net getWire]
-            lappend cleared [$net getName]
-            incr peers
-        }
-        puts "flow: pin $pin without an access point; $peers nets of $term on [$master getName] cells in $module cleared too"
+    foreach {line pin} $pins { puts "flow: pin $pin without an access point" }
+    set cleared 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
     }
+    if {!$cleared} { error "flow: the route from global routes alone stopped on a pin without an access point" }
     write_stage ${reroute_output}_retry
-    puts "flow: [llength $cleared] nets' wires taken off around [expr {[llength $pins] / 2}] pins; route again from ${reroute_output}_retry"
+    puts "flow: $cleared nets' wires taken off, their global routes kept; route again from ${reroute_output}_retry"
     exit 3
 }
 check_antennas -report_file $build/${reroute_output}_antennas.rpt
