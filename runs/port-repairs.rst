@@ -207,3 +207,74 @@ of TCK at 10 ns. Sign-off in ``shift`` has not run on this layout.
 The mode's hold misses are on the inputs ``mem_rdata`` into
 ``u_deal/hold_data`` at the core clock, which the repair stage and the
 repair of ``shift`` in the repair by mode are there for.
+
+Second build
+------------
+
+The machine was replaced before the first build's repair stage ended, so
+the layout was built again from an empty folder: the partition's stages up
+to its route and the top's synthesis from commit 6548a92 at 14:32 UTC on 27
+December, the rest from commit a7b0bd0 (``RECORD=1 make -j2 signoff``), which
+changes only what a repair's route does after a stop on a pin without an
+access point.
+
+Route of a repair after DRT-1231
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the first build each retry cleared the nets around the stopping pin and
+that pin's net on every scan flop of its module, and the next try stopped
+on another scan-enable pin three times in a row. A try that stops now takes
+the wires off every net and keeps the global routes, so that the next try
+is a route from global routes alone, as the route stage's is. In this build
+both levels' repair routes stopped in their first try, on nets that the
+repair had not changed, and routed clean in the second::
+
+   flow: carried over from eco_repaired: 2 cells added, 0 removed, 0 resized, 0 moved, 2 nets added; 2 pins disconnected, 6 connected, 2 nets' wires taken off
+   flow: pin u_acc/hold_q\[45\]$_SDFF_PN0_/SE without an access point
+   flow: 55056 nets' wires taken off, their global routes kept; route again from eco_retry
+
+The partition's first try stopped as the router's first pass began, 3
+minutes after its start, on the same pin as in the release build of commit
+d4aa31e, and its second try routed clean in 15 minutes (1,028, 31 and 0
+violations after its passes).
+
+Partition
+~~~~~~~~~
+
+The partition's final netlist has the SHA-256 of the earlier builds
+(``33f3c46f…aed56d36``), since only its repair route differs, and its stream
+was written with 0 errors. ``scripts/signoff_all.sh part`` under ``make``,
+15:31 to 16:15 UTC, ended ``SIGNOFF PASS ssb_part: 27 passed``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First build (signed off from commit d65096f)
+     - Second build
+   * - Setup at SS
+     - +28.311 ps
+     - +29.016 ps
+   * - Hold at FF
+     - +5.501 ps
+     - +6.031 ps
+   * - Clock slew at TT
+     - 54.222 ps
+     - 54.895 ps
+   * - IR drop, virus (VDD / VSS)
+     - 0.144% / 0.199% (1.39 mV) at 45.61 mW
+     - 0.144% / 0.199% (1.39 mV) at 45.61 mW
+   * - IR drop, sustained (VDD / VSS)
+     - 0.143% / 0.199% at 39.44 mW
+     - 0.142% / 0.199% at 39.44 mW
+   * - Gate-level simulation
+     - 22 of 22
+     - 22 of 22
+
+On the same partition, from 16:31: ``scripts/final_netlist_record.py`` PASS
+(4 runs, fail maps ``ffffffff`` after both pauses, 11 of 11 gatesim items);
+``scripts/flow_vs_signoff.py --level ssb_part --check eco`` PASS, 0
+differences over 2.0 ps; ``scripts/scan_flush.py ssb_part --self-test`` 8 of
+8 chains, with the cut copy caught; ``scripts/fourstate_run.py
+--part-netlist`` PASS and its self-test failing on its bad case as it must;
+``scripts/checks/utilization.py`` PASS (53.56%).
