@@ -360,11 +360,20 @@ routing it is sign-off's, with extracted parasitics and propagated clocks.
      - 22,079 um2 core
      - ``port-repairs.rst``
    * - Top, build with the port repairs (commit 994acab)
-     - detailed route (repair stage running at writing)
+     - detailed route; the repair stage's route stopped three times on DRT-1231, and the build folder was lost with the machine during its fourth try
      - +2.5 (+15.2 at global route)
      - 0
      - -16.6 at SS before the repair stage; 904 hold buffers at global route
      - 0
      - 0 router violations
      - 186,181 um2 core, 59.7%
+     - ``port-repairs.rst``
+   * - Partition, second build with the port repairs (commit a7b0bd0 from the repair stage on)
+     - sign-off: SIGNOFF PASS, 27 items
+     - +29.0
+     - 0
+     - +22.0 SS, +14.8 TT, +6.0 FF, every mode; clock slew at TT 54.9 ps
+     - 0
+     - passed; repair route stopped once on DRT-1231, then routed from global routes
+     - 22,079 um2 core
      - ``port-repairs.rst``

@@ -8,13 +8,13 @@ ssb_part,core_area_um2,22078.6
 ssb_part,die_area_um2,22768.1
 ssb_part,excepted_endpoints,0
 ssb_part,exceptions,8
-ssb_part,hold_slack_ns,0.005501
+ssb_part,hold_slack_ns,0.006031
 ssb_part,period_ns,0.9375
-ssb_part,power_mw,45.6067
-ssb_part,setup_slack_ns,0.028311
+ssb_part,power_mw,45.6053
+ssb_part,setup_slack_ns,0.029016
 ssb_part,synth_cells,57103
 ssb_part,timed_endpoints,53722
-ssb_part,wire_length_um,247761
+ssb_part,wire_length_um,247800
 ssb_top,bench_power_from_ns,30015
 ssb_top,bench_power_to_ns,30839
 ssb_top,bench_stack_cycles,2049
