@@ -248,7 +248,31 @@ build/ssb_top/repair.odb: build/ssb_top/trim.odb build/ssb_top/stamps/repair
 	done
 	$(call reroute,ssb_top,trim,repair_shift,repair)
 	$(call check_modes,ssb_top,repair)
-build/ssb_top/final.odb: build/ssb_top/repair.odb
+
+# Hold trim of the repair route, one corner and mode a session, where the
+# repair's check read less hold slack than the margin; no wire changes, so
+# the repair's extraction holds
+inputs_hold = $(call settings,$(1),Hold_trim) flow/open.tcl flow/hold_trim.tcl constraints/$(1).sdc
+.PHONY: top-hold
+top-hold: build/ssb_top/hold.odb
+build/ssb_top/hold.odb: build/ssb_top/repair.odb build/ssb_top/stamps/hold
+	@input=repair; margin=$$(sed -n 's/^set hold_trim_margin //p' flow/ssb_top.cfg); \
+	for corner in $(CORNERS); do \
+	    for mode in $(MODES); do \
+	        hold=$$(awk 'NR == 2 { print $$5 }' build/ssb_top/repair_check_$${mode}_$$corner.rpt); \
+	        [ -n "$$hold" ] || { echo "no hold figure in build/ssb_top/repair_check_$${mode}_$$corner.rpt"; exit 1; }; \
+	        awk -v hold=$$hold -v margin=$$margin 'BEGIN { exit !(hold < margin) }' || continue; \
+	        log=build/ssb_top/hold_$${mode}_$$corner.log; \
+	        LEVEL=ssb_top CORNERS=$$corner HOLD_MODE=$$mode HOLD_INPUT=$$input HOLD_SPEF=repair HOLD_OUTPUT=hold \
+	            $(OPENROAD) -no_init -exit flow/hold_trim.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	        grep -E '^flow: (hold |[a-z]+ [a-z]+: )' $$log; \
+	        input=hold; \
+	    done; \
+	done; \
+	[ $$input = hold ] || cp build/ssb_top/repair.odb $@
+	cp build/ssb_top/repair.spef build/ssb_top/hold.spef
+	$(call check_modes,ssb_top,hold)
+build/ssb_top/final.odb: build/ssb_top/hold.odb
 
 # The top is floorplanned on the partition's routed views, and its stream
 # takes in the partition's

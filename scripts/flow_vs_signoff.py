@@ -9,7 +9,7 @@ difference. Exits with 1 when a figure is missing or unparsed, or when a
 difference exceeds the tolerance (2 ps by default).
 
     python3 scripts/flow_vs_signoff.py --level ssb_part --check eco
-    python3 scripts/flow_vs_signoff.py --level ssb_top --check repair
+    python3 scripts/flow_vs_signoff.py --level ssb_top --check hold
     python3 scripts/flow_vs_signoff.py --level ssb_part --check eco --self-test
 
 --self-test moves one of the flow's figures by the tolerance plus 0.5 ps in
@@ -105,7 +105,7 @@ def table(rows):
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--level", required=True, choices=("ssb_part", "ssb_top"))
-    parser.add_argument("--check", required=True, help="the check's input stage, eco or repair")
+    parser.add_argument("--check", required=True, help="the check's input stage, eco or hold")
     parser.add_argument("--build", default="build", type=Path)
     parser.add_argument("--tolerance", default=2.0, type=float, help="ps")
     parser.add_argument("--self-test", action="store_true")
