@@ -278,3 +278,108 @@ differences over 2.0 ps; ``scripts/scan_flush.py ssb_part --self-test`` 8 of
 8 chains, with the cut copy caught; ``scripts/fourstate_run.py
 --part-netlist`` PASS and its self-test failing on its bad case as it must;
 ``scripts/checks/utilization.py`` PASS (53.56%).
+
+Top
+~~~
+
+Each stage's own report at SS, with the first build beside it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Second build: WNS / TNS (ps)
+     - First build: WNS / TNS (ps)
+   * - Placement (ideal clocks)
+     - +19.2 / 0
+     - +19.6 / 0
+   * - Clock tree
+     - +14.9 / 0
+     - +2.3 / 0
+   * - Skew (pads, before repair)
+     - -103.7 / -12,065.1
+     - -127.8 / -7,365.0
+   * - Global route, after its repair
+     - -14.0 / -72.3, 2,480 hold buffers, no overflow
+     - +15.2 / 0, 904 hold buffers, no overflow
+   * - Detailed route
+     - -78.1 / -3,674.0, 0 violations
+     - +2.5 / 0, 0 violations
+
+The detailed route (16:14 to 16:54 UTC, 35.6 minutes at 14 threads, 29.1 GB
+at its peak) left the outputs ``mem_wdata`` behind the write engine's select
+``u_wr/w_spec`` 78.1 ps short: the select's register was clocked at 690.6 ps
+by a leaf with three pads, and one of the six buffers behind its inverter,
+a ``BUFx24``, reached its 128 loads with up to 308 ps of slew, so that a
+``NOR2x1`` took 104 ps. The repair
+stage took one pad off that leaf and off 13 others under the window's
+ceiling, centred the partitions, inserted 51 slew and 155 hold buffers and
+resized 11 cells, and estimated setup at +23.8 ps. Its route stopped on
+``u_ingest/u_fifo/g_slot[9].entry_q[131]/SE`` and routed clean from the
+global routes in its second try (17:09 to 17:44). The flow's check of every
+mode, one corner a session, then read setup +1.3 ps at SS and hold -1.3 ps at
+SS; the trim sped up one cell (+6.8 ps, window through the hierarchy 84.9
+ps), and the repair by mode inserted 70 hold buffers in ``func`` and 12 slew
+buffers in all. Its route stopped on the same pin and routed clean from the
+global routes again (18:04 to 18:38). Every net was routed anew there, so
+the check no longer saw the repair's hold margin on one input path::
+
+   func     slow            9.7          0.0       -7.6       79.2  u_ingest/u_turn/g_bank\[1\].u_collar/g_wide.u_sram/u_mem/clk
+   func     typical       125.8          0.0       -2.0       50.6  u_ingest/u_turn/g_bank\[1\].u_collar/g_wide.u_sram/u_mem/clk
+   func     fast          175.9          0.0       -0.8       41.2  u_tile/pend_stacks\[1\]$_SDFF_PN0_/CLK
+
+The worst path in every mode and corner runs from ``mem_rdata[461]`` through
+its port buffer and one ``AO21x1`` of low threshold voltage into
+``u_deal/hold_data[333]``, and at FF also ``mem_rdata[469]`` into
+``hold_data[341]`` (-0.5 ps). Another repair would need another route. The
+hold trim (``flow/hold_trim.tcl``, commit 630ec1f) takes the data cells of
+such paths to a higher threshold voltage instead, which moves no wire. Run
+by hand from the Makefile's loop on this build's repair database before its
+commit (the same script), it swapped 6 cells and the flow's check read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Setup (ps), ``func`` / ``shift``
+     - Hold (ps), every mode
+     - Clock slew (ps)
+   * - SS
+     - +9.7 / +186.5
+     - +3.6
+     - 79.2
+   * - TT
+     - +125.8 / +374.2
+     - +5.6
+     - 50.6
+   * - FF
+     - +175.9 / +466.5
+     - +3.2
+     - 41.2
+
+Sign-off of the repair route
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make`` finished the top and streamed its GDS (0 errors) from the repair
+route before the hold trim existed, and started the top's sign-off on it at
+18:44 UTC. Its timing equals the flow's check: hold -7.6 ps at SS, -2.0 at
+TT and -0.8 at FF on ``mem_rdata[461]`` in every mode (``slack``, 72 of 84
+items), setup +9.7 ps at SS. This run cannot sign off, and the trimmed
+database's own final, GDS and sign-off have not run.
+
+TCK in shift
+~~~~~~~~~~~~
+
+In that sign-off run, with ``tck`` at 10 ns in ``shift``, the worst ``tck``
+setup path at SS reads +594.2 ps (``u_tap/tdo`` to ``jtag_tdo``) and the
+worst ``tck`` hold +56.1 ps (``u_tap/u_status_sync``). The TCK item is
+therefore met on this layout; the mode's only miss is the core clock's hold
+path above.
+
+Final netlists
+~~~~~~~~~~~~~~
+
+On the final netlists of this build before the hold trim:
+``scripts/scan_flush.py ssb_top`` PASS (40 of 40 chains shift), and
+``scripts/fourstate_run.py`` with ``--part-netlist`` and ``--top-netlist``
+PASS, with ``scan_out`` known in 5,331 of 5,331 samples.
