@@ -377,3 +377,21 @@ routing it is sign-off's, with extracted parasitics and propagated clocks.
      - passed; repair route stopped once on DRT-1231, then routed from global routes
      - 22,079 um2 core
      - ``port-repairs.rst``
+   * - Top, second build with the port repairs (commit a7b0bd0), sign-off of the repair route
+     - sign-off, running at writing: every item finished so far passed but ``slack``
+     - +9.7
+     - 0
+     - -7.6 SS, -2.0 TT, -0.8 FF on ``mem_rdata[461]``, every mode; clock slew at TT 50.6 ps (flow's check)
+     - 0
+     - 0 router violations; both repair routes stopped once on DRT-1231, then routed from global routes
+     - 186,181 um2 core, 59.7%
+     - ``port-repairs.rst``
+   * - Top, the same repair route after the hold trim of commit 630ec1f, by hand
+     - hold trim's check (flow's check, every mode and corner; not signed off)
+     - +9.7
+     - 0
+     - +3.6 SS, +5.6 TT, +3.2 FF, every mode; clock slew at TT 50.6 ps
+     - 0
+     - no wire changed
+     - 186,181 um2 core, 59.7%
+     - ``port-repairs.rst``
