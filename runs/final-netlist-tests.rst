@@ -478,7 +478,10 @@ Not checked
 -----------
 
 - Everything at the top in the release build, as above.
-- The top's four-state run fails on ``scan_out`` (seventh layout, by hand).
+- The top's four-state run failed on ``scan_out`` on the seventh layout
+  (by hand). On the second build with the port repairs, whose scan
+  insertion gates ``scan_out`` with ``scan_en``, it passes with both final
+  netlists (``port-repairs.rst``).
 - The map read through the TAP is not printed in the logs of the build of
   commit 324cd18; the release build's logs print it.
 - The gate-level four-state run reads the kit's RVT cell models under the

@@ -364,8 +364,8 @@ Sign-off of the repair route
 route before the hold trim existed, and started the top's sign-off on it at
 18:44 UTC. Its timing equals the flow's check: hold -7.6 ps at SS, -2.0 at
 TT and -0.8 at FF on ``mem_rdata[461]`` in every mode (``slack``, 72 of 84
-items), setup +9.7 ps at SS. This run cannot sign off, and the trimmed
-database's own final, GDS and sign-off have not run.
+items), setup +9.7 ps at SS. This run cannot sign off; the trimmed
+database's own run follows below.
 
 TCK in shift
 ~~~~~~~~~~~~
@@ -376,10 +376,43 @@ worst ``tck`` hold +56.1 ps (``u_tap/u_status_sync``). The TCK item is
 therefore met on this layout; the mode's only miss is the core clock's hold
 path above.
 
-Final netlists
-~~~~~~~~~~~~~~
+Final netlists and the hierarchy
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 On the final netlists of this build before the hold trim:
 ``scripts/scan_flush.py ssb_top`` PASS (40 of 40 chains shift), and
 ``scripts/fourstate_run.py`` with ``--part-netlist`` and ``--top-netlist``
-PASS, with ``scan_out`` known in 5,331 of 5,331 samples.
+PASS, with ``scan_out`` known in 5,331 of 5,331 samples. The same four-state
+run on the top's netlist written by ``flow/finish.tcl`` from the hold
+trim's database, by hand in a separate folder (6 cells of another threshold
+voltage), also passed.
+
+``scripts/checks/flat_timing.py`` and ``scripts/checks/clock_skew.py``, by
+hand on the sign-off run's parasitics before the hold trim::
+
+   figure setup_wns_ps_slow 9.7
+   figure hold_wns_ps_slow -7.6
+   figure hold_wns_ps_fast -0.83
+   check flat_timing: FAIL (hold WNS -7.6 ps at slow; hold WNS -0.83 ps at fast)
+   figure skew_ps_slow 80.57
+   figure skew_ps_typical 87.19
+   figure skew_ps_fast 93.41
+   check clock_skew: PASS
+
+Flat timing reads the same worst slacks as sign-off's timing through the
+partitions' views. The clock window through the hierarchy is widest at FF, from the
+corner-turn SRAMs to ``u_part3``'s transpose SRAMs.
+
+Sign-off of the hold trim
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off run of the repair route was stopped at 19:07 UTC, with its deck
+part-way through its 521 windows and every other finished item passed but
+``slack`` (``rebuilt``, ``size``, ``placement``, ``design``, ``structure``,
+``grid``, ``equiv``, ``macros``, ``bench`` 17 of 17, ``rtl``, ``crossings``
+15 of 15, ``parasitics``, ``electrical``, ``corners``, ``coverage``,
+``lvs``, ``gatesim`` 24 of 24, ``power``). ``RECORD=1 make -j2 signoff`` was
+started again in the same clone and build folder from commit 7fb6e8a at
+19:11: the hold trim, its check, the top's finish and GDS, and both levels'
+sign-off, the partition's again because committed files that it reads had
+changed. It was running when this was written.
