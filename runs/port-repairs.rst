@@ -406,13 +406,13 @@ corner-turn SRAMs to ``u_part3``'s transpose SRAMs.
 Sign-off of the hold trim
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The sign-off run of the repair route was stopped at 19:07 UTC, with its deck
+The sign-off run of the repair route was stopped at 19:06 UTC, with its deck
 part-way through its 521 windows and every other finished item passed but
 ``slack`` (``rebuilt``, ``size``, ``placement``, ``design``, ``structure``,
 ``grid``, ``equiv``, ``macros``, ``bench`` 17 of 17, ``rtl``, ``crossings``
 15 of 15, ``parasitics``, ``electrical``, ``corners``, ``coverage``,
 ``lvs``, ``gatesim`` 24 of 24, ``power``). ``RECORD=1 make -j2 signoff`` was
 started again in the same clone and build folder from commit 7fb6e8a at
-19:11: the hold trim, its check, the top's finish and GDS, and both levels'
+19:08: the hold trim, its check, the top's finish and GDS, and both levels'
 sign-off, the partition's again because committed files that it reads had
 changed. It was running when this was written.
