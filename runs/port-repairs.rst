@@ -385,7 +385,9 @@ On the final netlists of this build before the hold trim:
 PASS, with ``scan_out`` known in 5,331 of 5,331 samples. The same four-state
 run on the top's netlist written by ``flow/finish.tcl`` from the hold
 trim's database, by hand in a separate folder (6 cells of another threshold
-voltage), also passed.
+voltage), also passed; ``make`` then wrote the same netlist (SHA-256
+``db22c47e…``) with its final stage at 19:20, and the scan flush of it
+passed again (40 of 40 chains).
 
 ``scripts/checks/flat_timing.py`` and ``scripts/checks/clock_skew.py``, by
 hand on the sign-off run's parasitics before the hold trim::
