@@ -378,7 +378,7 @@ routing it is sign-off's, with extracted parasitics and propagated clocks.
      - 22,079 um2 core
      - ``port-repairs.rst``
    * - Top, second build with the port repairs (commit a7b0bd0), sign-off of the repair route
-     - sign-off, running at writing: every item finished so far passed but ``slack``
+     - sign-off, stopped by hand: every item finished passed but ``slack`` (hold)
      - +9.7
      - 0
      - -7.6 SS, -2.0 TT, -0.8 FF on ``mem_rdata[461]``, every mode; clock slew at TT 50.6 ps (flow's check)
@@ -386,8 +386,8 @@ routing it is sign-off's, with extracted parasitics and propagated clocks.
      - 0 router violations; both repair routes stopped once on DRT-1231, then routed from global routes
      - 186,181 um2 core, 59.7%
      - ``port-repairs.rst``
-   * - Top, the same repair route after the hold trim of commit 630ec1f, by hand
-     - hold trim's check (flow's check, every mode and corner; not signed off)
+   * - Top, the same repair route after the hold trim of commit 630ec1f (``make``, commit 7fb6e8a)
+     - sign-off, stopped with the session: ``slack`` 84 of 84 and 16 other items passed, the deck, ``ir``, ``mutants`` and the verdict not reached
      - +9.7
      - 0
      - +3.6 SS, +5.6 TT, +3.2 FF, every mode; clock slew at TT 50.6 ps

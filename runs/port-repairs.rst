@@ -417,4 +417,39 @@ part-way through its 521 windows and every other finished item passed but
 started again in the same clone and build folder from commit 7fb6e8a at
 19:08: the hold trim, its check, the top's finish and GDS, and both levels'
 sign-off, the partition's again because committed files that it reads had
-changed. It was running when this was written.
+changed.
+
+The partition's run ended ``SIGNOFF PASS ssb_part: 27 passed`` at 19:48
+with the figures of the table above. The top's run started at 19:51, and by
+20:01 these items had passed, ``slack`` among them with every mode met::
+
+   PASS  bench        17 of 17 items passed, 333 s
+   PASS  crossings    15 of 15 items passed, 499 s
+   PASS  electrical   25 of 25 items passed, 559 s
+   PASS  corners      17 of 17 items passed, 562 s
+   PASS  slack        84 of 84 items passed, 562 s
+   PASS  lvs          7 of 7 items passed, 674 s
+
+with ``rebuilt``, ``size``, ``placement``, ``structure``, ``design``,
+``equiv``, ``grid``, ``rtl``, ``coverage``, ``parasitics`` and ``macros``
+passed too. Its timing equals the flow's check after the hold trim:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Setup (ps), ``func``, ``capture``, ``bist`` / ``shift``
+     - Hold (ps), every mode
+   * - SS
+     - +9.7 / +186.5
+     - +3.6 (``mem_rdata[461]`` into ``u_deal/hold_data[333]``)
+   * - TT
+     - +125.8 / +374.2
+     - +5.6
+   * - FF
+     - +175.9 / +466.5
+     - +3.2
+
+The deck, ``routing``, ``clocks``, ``sdc``, ``gatesim``, ``power``, ``ir``,
+``mutants`` and the verdict had not finished when the session was stopped,
+nor the checks phase after it, so the top has no verdict.
