@@ -251,7 +251,8 @@ build/ssb_top/repair.odb: build/ssb_top/trim.odb build/ssb_top/stamps/repair
 
 # Hold trim of the repair route, one corner and mode a session, where the
 # repair's check read less hold slack than the margin; no wire changes, so
-# the repair's extraction holds
+# the repair's extraction holds. The sessions write hold_trimmed, so that a
+# failed session leaves no hold.odb behind.
 inputs_hold = $(call settings,$(1),Hold_trim) flow/open.tcl flow/hold_trim.tcl constraints/$(1).sdc
 .PHONY: top-hold
 top-hold: build/ssb_top/hold.odb
@@ -263,13 +264,13 @@ build/ssb_top/hold.odb: build/ssb_top/repair.odb build/ssb_top/stamps/hold
 	        [ -n "$$hold" ] || { echo "no hold figure in build/ssb_top/repair_check_$${mode}_$$corner.rpt"; exit 1; }; \
 	        awk -v hold=$$hold -v margin=$$margin 'BEGIN { exit !(hold < margin) }' || continue; \
 	        log=build/ssb_top/hold_$${mode}_$$corner.log; \
-	        LEVEL=ssb_top CORNERS=$$corner HOLD_MODE=$$mode HOLD_INPUT=$$input HOLD_SPEF=repair HOLD_OUTPUT=hold \
+	        LEVEL=ssb_top CORNERS=$$corner HOLD_MODE=$$mode HOLD_INPUT=$$input HOLD_SPEF=repair HOLD_OUTPUT=hold_trimmed \
 	            $(OPENROAD) -no_init -exit flow/hold_trim.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
 	        grep -E '^flow: (hold |[a-z]+ [a-z]+: )' $$log; \
-	        input=hold; \
+	        input=hold_trimmed; \
 	    done; \
 	done; \
-	[ $$input = hold ] || cp build/ssb_top/repair.odb $@
+	cp build/ssb_top/$$input.odb $@
 	cp build/ssb_top/repair.spef build/ssb_top/hold.spef
 	$(call check_modes,ssb_top,hold)
 build/ssb_top/final.odb: build/ssb_top/hold.odb
