@@ -39,7 +39,7 @@ STAMP := scripts/stamp.sh
 settings = $(foreach section,$(2),flow/$(1).cfg@$(section))
 inputs_synth = $(call rtl_of,$(1)) flow/synth.tcl $(call settings,$(1),Synthesis) FFT_WIDTH=$(FFT_WIDTH)
 inputs_floorplan = $(call settings,$(1),Floorplan) flow/open.tcl flow/floorplan.tcl flow/floorplan_$(1).tcl constraints/$(1).sdc
-inputs_pdn = $(call settings,$(1),Power_grid) flow/open.tcl flow/pdn.tcl $(if $(filter ssb_top,$(1)),flow/pdn_ssb_top.tcl)
+inputs_pdn = $(call settings,$(1),Power_grid) flow/open.tcl flow/pdn.tcl $(if $(filter ssb_top,$(1)),flow/pdn_ssb_top.tcl flow/bumps.tcl)
 inputs_place = $(call settings,$(1),Placement) flow/open.tcl flow/place.tcl flow/scan_swap.tcl $(wildcard flow/scan_stitch.tcl) constraints/$(1).sdc
 inputs_cts = $(call settings,$(1),Clock_tree) flow/open.tcl flow/cts.tcl constraints/$(1).sdc
 inputs_skew = $(call settings,$(1),Clock_tree Routing) flow/open.tcl flow/balance.tcl flow/skew.tcl constraints/$(1).sdc
@@ -279,7 +279,6 @@ build/ssb_top/final.odb: build/ssb_top/hold.odb
 # takes in the partition's
 build/ssb_top/floorplan.odb: $(VIEWS)
 build/ssb_top/final.gds: build/ssb_part/final.gds
-build/ssb_top/pdn.odb: flow/bumps.tcl
 
 # Grid-only drop of the top from its bumps
 top-ir: build/ssb_top/pdn.odb
