@@ -19,7 +19,9 @@ RUNS = [
 NOTE = re.compile(r"^\d+ \[\d+\] ")
 MODEL_FAULT = re.compile(r"\.u_model: (bit \d+ of word \d+ (?:stuck at [01]|loses a 1 after \d+ edges without a write))$")
 PAUSE = re.compile(r"BIST run with pause (\d+) took (\d+) cycles$")
-PLACE = re.compile(r"SIGNOFF place \S+?\.dut\.(\S+)\.signoff_place$")
+# The bench marks each copy of the final netlist: a partition instance below
+# dut, or dut itself when the whole top is the netlist
+PLACE = re.compile(r"SIGNOFF place \S+?\.(dut(?:\.\S+)?)\.signoff_place$")
 TAP_MAP = re.compile(r"MBIST_STATUS through the TAP after the run with pause (\d+): fail map ([0-9a-f]{8})")
 
 
@@ -62,7 +64,8 @@ def read_log(log):
         if found:
             faults[found[1]] = faults.get(found[1], 0) + 1
     marked = [lines[index + 1:index + 4] for index, line in enumerate(lines) if line == "SIGNOFF netlist"]
-    copies = [found[1] for block in marked for found in map(PLACE.match, block) if found]
+    places = [found[1] for block in marked for found in map(PLACE.match, block) if found]
+    copies = [place.removeprefix("dut.") if place != "dut" else "dut (the whole top)" for place in places]
     print(f"   (netlist in {', '.join(copies) if copies else 'no instance'})")
     for fault, count in faults.items():
         print(f"   ({count} macro models: {fault})")
