@@ -99,8 +99,9 @@ it, and its self-test, on every landing::
 flush of each level, and ``scripts/final_netlist_record.py`` on each level's
 run folder. That script prints the ``tap``, ``mbist`` and both faulted
 ``mbist`` runs of the final netlist from sign-off's ``gatesim/final`` logs,
-with the partition copies that ran as netlist, the bench's notes and the
-verdict of every start, and fails on a missing or failing log.
+with the copies that ran as netlist (the partition instances, or ``dut``
+itself at the top), the bench's notes and the verdict of every start, and
+fails on a missing or failing log or on a start that names no copy.
 
 A run folder holds ``report.json`` with its ``power`` figures,
 ``power/instances.tsv`` and ``ir/NET.voltage.csv``. Each level is compared on

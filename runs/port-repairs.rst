@@ -452,4 +452,89 @@ passed too. Its timing equals the flow's check after the hold trim:
 
 The deck, ``routing``, ``clocks``, ``sdc``, ``gatesim``, ``power``, ``ir``,
 ``mutants`` and the verdict had not finished when the session was stopped,
-nor the checks phase after it, so the top has no verdict.
+nor the checks phase after it.
+
+Sign-off verdict of the second build
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Later on 27 December ``RECORD=1 make -j2 signoff`` was started at 21:00 UTC in a
+new clone of commit 9e810dc over the same build folder. Make ran the top's
+power grid again, since that stage then depended on ``flow/bumps.tcl`` by
+file date and the new clone's file was newer. The stage's stamped inputs
+had not changed, and two runs of it wrote byte-identical databases (MD5
+``69d14d7d…``), so make was stopped as the top's placement began, the
+dates of the top's later databases (placement to the final GDS) were set
+again in their order, and make was started anew; it then kept the top's
+layout and ran only the sign-off. Commit e404123 stamps ``flow/bumps.tcl``
+by content, as the stage's other scripts are; a build folder with the old
+stamp runs the top's grid and the stages after it once more.
+
+The partition's run, 21:03 to 21:41 UTC, ended ``SIGNOFF PASS ssb_part: 27
+passed`` with the figures of the partition's table above (setup +29.016 ps,
+hold +6.031 ps at FF, 45.605 mW). The top's run, 21:41 to 22:23 UTC, ended::
+
+   PASS  slack        84 of 84 items passed, 464 s
+   PASS  gatesim      24 of 24 items passed, 1133 s
+   PASS  ir           2 of 2 items passed, 1153 s
+   PASS  clocks       44 of 44 items passed, 1232 s
+   PASS  sdc          44 of 44 items passed, 1234 s
+   PASS  mutants      2 of 2 items passed, 2034 s
+   PASS  routing      6 of 6 items passed, 2081 s
+   PASS  drc          3 of 3 items passed, 2477 s
+           note: the deck ran on 521 of the die's 2601 windows; --seed draws others
+   SIGNOFF PASS ssb_top: 29 passed; not applicable: lock, frozen, antenna, faults, record
+
+with every other item passed as in the section above (``lock`` had no
+locked copy to compare in the clone). Its recorded figures: setup slack
++9.697 ps and hold slack +3.239 ps, 94,246 timed endpoints, 243.11 mW at the
+virus workload, 8,326.4 um\ :sup:`2` of the top's own cells and 687,910 um of
+wire. The mutants' survivors are 25 and 105, the two answered in
+``runs/mutants.rst``.
+
+Checks phase
+~~~~~~~~~~~~
+
+The checks phase (``scripts/checks/run_all.sh``) ran after both runs,
+22:25 to 22:41 UTC. 14 of its 15 checks passed; the final-netlist record of
+the top failed, because its pattern for the netlist's copy in the bench
+took only an instance below ``dut``, and at the top the netlist is ``dut``
+itself, so every start read as a run without the netlist although all 16
+ended ``BENCH PASS``. Commit f75a504 takes ``dut`` as well, and the record
+then passes on both runs (4 of 4 starts of each of its 4 runs); a copy of
+the top's logs with one start's marker removed fails (``tap: 3 of 4 starts
+pass``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figures
+   * - ``flat_timing``
+     - setup +9.7 ps at slow (TNS 0), hold +3.65 ps at slow and +3.24 ps at
+       fast, over 277,375 cells
+   * - ``clock_skew``
+     - 80.57 ps at slow, 87.19 ps at typical, 93.41 ps at fast, from the
+       corner-turn SRAMs to ``u_part3``'s transpose SRAMs at fast (limit 100)
+   * - ``utilization``
+     - 53.56% of the partition's core (cells and macros), 53.92% with taps
+   * - ``channels``
+     - widest 8.02 um (limit 12)
+   * - ``slvt_share``
+     - 0.84% of 277,343 cells (0.90% at the top, 0.82% in the partition)
+   * - ``power_compare``
+     - partition: virus 45.605 mW (standard cells 26.746) over sustained
+       39.443 mW (20.632), 1.296 times; top: 243.110 mW (19.502) over
+       236.501 mW (13.016), 1.498 times
+   * - ``ir_map``
+     - partition: 1.010 mV VDD, 1.390 mV VSS (0.199%) at the virus power;
+       top: 6.628 mV VDD (0.947%), 6.654 mV VSS (0.951%) at the virus
+       power, 6.537 and 6.648 mV sustained
+   * - ``ir_budget``
+     - virus: VDD (6.628 + 1.010) x 1.25 = 1.364%, VSS (6.654 + 1.390) x
+       1.25 = 1.436% of 0.7 V; sustained 1.345% and 1.436% (limit 3%)
+   * - ``scan_flush``
+     - partition 8 of 8 chains and its self-test, top 40 of 40 chains
+   * - ``final_netlist_record``
+     - partition 4 runs pass; top as above, after commit f75a504
+
+The IR maps in ``doc/images/ir`` come from this phase.
