@@ -19,16 +19,16 @@ ssb_top,bench_power_from_ns,30015
 ssb_top,bench_power_to_ns,30839
 ssb_top,bench_stack_cycles,2049
 ssb_top,bench_tile_cycles,525600
-ssb_top,cell_area_um2,8458.67
+ssb_top,cell_area_um2,8326.38
 ssb_top,core_area_um2,248961
 ssb_top,die_area_um2,251121
-ssb_top,excepted_endpoints,13600
+ssb_top,excepted_endpoints,13012
 ssb_top,exceptions,18
-ssb_top,hold_slack_ns,-0.013157
+ssb_top,hold_slack_ns,0.003239
 ssb_top,max_delays_ns,0.9375
 ssb_top,period_ns,0.9375
-ssb_top,power_mw,242.94
-ssb_top,setup_slack_ns,-0.014895
-ssb_top,synth_cells,45537
-ssb_top,timed_endpoints,93940
-ssb_top,wire_length_um,685357
+ssb_top,power_mw,243.11
+ssb_top,setup_slack_ns,0.009697
+ssb_top,synth_cells,45484
+ssb_top,timed_endpoints,94246
+ssb_top,wire_length_um,687910
