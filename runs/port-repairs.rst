@@ -79,7 +79,10 @@ Faults and mends
        commit 833a8f5: 10 ns in shift, with 4,000 ps budgets on chain 7 and
        the ``jtag_`` ports, and the locked limits copied again.
      - None (a constraint)
-     - Open until the top's sign-off in ``shift``
+     - Met in the top's SIGNOFF PASS run of the second build: ``tck``'s
+       worst setup in ``shift`` +594.2 ps at SS (``u_tap/tdo`` to
+       ``jtag_tdo``), its worst hold +56.1 ps at SS and +17.1 ps at FF
+       (section *Sign-off verdict of the second build*)
 
 Bench on the mended RTL
 -----------------------
@@ -484,7 +487,10 @@ hold +6.031 ps at FF, 45.605 mW). The top's run, 21:41 to 22:23 UTC, ended::
            note: the deck ran on 521 of the die's 2601 windows; --seed draws others
    SIGNOFF PASS ssb_top: 29 passed; not applicable: lock, frozen, antenna, faults, record
 
-with every other item passed as in the section above (``lock`` had no
+In its ``shift`` reports, the worst path of the ``tck`` group reads +594.2 ps
+of setup at SS (``u_tap/tdo`` to ``jtag_tdo``), +680.3 at TT and +731.9 at
+FF, and +56.1 ps of hold at SS, +32.4 at TT and +17.1 at FF. The run had
+every other item passed as in the section above (``lock`` had no
 locked copy to compare in the clone). Its recorded figures: setup slack
 +9.697 ps and hold slack +3.239 ps, 94,246 timed endpoints, 243.11 mW at the
 virus workload, 8,326.4 um\ :sup:`2` of the top's own cells and 687,910 um of
