@@ -387,7 +387,7 @@ routing it is sign-off's, with extracted parasitics and propagated clocks.
      - 186,181 um2 core, 59.7%
      - ``port-repairs.rst``
    * - Top, the same repair route after the hold trim of commit 630ec1f (``make``, commit 7fb6e8a)
-     - sign-off, stopped with the session: ``slack`` 84 of 84 and 16 other items passed, the deck, ``ir``, ``mutants`` and the verdict not reached; run again in full from commit 9e810dc: SIGNOFF PASS, 29 items, and the checks phase, 15 of 15 once the top's final-netlist record was mended (commit f75a504)
+     - sign-off, stopped with the session: ``slack`` 84 of 84 and 16 other items passed, the deck, ``ir``, ``mutants`` and the verdict not reached; run again in full from commit 9e810dc: SIGNOFF PASS, 29 items, and the checks phase, 15 of 15 once the top's final-netlist record was mended (commit f75a504); from commit 57bce76 both levels SIGNOFF PASS (27 and 29 items) and the checks phase 15 of 15, the same figures
      - +9.7
      - 0
      - +3.6 SS, +5.6 TT, +3.2 FF, every mode; clock slew at TT 50.6 ps

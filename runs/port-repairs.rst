@@ -544,3 +544,29 @@ pass``).
      - partition 4 runs pass; top as above, after commit f75a504
 
 The IR maps in ``doc/images/ir`` come from this phase.
+
+Sign-off from commit 57bce76
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After the run above, commits changed three files that sign-off's stamp
+reads: the grid stage's stamp in the ``Makefile`` (e404123), the
+final-netlist record's pattern (f75a504), and ``signoff/pending``, whose
+flat timing row the checks phase had passed and which then held no row
+(57bce76). The same layout was signed off again from a new clone of commit
+57bce76 over the same build folder, by ``RECORD=1 scripts/signoff_all.sh``
+(all four phases; not ``make``, which would have run the top's grid again
+for the new stamp):
+
+.. code-block:: text
+
+   ssb_part: SIGNOFF PASS ssb_part: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   ssb_top: SIGNOFF PASS ssb_top: 29 passed; not applicable: lock, frozen, antenna, faults, record
+   checks: 15 passed, 0 failed
+
+The partition's run took 22:53 to 23:33 UTC, the top's 23:33 to 00:14, and
+the checks 00:14 to 00:31. Every recorded figure equals that of the run
+from 9e810dc (``runs/signoff.csv`` unchanged), and so does every check's
+log but for the scan flushes' build times and the top's final-netlist
+record, which now passes (``PASS final-netlist runs build/signoff/ssb_top: 4
+runs``). The top's ``slack`` passed 84 of 84, ``drc`` 3 of 3 on the same 521
+windows, ``mutants`` 2 of 2 with survivors 25 and 105 again.
