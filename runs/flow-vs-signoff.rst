@@ -9,6 +9,150 @@ moves the flow's hold at FF by 2.5 ps and sees the comparison fail (it did,
 on the partition below). Slack and clock slew are in ps; sign-off
 measures clock slew at TT only.
 
+Top, second build with the port repairs
+---------------------------------------
+
+``python3 scripts/flow_vs_signoff.py --level ssb_top --check hold`` after
+the top's sign-off from commit 57bce76 (SIGNOFF PASS, 29 items), on the
+hold trim's database. Setup and hold agree within 0.05 ps in all 12 mode
+and corner pairs. The clock slew at TT does not: the flow's check reads
+50.6 ps at an SRAM's clock pin
+(``u_ingest/u_turn/g_bank[1].u_collar/g_wide.u_sram/u_mem/clk``), while
+sign-off's ``clocks`` item reads 46.861 ps at
+``u_tile/pend_stacks[1]$_SDFF_PN0_/CLK`` over 10,260 pins, the clock pins
+of the top's 10,260 flops (counted in its final netlist), so the 8 SRAMs'
+clock pins and the 18 clock gates' are left out. The two figures measure different pin sets, the
+flow's the larger, so the comparison fails on each mode's TT row:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup, flow
+     - Setup, sign-off
+     - Hold, flow
+     - Hold, sign-off
+     - Clock slew, flow
+     - Clock slew, sign-off
+     - Largest difference
+   * - func
+     - SS
+     - +9.7
+     - +9.7
+     - +3.6
+     - +3.6
+     - 
+     - 
+     - 0.05
+   * - func
+     - TT
+     - +125.8
+     - +125.8
+     - +5.6
+     - +5.6
+     - 50.6
+     - 46.9
+     - 3.74
+   * - func
+     - FF
+     - +175.9
+     - +175.9
+     - +3.2
+     - +3.2
+     - 
+     - 
+     - 0.05
+   * - capture
+     - SS
+     - +9.7
+     - +9.7
+     - +3.6
+     - +3.6
+     - 
+     - 
+     - 0.05
+   * - capture
+     - TT
+     - +125.8
+     - +125.8
+     - +5.6
+     - +5.6
+     - 50.6
+     - 46.9
+     - 3.74
+   * - capture
+     - FF
+     - +175.9
+     - +175.9
+     - +3.2
+     - +3.2
+     - 
+     - 
+     - 0.05
+   * - bist
+     - SS
+     - +9.7
+     - +9.7
+     - +3.6
+     - +3.6
+     - 
+     - 
+     - 0.05
+   * - bist
+     - TT
+     - +125.8
+     - +125.8
+     - +5.6
+     - +5.6
+     - 50.6
+     - 46.9
+     - 3.74
+   * - bist
+     - FF
+     - +175.9
+     - +175.9
+     - +3.2
+     - +3.2
+     - 
+     - 
+     - 0.05
+   * - shift
+     - SS
+     - +186.5
+     - +186.5
+     - +3.6
+     - +3.6
+     - 
+     - 
+     - 0.05
+   * - shift
+     - TT
+     - +374.2
+     - +374.2
+     - +5.6
+     - +5.6
+     - 50.6
+     - 46.9
+     - 3.74
+   * - shift
+     - FF
+     - +466.5
+     - +466.5
+     - +3.2
+     - +3.2
+     - 
+     - 
+     - 0.04
+
+.. code-block:: text
+
+   FAIL 4 differences over 2.0 ps
+
+The check stands as it is and this comparison is a listed miss: matching
+the flow's pin set to sign-off's would change ``flow/check.tcl``, an input
+of the top's repair and hold stages.
+
 Partition, build with the port repairs
 --------------------------------------
 
