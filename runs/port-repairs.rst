@@ -564,7 +564,7 @@ for the new stamp):
    checks: 15 passed, 0 failed
 
 The partition's run took 22:53 to 23:33 UTC, the top's 23:33 to 00:14, and
-the checks 00:14 to 00:31. Every recorded figure equals that of the run
+the checks 00:14 to 00:31 on 28 December. Every recorded figure equals that of the run
 from 9e810dc (``runs/signoff.csv`` unchanged), and so does every check's
 log but for the scan flushes' build times and the top's final-netlist
 record, which now passes (``PASS final-netlist runs build/signoff/ssb_top: 4
