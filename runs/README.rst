@@ -395,3 +395,12 @@ routing it is sign-off's, with extracted parasitics and propagated clocks.
      - no wire changed
      - 186,181 um2 core, 59.7%
      - ``port-repairs.rst``
+   * - Both levels, build from an empty folder at commit 585da18 (``make``)
+     - partition: sign-off, SIGNOFF PASS, 27 items; top: detailed route, stopped with the session
+     - +29.0 (partition); top -14.0 at global route
+     - 0; top -72.3 at global route
+     - partition as in the second build
+     - 0
+     - partition passed; its repair route stopped once on DRT-1231, then routed from global routes
+     - 22,079 um2 core (partition)
+     - ``port-repairs.rst``

@@ -570,3 +570,24 @@ log but for the scan flushes' build times and the top's final-netlist
 record, which now passes (``PASS final-netlist runs build/signoff/ssb_top: 4
 runs``). The top's ``slack`` passed 84 of 84, ``drc`` 3 of 3 on the same 521
 windows, ``mutants`` 2 of 2 with survivors 25 and 105 again.
+
+Build from an empty folder at commit 585da18
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``RECORD=1 make -j2 signoff`` was then started from a new clone of commit
+585da18 with an empty build folder, at 00:31 UTC on 28 December, to build
+both levels at one commit. The partition reached its GDS (0 errors) at
+01:23 with the same final netlist (SHA-256 ``33f3c46f…aed56d36``); its
+repair route stopped once on DRT-1231 at ``u_acc/hold_q[45]/SE`` and routed
+clean from the global routes, as before. Its sign-off ended at 02:05:
+
+.. code-block:: text
+
+   SIGNOFF PASS ssb_part: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+with every recorded figure equal to the runs above (``runs/signoff.csv``
+unchanged). Beside it the top reached its global route at 02:03 with the
+same figures as the second build (placement +19.2 ps, tree +14.9 ps,
+global route -14.0 ps, TNS -72.3 ps; ``grt.rpt`` equal), and was in its
+detailed route when the working session ended, which ends the build; the
+top's later stages and sign-off of this build have not run.
