@@ -495,19 +495,13 @@ involve an SRAM are estimates.
 Open items
 ----------
 
-The block is **not signed off**. The partition signs off (SIGNOFF PASS in
-the clean builds of commits ae6c8c8 and d4aa31e, whose partition RTL the
-current RTL keeps), and the top has no passing sign-off run; the layout of
-the current RTL is being built (README, section *Sign-off status*). These
-items stand in ``signoff/pending``:
-
-- Flat timing of the whole design has passed only on a layout built by
-  hand (the seventh: setup +17.95 ps at SS, hold +6.53 ps at SS and
-  +3.71 ps at FF), not yet on a clean build.
-- The gate-level four-state run of the seventh layout's final netlists left
-  ``scan_out`` unknown in functional use. Scan insertion now gates each
-  ``scan_out`` with ``scan_en``, so that it stays low outside shift, as the
-  RTL ties it; no finished top has it yet.
+The block is signed off: the layout of the current RTL passed sign-off at
+both levels (SIGNOFF PASS ssb_part, 27 items, and SIGNOFF PASS ssb_top, 29
+items), and the project's checks phase after them passed, flat timing and
+the four-state run of the final netlists among them (README, section
+*Sign-off status*). ``signoff/pending`` holds one row of the project's own:
+the flow's check of the top reads clock slew at TT 3.7 ps above sign-off's,
+since it counts the SRAMs' clock pins.
 
 The hand-off has these open items of its own:
 

@@ -149,7 +149,7 @@ flow's the larger, so the comparison fails on each mode's TT row:
 
    FAIL 4 differences over 2.0 ps
 
-The check stands as it is and this comparison is a listed miss: matching
+The check stands as it is and this comparison is a listed miss (``signoff/pending``): matching
 the flow's pin set to sign-off's would change ``flow/check.tcl``, an input
 of the top's repair and hold stages.
 
